@@ -1,0 +1,313 @@
+Interface of ocmp
+=================
+
+``ocmp`` takes one pixel a cycle on its west edge, corrects each of the four
+subpixels (W, R, G, B) for the threshold voltage and mobility of its OLED, and
+sends four 10-bit source-driver codes a cycle out of its east edge. The
+parameters of every subpixel live in DRAM as tiles. The block prefetches the
+tiles of the next line over its AXI4 manager port, and it refines them from
+sense samples, one batch (one color of one line) at a time. This note gives
+what can be seen at the ports and registers, fully enough to verify the block
+from. The arithmetic of a code and of an update is given bit by bit by the
+reference model (``model/``), described in "Inversion model and word lengths"
+and "Update model and word lengths".
+
+Clocks and resets
+-----------------
+
+==============  ==================  ===========  ========================================
+clock           period              reset        what it serves
+==============  ==================  ===========  ========================================
+``clk``         7.272 ns            ``rst_n``    pixels, codes, sense, AXI, BIST
+``apb_pclk``    20 ns               ``apb_presetn``  APB
+``tap_tck``     50 ns               ``tap_trst_n``   TAP
+==============  ==================  ===========  ========================================
+
+The three clocks are asynchronous to each other. Each reset is asserted
+asynchronously and released through a synchronizer in its own domain, so the
+logic leaves reset two or three edges of its clock after the port rises. A reset
+of one domain leaves the other two running. While a domain is in reset no port
+that it serves accepts a transfer: ``pix_ready``, ``sns_ready`` and
+``apb_pready`` are low and no AXI request is made.
+
+Ports
+-----
+
+=================  ===  =====  =======  ==================================================
+port               dir  width  clock    meaning
+=================  ===  =====  =======  ==================================================
+``clk``            in   1               core clock
+``rst_n``          in   1               core reset, active low; also ARESETn of the AXI port
+``pix_valid``      in   1      clk      a pixel is offered
+``pix_ready``      out  1      clk      the block accepts it
+``pix_data``       in   48     clk      drive codes, color c in bits 12c+11:12c (W=0, R=1, G=2, B=3)
+``pix_sof``        in   1      clk      first pixel of a frame
+``pix_eol``        in   1      clk      last pixel of a line
+``code_valid``     out  1      clk      a code word
+``code_data``      out  40     clk      source-driver codes, color c in bits 10c+9:10c
+``code_sof``       out  1      clk      ``pix_sof`` of that pixel
+``code_eol``       out  1      clk      ``pix_eol`` of that pixel
+``sns_valid``      in   1      clk      a sense sample is offered
+``sns_ready``      out  1      clk      the block accepts it
+``sns_data``       in   24     clk      current at V1 in bits 11:0, at V2 in bits 23:12
+``sns_first``      in   1      clk      first sample of a batch (column 0)
+``sns_skip``       in   1      clk      leave this subpixel as it is
+``sns_line``       in   12     clk      line of the batch
+``sns_color``      in   2      clk      color of the batch
+``axi_*``          \    \      clk      AXI4 manager, 32-bit address, 128-bit data, 4-bit IDs
+``apb_pclk``       in   1               APB clock
+``apb_presetn``    in   1               APB reset, active low
+``apb_*``          \    \      apb      APB3 slave, 12-bit address, 32-bit data
+``tap_tck``        in   1               test clock
+``tap_trst_n``     in   1               TAP reset, active low
+``tap_tms``        in   1      tck      sampled on the rising edge
+``tap_tdi``        in   1      tck      sampled on the rising edge
+``tap_tdo``        out  1      tck      changes on the falling edge
+``test_mode``      in   1               0 in functional use
+``scan_en``        in   1               0 in functional use
+``scan_in``        in   16              scan chain inputs
+``scan_out``       out  16             scan chain outputs
+=================  ===  =====  =======  ==================================================
+
+The AXI signals are ``axi_aw{id,addr,len,size,burst,valid,ready}``,
+``axi_w{data,strb,last,valid,ready}``, ``axi_b{id,resp,valid,ready}``,
+``axi_ar{id,addr,len,size,burst,valid,ready}`` and
+``axi_r{id,data,resp,last,valid,ready}``. Lock, cache, protection and QoS are
+not on the port and the fabric takes their defaults.
+
+Pixels and codes
+----------------
+
+A pixel moves when ``pix_valid`` and ``pix_ready`` are both high at a rising
+edge of ``clk``. The sender may hold ``pix_valid`` low for any number of cycles.
+A slice line is 480 pixels, and the block counts columns 0 to 479 and lines 0 to
+NUM_LINES-1 itself. It expects ``pix_sof`` on column 0 of line 0 and
+``pix_eol`` on column 479 of every line. A flag that differs from the count
+sets ERROR.SOF or ERROR.EOL. The pixel is still processed with the block's own
+column and line, and the count does not change.
+
+Every accepted pixel gives exactly one code word, in order, with
+``code_valid`` high for one cycle. The code of color c is the model's
+``invert(drive, vth, gain)`` of the pixel's drive code and the parameters of
+subpixel (line, column, c), decoded from the tile that the display holds for
+that line. The codes of a pixel accepted at edge k leave at edge k+11, which is
+within the specification's 12 cycles. ``code_*`` has no back-pressure.
+
+``pix_ready`` is high when CTRL.ENABLE is set, the core is not draining for
+memory BIST, and the parameters of the next column are in the display
+pipeline. After the last pixel of a line the block switches its displayed slots
+to the next line and reads the first tiles, which takes fewer than the 29 idle
+cycles of a 4K120 line. A sender that keeps to 480 pixels and 29 idle cycles a
+line is therefore never stalled once the first line is displayed. A sender that
+starts the next line early is stalled for those cycles.
+
+Setting CTRL.ENABLE starts the display at line 0. The block prefetches line 0,
+switches it to display, and prefetches line 1. ``pix_ready`` rises when the
+first tiles of line 0 are decoded. Clearing CTRL.ENABLE closes ``pix_ready``
+within four cycles of the register write completing. Pixels already accepted
+still produce their codes, prefetch reads already issued complete, and every
+tile slot is then marked empty, so a new enable starts again at line 0.
+
+Sense samples and batches
+-------------------------
+
+A sample moves when ``sns_valid`` and ``sns_ready`` are high at a rising edge.
+While ``sns_valid`` is high the sender keeps every ``sns_*`` input stable,
+because the block reads a first sample before it accepts it.
+
+A batch is the 480 samples of one color of one line, in column order, sensed at
+the two drive codes V1 and V2 of SENSE_V. The first sample carries
+``sns_first``, and every sample carries the batch's line and color. The block
+holds a first sample at the port (``sns_ready`` low) until the batch can start.
+It then reads the batch's state, header and old tiles from DRAM and computes
+the batch's gains, and only then accepts the first sample. The other 479
+samples are accepted at up to one a cycle.
+
+A batch can start when CTRL.UPDATE is set, no batch of its color still owes
+samples, fewer than UPDATE_LANES batches owe samples, the color's updating slot
+is free, a state SRAM is free, and no earlier batch of the same line and color
+is still writing back. The block never refuses for good: a held first sample is
+taken once those conditions hold.
+
+These samples are accepted, discarded and flagged in ERROR.SENSE:
+
+* a first sample that arrives while a batch of its color still owes samples, or
+  while UPDATE_LANES batches owe samples,
+* a sample without ``sns_first`` when no batch of its line and color owes
+  samples,
+* a sample whose line or color differs from every batch that owes samples,
+* any sample while CTRL.UPDATE is clear and no batch owes samples.
+
+A sample with ``sns_skip`` leaves the slope, intercept and tile entry of its
+subpixel as they were. When every sample of a batch has been taken, the block
+writes the state, the header and the tiles of the batch back to DRAM. The
+header carries the new covariance P and the batch count plus one, unless some
+sample of the batch was skipped, in which case it carries the old P and count
+unchanged. P therefore counts only batches in which every subpixel was
+measured. A batch retires when the last write response of its write-back has
+arrived, and RETIRED then counts up by one.
+
+With the planned single update lane, a batch of the sustained workload retires
+within 2,000 cycles of its first sample being offered while pixels run at full
+rate. The testbench measures this as ``batch_cycles``.
+
+DRAM layout
+-----------
+
+Addresses are byte addresses. Every beat is 16 bytes and every burst is INCR
+with AxSIZE 4, at most 16 beats, and never crosses a 4 KB boundary.
+
+=======================================================  =======  ==================================
+area                                                     beats    contents of beat k
+=======================================================  =======  ==================================
+TILE_BASE + line*4096 + color*1024 + 16k                 60       tile 2k in bits 63:0, tile 2k+1 in bits 127:64
+STATE_BASE + (line*4 + color)*2048 + 16k, k < 120        120      state words 2k (63:0) and 2k+1 (127:64)
+STATE_BASE + (line*4 + color)*2048 + 16*120              1        header: p11 (31:0), p12 (63:32), p22 (95:64), count (127:96)
+=======================================================  =======  ==================================
+
+A tile word holds the parameters of the four subpixels of one color in columns
+4t to 4t+3:
+
+==========  ===============================================================
+bits        field
+==========  ===============================================================
+11:0        Vth base, unsigned, quarter codes
+16+5i:12+5i Vth delta of subpixel i, signed, in steps of 4 base units
+43:32       gain base, unsigned, 8 fraction bits
+48+5i:44+5i gain delta of subpixel i, signed, in steps of 4 base units
+==========  ===============================================================
+
+Subpixel i decodes to ``clamp(base + 4*delta_i, 0, 4095)``. A state word
+holds two subpixels, the even column in bits 31:0 and the odd one in bits
+63:32. Each half has the slope a in its low 16 bits and the intercept b in its
+high 16 bits, in the formats of "Update model and word lengths".
+
+AXI manager
+-----------
+
+============  ======  ==================================================
+stream        ID      transfers
+============  ======  ==================================================
+prefetch      AR 0    60 beats a color, 240 a line
+batch tiles   AR 1    60 beats a batch
+batch state   AR 2    121 beats a batch
+tile write    AW 0    60 beats a batch
+state write   AW 1    121 beats a batch
+============  ======  ==================================================
+
+The block keeps several bursts outstanding. It relies on the AXI rule that
+transactions of one ID complete in order, and accepts reads and writes of
+different IDs in any order, with any latency, and with ready held low for any
+time. WSTRB is all ones. A response other than OKAY sets ERROR.AXI, and the data
+is used as it came. ``rst_n`` is also the port's ARESETn. The fabric's end of
+the link must be reset with it, as AXI4 requires of both ends.
+
+APB registers
+-------------
+
+An access is an APB3 transfer. The registers live in the core domain, so every
+access crosses to ``clk`` and back, and ``apb_pready`` rises about eight
+``apb_pclk`` cycles after the access phase begins. While the APB side sees the
+core in reset, an access ends at once with ``apb_pslverr`` high and reads 0.
+That view lags the port by up to three ``apb_pclk`` cycles, so an access that
+starts within three cycles after ``rst_n`` rises may end either way. Ended with
+``apb_pslverr`` it has no effect. An unmapped address reads 0 with
+``apb_pslverr``.
+
+==========  ============  ======  ======  =================================================
+offset      name          access  reset   fields
+==========  ============  ======  ======  =================================================
+0x000       ID            RO      \       0x4F434D50
+0x004       CTRL          RW      0       bit 0 ENABLE (display), bit 1 UPDATE (sense batches)
+0x008       STATUS        RO      0       bit 0 RUNNING (a line is displayed), bit 1 BATCH_OPEN
+0x00C       ERROR         W1C     0       bit 0 SOF, bit 1 EOL, bit 2 SENSE, bit 3 AXI
+0x010       TILE_BASE     RW      0       bits 31:12, bits 11:0 read 0
+0x014       STATE_BASE    RW      0       bits 31:11, bits 10:0 read 0
+0x018       NUM_LINES     RW      2160    bits 11:0
+0x01C       SENSE_V       RW      \       bits 9:0 V1 (reset 400), bits 25:16 V2 (reset 700)
+0x020       RETIRED       RO      0       bits 15:0, retired batches, wraps
+==========  ============  ======  ======  =================================================
+
+TILE_BASE, STATE_BASE, NUM_LINES and SENSE_V can be written only while CTRL
+is 0. A write at another time has no effect and ends with ``apb_pslverr``.
+
+TAP and memory BIST
+-------------------
+
+The TAP follows IEEE 1149.1 with a 4-bit instruction register that captures
+0001. After a TAP reset the instruction is IDCODE.
+
+======  ===============  =====  =========================================================
+IR      instruction      bits   data register
+======  ===============  =====  =========================================================
+0x1     IDCODE           32     0x1000C0D3
+0x8     MBIST_CTRL       1      bit 0 START, reset 0
+0x9     MBIST_STATUS     15     bit 0 BUSY, bit 1 DONE, bit 2 PASS, bits 14:3 FAIL per macro
+0xA     CAPTURE_GROUP    2      scan group that a capture clocks, reset 0
+other   BYPASS           1      \
+======  ===============  =====  =========================================================
+
+FAIL bit order is ``u_tile_w_even``, ``u_tile_w_odd``, ``u_tile_r_even``,
+``u_tile_r_odd``, ``u_tile_g_even``, ``u_tile_g_odd``, ``u_tile_b_even``,
+``u_tile_b_odd``, ``u_state_0`` to ``u_state_3``, from bit 3 up.
+
+Setting START begins a memory BIST. The block first drains: ``pix_ready`` and
+``sns_ready`` go low, batches that owe samples or are still fetching are
+dropped without write-back, a batch already writing back finishes, no new
+prefetch burst is issued, and the block waits for every outstanding AXI
+transaction. It then runs March C- on all twelve SRAMs at speed, with an
+all-zero and then an alternating-bit background. At the end DONE is set and
+PASS is set if no macro failed. Clearing START before the end stops the March
+early, and DONE then stays clear. Either way every tile slot and state SRAM is
+marked empty afterwards, and the display restarts at line 0 as after an enable,
+with a fresh prefetch. START must be cleared and set again for another run.
+The samples of a dropped batch that arrive later are discarded and flagged as
+in the batch rules.
+
+Resets in mid-traffic
+---------------------
+
+``rst_n`` alone resets the core: the registers go back to their reset values,
+so the display and the updates stop until the host writes CTRL again. Every
+open batch is lost. A batch that was writing back is lost part way, and DRAM
+then holds, beat by beat, either the old or the new data of each beat that it
+addresses. Each beat is whole. No AXI request is made while ``rst_n`` is low,
+and the fabric's port is reset with it. TAP and APB keep running. The APB side
+answers as described above.
+
+``apb_presetn`` alone resets the APB side of the register bridge. The core and
+its register values are unaffected. A write whose access was in flight may
+land or not. ``apb_pready`` is low during the reset, and the first access after
+it completes normally.
+
+``tap_trst_n`` alone resets the TAP: the instruction becomes IDCODE, START and
+CAPTURE_GROUP become 0. A BIST that was running stops early, as when START is
+cleared. The core keeps running otherwise.
+
+Meetings on one address or resource
+-----------------------------------
+
+=====================================================  ==========================================================
+meeting                                                outcome
+=====================================================  ==========================================================
+Display, fill, update and write-back on one tile SRAM  All are served. The display read wins the cycle, then the fill write, then update and write-back reads in turn. Each touches its own slot, so no data changes hands.
+Line L displayed while a batch of (L, c) updates it    The displayed slot keeps the tiles that were prefetched. The batch works in its own updating slot.
+Prefetch of (L, c) while a batch of (L, c) updates     The prefetch reads DRAM and gets the old tiles.
+Prefetch of (L, c) while a batch of (L, c) writes back The prefetch copies the new tiles from the writing-back slot. That slot is released only when its writes are acknowledged and every copy that selected it has finished.
+Batch of (L, c) ends while a prefetch reads (L, c)     The batch's first write waits until every prefetch read of (L, c) that was selected from DRAM has returned. Every color of a displayed line is therefore wholly old or wholly new.
+Two batches of one color                               The second first sample is held at the port until the first batch has left the updating slot. With one update lane, a first sample that arrives while the first batch still owes samples is discarded and flagged.
+Batch of (L, c) while an earlier batch of (L, c) writes back  The new batch is held at the port until the earlier one has retired, and then starts from its results.
+Two batches of one line, different colors              Independent.
+BIST start during a write-back                         The write-back completes, then the March runs. DRAM holds that batch's results.
+BIST start during a prefetch                           Outstanding reads complete, the data is dropped, and display restarts at line 0 after the March.
+Core reset during a write-back burst                   The batch is lost. Each beat in DRAM is old or new and whole.
+TAP reset during the March                             The March stops early with the macros idle for a cycle on each side of the BIST enable edge.
+=====================================================  ==========================================================
+
+Scan and test
+-------------
+
+``test_mode`` and ``scan_en`` are 0 in functional use. In test modes every
+flop but the TAP, the root gate enable registers and the shift stagger counter
+is on one of 16 scan chains, four in each of four scan groups. The chain and
+stagger description for the tester is in "Integration notes".

@@ -1,0 +1,190 @@
+Implementation plan of ocmp
+===========================
+
+``ocmp`` is the threshold and mobility compensator of one 480-column slice of
+a 4K 120 Hz WRGB timing controller. The controller carries eight of them. Each
+takes one pixel a cycle, turns the four 12-bit linear drive codes of its
+subpixels into 10-bit source-driver codes as Vth plus gain times the square
+root of the code, and meanwhile refines Vth and gain from sense samples by
+recursive least squares. The parameters live in DRAM as tiles and are staged
+in twelve 256x64 single-port SRAMs. The block is built in IHP SG13G2 for
+137.5 MHz at the slow corner (1.08 V, 125 C), from SystemVerilog to a GDS,
+with about 32,000 instances.
+
+What the ports and registers do is in "Interface of ocmp". The signals between
+the units are in "Unit boundaries". The arithmetic is in "Inversion model and
+word lengths" and "Update model and word lengths". Clock gating, resets and the
+scan stagger are in "Clocks, resets and scan".
+
+Numbers that size the design
+----------------------------
+
+=========================================  ===============  ==========================================
+quantity                                   value            derivation
+=========================================  ===============  ==========================================
+clock period                               7.272 ns         137.5 MHz, rounded down
+line time                                  509 cycles       137.5 MHz / (2,250 lines x 120 Hz)
+pixels of a slice line                     480              one a cycle, 29 idle cycles a line
+tiles of one color and line                120              four subpixels a tile
+tile SRAM words used per slot              60               one parity of one color
+prefetch load                              240 beats/line   47% of the line's AXI read cycles
+batch read load                            181 beats        120 state, 1 header, 60 tiles
+batch write load                           181 beats        same
+batch time                                 about 1,300      181 + 480 + 181 beats, latency and sharing
+=========================================  ===============  ==========================================
+
+A batch has 480 samples, one a cycle, but must first read 181 beats and later
+write 181 beats over an AXI port that prefetch already uses for 47% of its read
+cycles. With read latencies of about 50 cycles the batch retires in about
+1,300 cycles, which leaves a third of the 2,000-cycle target in hand.
+
+Pipeline and latency
+--------------------
+
+==========================  ======  ================================================
+stage                       cycles  contents
+==========================  ======  ================================================
+input register              1       ``pix_in`` skid register, column count
+square root                 3       segment select, slope multiply, add
+gain multiply               2       12 x 14 product in two stages
+Vth add and round           2       add, round, clamp to 10 bits
+transport                   2       two register stages across the band
+code register               1       ``code_*`` output flops
+total                       11      specification limit 12
+==========================  ======  ================================================
+
+The tiles of a line are read from the displayed slot at least two tiles ahead
+of the pixels, which costs one read every eight cycles on each SRAM of a
+color. The decoded parameters wait in a short queue in ``tile_dec``, so the
+SRAM read never sits on the pixel path.
+
+The SRAM read path takes 5.15 to 5.45 ns of the 7.272 ns period at the slow
+corner, so each ``A_DOUT`` bus goes into a capture register beside the macro
+and nothing else is on that path. Addresses are driven in the cycle of the
+request by two levels of arbitration logic at the channel mouth. The macro's
+clock is tapped about 0.8 ns ahead of the registers (below), which costs the
+read path those 0.8 ns and gives them to the address and data paths.
+
+Floorplan
+---------
+
+The die is a 3:2 rectangle with the long edges north and south. Pixels enter on
+the west and codes leave on the east, so a horizontal band through the middle
+carries the pixel path, with the four inversion lanes as a west-to-east
+pipeline and the update lane at the center. A vertical column through the
+middle carries AXI and APB from the south edge and sense, scan, test and TAP
+from the north edge.
+
+The twelve SRAMs stand in the four corners, three rows to a corner, flush with
+the west or east core edge. Even tiles are on the west and odd tiles on the
+east, so a 128-bit beat splits evenly between the halves. Every macro has its
+pins on one long edge, which is the bottom edge in R0. The edge row and the
+middle row of a corner face each other across a logic channel that opens into
+the central column, and the inner row faces the band.
+
+==============  ===================================  ===========  ==============================
+corner row      macros                               orientation  pins face
+==============  ===================================  ===========  ==============================
+south edge      ``u_tile_w_even``, ``u_tile_w_odd``   MX           the south channel
+south middle    ``u_tile_r_even``, ``u_tile_r_odd``   R0           the south channel
+south inner     ``u_state_0``, ``u_state_1``          MX           the band
+north inner     ``u_state_2``, ``u_state_3``          R0           the band
+north middle    ``u_tile_g_even``, ``u_tile_g_odd``   MX           the north channel
+north edge      ``u_tile_b_even``, ``u_tile_b_odd``   R0           the north channel
+==============  ===================================  ===========  ==============================
+
+Only R0 and MX are used, so the Metal2 signal pins and the Metal4 supply pins
+keep their preferred directions.
+
+Channel width
+~~~~~~~~~~~~~
+
+Each macro takes one write data bus (64), one read data bus (64), one address
+(8), three enables and its BIST controls (about 15 after the per-macro BIST
+data registers) across the channel mouth. Write data and requests are selected
+before the mouth, so two macros bring about 310 nets. The channel runs east to
+west, so these nets cross the mouth on the horizontal layers Metal3 and Metal5
+at a 0.42 um pitch. A channel of height h offers 2 h / 0.42 tracks, less the
+Metal5 straps. With straps taking a quarter of Metal5, 310 nets at 70% need
+310 / 0.7 = 443 tracks, so h = 443 x 0.42 / 1.75 = 106 um. We take 130 um,
+which leaves room for the capture registers and address drivers that sit in
+the channel beside the pins, and gives 57% use. Partial placement blockages at
+each mouth keep the placer's density there at half, to leave routing room.
+
+Outline
+~~~~~~~
+
+Utilization is the placed standard-cell area (no fill or decap) plus the macro
+area, over the core area, on the routed layout. The core is sized from the
+expected routed cell area, which is the synthesized area plus 14.5 um2 a flop
+for the scan swap plus 20% for the clock tree, repair and hold buffers. With
+the macros' 1.118 mm2 at 53%, the core is (routed cell area + 1.118 mm2) /
+0.53. The die then follows from the 3:2 ratio and a margin of about 30 um on
+each side for pins and the supply ring. The measured figures are in the README
+and in runs/.
+
+Pins
+~~~~
+
+=======================================  =====  =================  ========================
+ports                                    edge   layers             place
+=======================================  =====  =================  ========================
+``pix_*``                                west   Metal3             band
+``code_*``                               east   Metal3             band
+``axi_*``, ``apb_*``                     south  Metal2, Metal4     central column
+``sns_*``, ``scan_*``, ``test_mode``,
+``tap_*``, ``clk``, ``rst_n``            north  Metal2, Metal4     central column
+=======================================  =====  =================  ========================
+
+``clk`` enters on the center line of the column.
+
+Clock tree
+----------
+
+The tree root is at the die center, with the root gates beside it. The root
+gates see the clock about 2 ns before the leaf registers, which would leave
+the gating check about 5 ns if a leaf register drove the enable through logic.
+We compute each enable a cycle ahead and launch it from a register placed
+beside its gate and clocked from a balanced leaf of the ungated branch, so the
+check sees only clock to Q and a short wire. The shift stagger counter sits on
+the same ungated branch. Insertion delay at the slow corner must stay under
+3.0 ns and register skew under 0.6 ns.
+
+SRAM clock offset
+~~~~~~~~~~~~~~~~~
+
+The SRAM inputs need hold of about 0.85 to 1.0 ns at the slow corner and 0.3
+to 0.5 ns at the fast corner (clock slew 0.1 to 0.2 ns, kit Liberty of the
+256x64 macro). A register driving a macro input directly gives a minimum delay
+of clock to Q and wire, about 0.35 ns slow and 0.15 ns fast. We tap the macro
+clock pins about 0.8 ns ahead of the register sinks at the slow corner, which
+becomes about 0.35 ns at the fast corner because tree stages scale with the
+corner. That covers most of the hold at both corners. The rest is delay cells,
+which we budget: the BIST data and mask pins of each macro are driven from
+three registers (even data bits, odd data bits, mask) with the delay ahead of
+the fanout, and the functional mask pins are tied. The offset is reported
+beside the register skew, not inside it.
+
+Power grid
+----------
+
+The grid has Metal1 rails, horizontal Metal5 straps that also cross the
+macros' Metal4 supply pins, and vertical TopMetal1 straps. Each net is fed
+only at six TopMetal1 pins, at one sixth, one half and five sixths of the width
+on the north and south edges, where the chip's TopMetal2 taps land. The drop
+budget is 2% at 1.25 times the sustained run's power, that is 1.6% at the
+power that sign-off measures. The strap widths and pitches are derived in the
+grid script from the sustained power and these six feed points.
+
+Scan
+----
+
+Every core and APB flop is a scan flop except the TAP, the stagger counter and
+the root gate enable registers. There are four scan groups of four chains.
+After placement each flop is moved to its group's copy of its root gate, by
+location and count, so each group holds a quarter of the scan flops to within
+one flop. Chains are stitched by location within a group and are within one
+flop of each other. In shift mode group g's gates open on tester edge 4n+g, so
+each group shifts at 25 MHz, 10 ns after the previous one. Chains never cross
+groups, so the quarter-period offset appears only on functional paths between
+groups, which the shift constraints time with the generated group clocks.
