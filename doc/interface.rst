@@ -206,13 +206,14 @@ APB registers
 -------------
 
 An access is an APB3 transfer. The registers live in the core domain, so every
-access crosses to ``clk`` and back, and ``apb_pready`` rises about eight
-``apb_pclk`` cycles after the access phase begins. While the APB side sees the
-core in reset, an access ends at once with ``apb_pslverr`` high and reads 0.
-That view lags the port by up to three ``apb_pclk`` cycles, so an access that
-starts within three cycles after ``rst_n`` rises may end either way. Ended with
-``apb_pslverr`` it has no effect. An unmapped address reads 0 with
-``apb_pslverr``.
+access crosses to ``clk`` and back, and a served access takes five wait states.
+While the APB side sees the core in reset, an access ends at once, without wait
+states, with ``apb_pslverr`` high, reads 0 and has no effect. That view lags
+the port by up to about 160 ns after ``rst_n`` rises, so an access that starts
+within that time may end either way. An unmapped address, an address that is
+not a multiple of four, and a write to ID, STATUS or RETIRED end with
+``apb_pslverr`` and have no effect. An error flag raised in the cycle of its
+clear stays set.
 
 ==========  ============  ======  ======  =================================================
 offset      name          access  reset   fields
