@@ -18,11 +18,11 @@ Every root gate is a ``cg_cell``, a wrapper around the kit's latch gate
 ==============  ==============================  ==========================
 gated clock     enable register loads           reset value
 ==============  ==============================  ==========================
-``gclk_aon``    1 (0 in test modes)             0, from the ``rst_n`` port
-``gclk_pix``    ``wake_pix``                    0, from ``core_rst_n``
-``gclk_mem``    ``wake_mem``                    0, from ``core_rst_n``
-``gclk_upd``    ``wake_upd``                    0, from ``core_rst_n``
-``gclk_bist``   ``wake_bist``                   0, from ``core_rst_n``
+``gclk_aon``    1 (0 in test modes)             1, from the ``rst_n`` port
+``gclk_pix``    ``wake_pix``                    1, from ``core_rst_n``
+``gclk_mem``    ``wake_mem``                    1, from ``core_rst_n``
+``gclk_upd``    ``wake_upd``                    1, from ``core_rst_n``
+``gclk_bist``   ``wake_bist``                   1, from ``core_rst_n``
 ==============  ==============================  ==========================
 
 We keep one enable register per function on the ungated clock, and it drives
@@ -37,9 +37,11 @@ The always-on register is reset by the ``rst_n`` port itself and not by the
 synchronized core reset, because the core reset synchronizer is clocked by
 ``gclk_aon[0]`` and could never release behind a closed gate. Its input is
 constant in each mode, so its unsynchronized release can at worst delay the
-first always-on edge by one cycle. The always-on gate is closed while
-``rst_n`` is low, and the core reset releases on the third ``clk`` rising edge
-after ``rst_n`` rises.
+first always-on edge by one cycle. Every gate is open while its reset is low,
+so each flop is clocked during reset. A two-state simulation that starts with
+the reset already low sees no reset edge, and its flops would otherwise keep
+their start values behind a closed gate. The core reset releases on the second
+``clk`` rising edge after ``rst_n`` rises.
 
 Only the five enable registers and the stagger counter are on the ungated
 clock, and they feed nothing but the gates. They are not scanned. In test modes
@@ -99,7 +101,7 @@ shifts.
 =================  ===================  ==============  ==================================
 port               synchronizer clock   output          released
 =================  ===================  ==============  ==================================
-``rst_n``          ``gclk_aon[0]``      ``core_rst_n``  third ``clk`` edge after the port
+``rst_n``          ``gclk_aon[0]``      ``core_rst_n``  second ``clk`` edge after the port
 ``apb_presetn``    ``apb_clk``          ``apb_rst_n``   second ``apb_clk`` edge
 ``tap_trst_n``     ``tap_tck``          ``tap_rst_n``   second ``tap_tck`` edge
 =================  ===================  ==============  ==================================

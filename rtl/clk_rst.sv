@@ -44,9 +44,12 @@ module clk_rst (
   // This register is reset by the port itself because the core reset
   // synchronizer behind it needs the always-on clock to release. Its input is
   // constant in each mode, so the unsynchronized release is harmless.
+  // Every gate is held open during reset, so that each flop behind it is
+  // clocked while its reset is low. A simulation that starts with the reset
+  // already low sees no reset edge, and would otherwise never reset them.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      enable_aon <= 1'b0;
+      enable_aon <= 1'b1;
     end
     else begin
       enable_aon <= !test_mode;
@@ -56,10 +59,10 @@ module clk_rst (
   // FUNCTIONAL ENABLES
   always_ff @(posedge clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
-      enable_pix  <= 1'b0;
-      enable_upd  <= 1'b0;
-      enable_mem  <= 1'b0;
-      enable_bist <= 1'b0;
+      enable_pix  <= 1'b1;
+      enable_upd  <= 1'b1;
+      enable_mem  <= 1'b1;
+      enable_bist <= 1'b1;
     end
     else begin
       enable_pix  <= wake_pix && !test_mode;

@@ -430,16 +430,18 @@ module ctl_tb;
     check(pready === 1'b0, "pready low in APB reset");
     mark_edges();
     core_cycles(5);
-    expect_function_edges(F_AON, 0, "always-on gate closed while rst_n is low");
+    for (int unit = 0; unit < 5; unit++) begin
+      expect_function_edges(unit, 4, "every gate open while rst_n is low");
+    end
 
     @(negedge clk);
     rst_n = 1'b1;
-    core_cycles(2);
-    #1;
-    check(core_rst_n === 1'b0, "core reset still held two edges after release");
     core_cycles(1);
     #1;
-    check(core_rst_n === 1'b1, "core reset released on the third edge");
+    check(core_rst_n === 1'b0, "core reset still held one edge after release");
+    core_cycles(1);
+    #1;
+    check(core_rst_n === 1'b1, "core reset released on the second edge");
 
     apb_presetn = 1'b1;
     tap_trst_n  = 1'b1;
