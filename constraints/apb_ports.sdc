@@ -1,0 +1,7 @@
+# APB PORT, SOUTH
+set apb_inputs [get_ports {apb_psel apb_penable apb_pwrite apb_paddr[*] apb_pwdata[*]}]
+set apb_outputs [get_ports {apb_prdata[*] apb_pready apb_pslverr}]
+set_input_delay {*}$apb_reference -max $apb_budget $apb_inputs
+set_input_delay {*}$apb_reference -min 0.0 $apb_inputs
+set_output_delay {*}$apb_reference -max $apb_budget $apb_outputs
+set_output_delay {*}$apb_reference -min 0.0 $apb_outputs
