@@ -80,15 +80,17 @@
       "+test=ranges",
       "+test=sense",
       "+test=axi",
+      "+test=axi +seed=2",
       "+test=hazards",
       "+test=bist",
       "+test=reset_core",
       "+test=reset_apb",
       "+test=reset_tap"
-    ]
+    ],
+    "timescale": "1ns/1ps"
   },
   "spec": "doc/interface.rst",
-  "model": "model/tile.py",
+  "model": "model/rls.py",
   "macros": [
     "RM_IHPSG13_1P_256x64_c2_bm_bist"
   ],

@@ -1,0 +1,218 @@
+Verification of ocmp
+====================
+
+The top-level testbench ``ocmp_tb`` checks ``ocmp`` at its ports against
+"Interface of ocmp". It was written from that document and the reference
+model, not from the RTL of the units. Every run is self-checking and ends with
+``BENCH PASS`` or ``BENCH FAIL``. The same bench runs in Verilator, as the
+sign-off command builds it, and in the simulator.
+
+Structure
+---------
+
+The design stands once, as ``dut``, with its default ``UPDATE_LANES``. Around
+it the bench has:
+
+* a DRAM model (``tb/axi_dram.sv``), an AXI slave over a 64 KB window that
+  holds the tiles and RLS state of four lines. Read latency, write response
+  latency and the ready and valid duty of every channel are set per run. Read
+  bursts of different IDs are returned in any order and their beats
+  interleave, and read data is taken from memory when the beat is presented,
+  so a read that overtakes a write shows it. The model is reset with
+  ``rst_n``, keeps its contents, and reports a read of a beat that a write in
+  flight covers, and a write of a beat that a read in flight covers, since the
+  block promises neither,
+* an AXI protocol checker (``tb/axi_checker.sv``): no request while ``rst_n``
+  is low, payload stable while valid is high and ready low, WLAST on the last
+  beat of its address, WSTRB all ones, INCR bursts of 16-byte beats of at most
+  16 beats that cross no 4 KB boundary, the IDs of the stream table, each ID
+  inside its own area (one color of one line for tiles, one batch for state),
+  and responses only for issued IDs,
+* an APB master (``tb/apb_master.sv``) that drives on the falling edge of
+  ``apb_pclk`` and checks that ``apb_pready`` is low during ``apb_presetn``,
+* a TAP driver (``tb/tap_driver.sv``) that changes TMS and TDI on the falling
+  edge of ``tap_tck`` and samples TDO on the rising one,
+* a pixel source that follows 4K120 line timing (480 pixels, then 29 idle
+  cycles), random gaps, or gaps of 0 to 4 cycles in turn, and can set a wrong
+  ``pix_sof`` or ``pix_eol``,
+* a code checker with the latency monitor,
+* a sense source that sends batches in column order with gaps or held before a
+  chosen column, and single samples outside any batch,
+* a batch tracker that sees each batch's first write and its retirement (the
+  last write response) in the DRAM model, and a watchdog.
+
+Clocks are ``clk`` at the period given by ``+period_ns`` (7.272 ns by
+default), ``apb_pclk`` at 20 ns and ``tap_tck`` at 50 ns, with unrelated
+phases. The three resets start high and fall together at 1 ns, before the
+first clock edge, so that every asynchronous reset sees an edge, and are
+released 16 core cycles later. A run is chosen by ``+test=NAME``, and ``+seed=N`` changes the random
+choices of the DRAM model and the sources.
+
+Vectors
+-------
+
+``model/vectors.py`` writes ``tb/vectors/`` from the reference model
+(``model/tile.py``, ``model/inversion.py``, ``model/rls.py``) and the generated
+panel of ``model/panel.py``. The files are committed, and
+``python3 model/vectors.py`` makes them again from the repository root. Any
+change to the model must be followed by this command, and
+``python3 model/vectors.py --check`` fails while the committed files differ
+from what the model gives. Every run sets NUM_LINES to 4, so a frame is four
+slice lines.
+
+=================  ======================================================================
+file               contents
+=================  ======================================================================
+``dram.hex``       initial DRAM window: tiles, state words and header of every line and color
+``pixels.hex``     drive codes of the four lines, one pixel a row
+``codes.hex``      expected codes of each tile set (16 initial ones, then one per batch)
+``batches.hex``    line, color and the batch whose results each batch starts from
+``samples.hex``    480 sense samples a batch, with the skip flag
+``results.hex``    DRAM after each batch: 120 state beats, the header, 60 tile beats
+``counts.hex``     numbers of batches, tile sets and lines
+=================  ======================================================================
+
+Lines 0 to 2 hold the panel's tiles and a state consistent with them, with the
+header of two earlier batches. Line 3 holds tiles at the clamps (bases 0 and
+4095, deltas -16 and 15) and a never-sensed state, and its drive codes include
+0 and 4095. The generator stops if line 3 reaches no code 0 or 1023.
+
+Checks
+------
+
+Codes. Every accepted pixel must give exactly one code word, in order, 11
+cycles after the edge that took it, with ``code_sof`` and ``code_eol`` equal
+to the pixel's flags. The bench keeps every version of each line and color
+that a run creates: the initial tiles and the results of each batch. A line
+may show any version from the newest whose write-back had started when the
+prefetch of that line could begin (the end of the line two earlier) to the
+newest that had taken its last sample. Within one line each color must match
+one version in all 480 columns, which checks that a color is wholly old or
+wholly new. The display must also come to show each batch's result.
+
+DRAM. When a batch retires, its state, header and tiles in DRAM must equal the
+model's results, and at the end of a run the whole window must equal the
+initial image with the retired batches applied. The first sample of a batch
+must not be taken before its 181 beats of state, header and old tiles were read
+after the sample was offered, and no write of a batch may come before its last
+sample.
+
+Figures. The workload run prints ``FIGURE batch_cycles`` (the longest time
+from a batch's first sample being offered to its last write response),
+``FIGURE pixel_stall_cycles`` (cycles with ``pix_valid`` high and
+``pix_ready`` low after the first pixel was taken) and every run with pixels
+prints ``FIGURE pixel_latency`` (the largest number of cycles from the
+accepting edge to the edge at which ``code_valid`` is seen).
+
+Runs
+----
+
+==============  =========================================================================================
+run             what it does and checks
+==============  =========================================================================================
+``workload``    Full-rate 4K120 lines with three batches back to back and the prefetch streaming, against a
+                fabric that answers reads after 40 to 60 cycles and writes after 20 to 40, with no
+                back-pressure. Codes, DRAM, latency, no stall, ``batch_cycles`` within 2,000, RETIRED 3,
+                ERROR clear. ``reset_apb`` and ``reset_tap`` use the same fabric.
+``idle``        Enable, wait for the prefetch of lines 0 and 1 (exactly 480 read beats), then 3,000 cycles in
+                which no output port may change. Afterwards single pixels after gaps of 0 to 4 cycles.
+``regs``        Reset value and field width of every register, unmapped addresses, writes to read-only
+                registers, configuration locked while CTRL is not 0, ERROR.SOF, EOL, SENSE and AXI set and
+                cleared one bit at a time, STATUS.RUNNING and BATCH_OPEN, RETIRED, ``pix_ready`` low within
+                four cycles of clearing CTRL.ENABLE and a restart at line 0. TAP: IDCODE after a TAP reset and
+                by instruction, instruction capture 0001, BYPASS for undefined instructions, CAPTURE_GROUP
+                reset and read back, MBIST_STATUS and MBIST_CTRL at rest.
+``ranges``      The clamped tiles and extreme drive codes of line 3 (codes 0 and 1023 must be seen), and a
+                batch of extreme samples (currents 0 and 4095) whose results reach Vth 0, gain 4095 and the
+                delta limits.
+``sense``       Samples discarded and flagged: with CTRL.UPDATE clear, without ``sns_first`` when no batch is
+                open, of another line, of another color, a first sample of another color and of the same
+                color while a batch owes samples. A batch with gaps of 0 to 4 cycles in turn and at random,
+                and a batch with skipped subpixels (a whole tile and the last column among them), whose header
+                keeps the old P and count.
+``axi``         Read latency 20 to 260 cycles, write responses 10 to 150, ready and valid held low about half
+                the time on every channel, AWREADY only while WVALID is high, beats of different IDs
+                interleaved, one read and one write answered with SLVERR (ERROR.AXI set, data used as it
+                came). Bursty pixels, two batches.
+``hazards``     Three batches of line 2 color B each completing 1, 5 and 10 cycles after the prefetch read of
+                their line and color is accepted, with that read returning 300 cycles late. A batch whose
+                slow write-back is met by the prefetch of its line (the display must show the new tiles
+                without a DRAM read), with the next batch of the color waiting. A first sample of a second
+                batch of one color while the first owes samples, then that batch queued behind it. A batch
+                of a line and color offered while the earlier one still writes back, which must wait for the
+                retirement.
+``bist``        MBIST started through the TAP while a batch writes back and another owes samples. Ports close,
+                the write-back finishes and DRAM holds its results, the other batch is dropped and its later
+                samples are discarded and flagged, no read is issued until a fresh prefetch of line 0 and no
+                write at all, DONE and PASS with no FAIL bit, no second March while START stays set, display
+                from line 0, and a batch after the March.
+``reset_core``  ``rst_n`` pulsed while a prefetch burst is half returned and while a write burst of a batch has
+                taken six beats. Ports closed during reset and for two edges after it, an APB access during
+                the reset ending with ``apb_pslverr`` and reading 0, an APB access and a waiting pixel and
+                sample on the first cycle after release, registers back at reset values.
+                Every beat of the lost batch must be wholly old or wholly new. The batch then runs again from
+                the old data.
+``reset_apb``   ``apb_presetn`` pulsed during a read and during a write while pixels and a batch run. Pixels
+                are never stalled, an access on the first cycle after release completes normally, and the
+                register values survive.
+``reset_tap``   ``tap_trst_n`` pulsed during a data shift with the display running, and during the March. An
+                IDCODE shift starting on the first TCK cycle after release must read 0x1000C0D3,
+                CAPTURE_GROUP returns to 0, a March stopped by the TAP reset or by clearing START leaves DONE
+                clear, and the display restarts at line 0.
+==============  =========================================================================================
+
+Design review coverage
+----------------------
+
+======  ============================================================================================
+item    covered by
+======  ============================================================================================
+DR-2    ``workload`` at the default of one lane. No run interleaves two batches, since the block has
+        one lane.
+DR-3    ``bist`` (start during a write-back, no DRAM write of March data, fresh prefetch),
+        ``reset_tap`` (TAP reset during the March).
+DR-4    ``reset_core`` (mid-burst and mid-prefetch, protocol checker, DRAM model reset with ``rst_n``).
+DR-11   ``hazards`` (late prefetch returns, batch completing 1 to 10 cycles after the prefetch read).
+R-1     ``hazards`` (prefetch copy from a writing-back slot while the next batch of the color waits).
+R-3     ``sense`` and ``hazards`` (first samples while a batch of the color owes samples).
+R-4     ``sense`` (header after a batch with skips).
+R-5     ``idle`` (pixels after gaps of 0 to 4 cycles) and ``sense`` (samples after such gaps).
+R-6     ``regs`` (CAPTURE_GROUP reset value).
+======  ============================================================================================
+
+Every meeting in the interface's table of meetings on one address or resource
+is set up by some run, except the display, fill, update and write-back on one
+tile SRAM in the same cycle, which the bench cannot see at the ports and which
+every run with a batch and pixels exercises without a check of its own.
+
+Not covered
+-----------
+
+* The rule that the macros are idle for a cycle around every A_BIST_EN edge is
+  not seen at the ports. The bench must not reach inside the design, so that
+  check is left to assertions in the RTL.
+* March C- finding a fault: every macro model is good, so FAIL bits are only
+  checked to stay clear.
+* Two update lanes. The runs assume the default of one.
+* Scan and the test modes (``test_mode`` and ``scan_en`` are held at 0). The
+  scan shift and capture simulations are separate.
+* Batch time is held to 2,000 cycles only in the workload run. Under the
+  latencies of the ``axi`` run batches are checked for their results alone.
+
+Running
+-------
+
+The run list for the sign-off configuration is:
+
+.. code-block:: json
+
+   ["+test=workload", "+test=idle", "+test=regs", "+test=ranges", "+test=sense", "+test=axi",
+    "+test=axi +seed=2", "+test=hazards", "+test=bist", "+test=reset_core", "+test=reset_apb",
+    "+test=reset_tap"]
+
+The second ``axi`` run repeats the first with other random latencies, ready
+patterns and pixel gaps.
+
+``tb/ocmp_tb.f`` lists the bench files. A simulator takes the RTL files and
+the kit's SRAM models first, then this list, with ``ocmp_tb`` as the top and
+the run's plusargs, from the repository root.
