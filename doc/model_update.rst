@@ -238,9 +238,10 @@ four divisions. The batch controller can hide most of this behind the state
 fetch when it reads the header first.
 
 ``upd_lane`` accepts a sample a cycle when its ports are granted. The state
-write of a column pair is requested 11 cycles after its odd column is accepted,
-and the tile write 15 cycles after the tile's last column, counted from the
+write of a column pair is requested 13 cycles after its odd column is accepted,
+and the tile write 19 cycles after the tile's last column, counted from the
 cycle that accepts the column, when every request is granted. ``bat_done`` is
-high 17 cycles after the cycle that accepts the last sample. The lane reads state words and tiles ahead into
-small buffers, and it stalls its pipeline, and closes ``smp_ready``, when a
-write buffer is full or the old tile of a merge has not arrived.
+high 21 cycles after the cycle that accepts the last sample. The lane reads
+state words and tiles ahead into small buffers, and it stalls its pipeline, and
+closes ``smp_ready``, when a write buffer is full or the old tile of a merge has
+not arrived.

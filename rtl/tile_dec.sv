@@ -165,7 +165,16 @@ module tile_dec (
   assign refresh      = active && !filled;
   assign word_select  = (!refresh && (column == 2'd3)) ? advance(head) : head;
   assign delta_select = refresh ? column : column + 2'd1;
-  assign source       = words[word_select];
+  // word_select never reaches DEPTH, since head and its successor stay below
+  // it. The read still names only stored words, so that an index past the end
+  // is not left to the tools.
+  always_comb begin
+    source = words[DEPTH-1];
+    for (int i = 0; i < DEPTH - 1; i++)
+      if (word_select == 2'(i))
+        source = words[i];
+  end
+
   assign vth_delta    = source[TILE_VTH_DELTA_LSB + DELTA_BITS * delta_select +: DELTA_BITS];
   assign gain_delta   = source[TILE_GAIN_DELTA_LSB + DELTA_BITS * delta_select +: DELTA_BITS];
   assign vth_sum      = {2'b0, source[TILE_VTH_BASE_LSB +: BASE_BITS]} + {{7{vth_delta[4]}}, vth_delta, 2'b0};

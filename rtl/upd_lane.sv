@@ -46,10 +46,10 @@ module upd_lane
 
   // SQUARE ROOT STAGING
   // Iteration j of the digit recurrence is followed by a register when bit j
-  // of ROOT_CUT is set, four iterations a stage while the remainder is narrow
-  // and three once it nears 19 bits.
+  // of ROOT_CUT is set: four iterations in the first stage and three in the
+  // second, while the remainder is at most 9 bits wide, then two a stage.
   localparam int ROOT_STEPS = ROOT_BITS;
-  localparam logic [ROOT_STEPS-1:0] ROOT_CUT = 17'b1_0010_0100_1000_1000;
+  localparam logic [ROOT_STEPS-1:0] ROOT_CUT = 17'b1_0101_0101_0100_1000;
 
   function automatic int count_cuts(logic [ROOT_STEPS-1:0] cuts, int upto);
     int total;
@@ -221,47 +221,66 @@ module upd_lane
   end
 
   // PREDICTION
-  // a V + b - 2^8, with 18 fraction bits, formed beside the last root stages.
+  // a V + b - 2^8 with 18 fraction bits, formed beside the last root stages
+  // (the two halves of a V, their sum, then the intercept) and rounded up to
+  // the root's 11 fraction bits by adding 2^7 - 1 before the shift. The
+  // innovation then subtracts no more bits than the root has.
   localparam int PRED_BITS = 28;
+  localparam int PRED_DROP = SLOPE_FRAC - ROOT_FRAC;
+  localparam int PREDICTED_BITS = PRED_BITS - PRED_DROP;
+  localparam int SLOPE_DRIVE_BITS = SLOPE_BITS + SENSE_V_BITS;
 
-  logic [SLOPE_BITS+4:0]         product_low [2];
-  logic [SLOPE_BITS+4:0]         product_high [2];
-  logic signed [PRED_BITS-1:0]   predicted [2];
-  logic [SENSE_V_BITS-1:0]       drive [2];
-  logic [SLOPE_BITS+4:0]         slope_wide;
+  logic [SLOPE_BITS+4:0]             product_low [2];
+  logic [SLOPE_BITS+4:0]             product_high [2];
+  logic [SLOPE_DRIVE_BITS-1:0]       slope_drive [2];
+  logic signed [PRED_BITS-1:0]       pred_full [2];
+  logic signed [PREDICTED_BITS-1:0]  predicted [2];
+  logic [SENSE_V_BITS-1:0]           drive [2];
+  logic [SLOPE_BITS+4:0]             slope_wide;
 
   assign drive[0] = v1;
   assign drive[1] = v2;
-  assign slope_wide = (SLOPE_BITS+5)'(side_slope[ROOT_STAGES-2]);
+  assign slope_wide = (SLOPE_BITS+5)'(side_slope[ROOT_STAGES-3]);
+
+  always_comb begin
+    for (int u = 0; u < 2; u++)
+      pred_full[u] = signed'(PRED_BITS'(slope_drive[u]))
+                     + (PRED_BITS'(side_intercept[ROOT_STAGES-1]) <<< (SLOPE_FRAC - INTERCEPT_FRAC))
+                     - PRED_BITS'(1 << (SLOPE_FRAC - ERROR_FRAC - 1)) + PRED_BITS'((1 << PRED_DROP) - 1);
+  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       product_low <= '{default: '0};
       product_high <= '{default: '0};
+      slope_drive <= '{default: '0};
       predicted <= '{default: '0};
     end else if (advance) begin
       for (int u = 0; u < 2; u++) begin
         product_low[u] <= slope_wide * (SLOPE_BITS+5)'(drive[u][4:0]);
         product_high[u] <= slope_wide * (SLOPE_BITS+5)'(drive[u][9:5]);
-        predicted[u] <= signed'(PRED_BITS'({product_high[u], 5'b0}) + PRED_BITS'(product_low[u]))
-                        + (PRED_BITS'(side_intercept[ROOT_STAGES-1]) <<< (SLOPE_FRAC - INTERCEPT_FRAC))
-                        - PRED_BITS'(1 << (SLOPE_FRAC - ERROR_FRAC - 1));
+        slope_drive[u] <= SLOPE_DRIVE_BITS'({product_high[u], 5'b0}) + SLOPE_DRIVE_BITS'(product_low[u]);
+        predicted[u] <= pred_full[u][PRED_BITS-1:PRED_DROP];
       end
     end
   end
 
   // INNOVATIONS
-  localparam int ERROR_FULL = PRED_BITS + 1;
+  // With the prediction rounded up, (y - predicted) / 4 rounded down equals
+  // (y 2^7 - (a V + b - 2^8)) / 2^9 rounded down.
+  localparam int ERROR_FULL = PREDICTED_BITS + 1;
+  localparam int ERROR_DROP = ROOT_FRAC - ERROR_FRAC;
+  localparam int SCALED_ERROR_BITS = ERROR_FULL - ERROR_DROP;
 
   function automatic logic signed [ERROR_BITS-1:0] innovation(logic [ROOT_BITS-1:0] root_value,
-                                                             logic signed [PRED_BITS-1:0] pred);
+                                                             logic signed [PREDICTED_BITS-1:0] pred);
     logic signed [ERROR_FULL-1:0] full;
-    logic signed [ERROR_FULL-(SLOPE_FRAC-ERROR_FRAC)-1:0] scaled;
-    full = signed'(ERROR_FULL'({root_value, 7'b0})) - ERROR_FULL'(pred);
-    scaled = full[ERROR_FULL-1:SLOPE_FRAC-ERROR_FRAC];
-    if (scaled > signed'((ERROR_FULL-SLOPE_FRAC+ERROR_FRAC)'({1'b0, {(ERROR_BITS-1){1'b1}}})))
+    logic signed [SCALED_ERROR_BITS-1:0] scaled;
+    full = signed'(ERROR_FULL'(root_value)) - ERROR_FULL'(pred);
+    scaled = full[ERROR_FULL-1:ERROR_DROP];
+    if (scaled > signed'(SCALED_ERROR_BITS'({1'b0, {(ERROR_BITS-1){1'b1}}})))
       return {1'b0, {(ERROR_BITS-1){1'b1}}};
-    if (scaled < signed'({{(ERROR_FULL-SLOPE_FRAC+ERROR_FRAC-ERROR_BITS){1'b1}}, 1'b1, {(ERROR_BITS-1){1'b0}}}))
+    if (scaled < signed'({{(SCALED_ERROR_BITS-ERROR_BITS){1'b1}}, 1'b1, {(ERROR_BITS-1){1'b0}}}))
       return {1'b1, {(ERROR_BITS-1){1'b0}}};
     return scaled[ERROR_BITS-1:0];
   endfunction
@@ -437,14 +456,42 @@ module upd_lane
   end
 
   // RECIPROCAL
+  // The chord's drop, c1 x[8:0] / 2^9 rounded down, and then r = c0 - drop.
+  localparam int DROP_BITS = STEP_BITS + OFFSET_BITS;
+
+  logic                             valid_c;
+  logic                             skip_c;
+  logic signed [INTERCEPT_BITS-1:0] intercept_c;
+  logic [RECIP_BITS-1:0]            base_c;
+  logic [STEP_BITS-1:0]             drop_c;
+  logic                             normalize_c;
+  logic [DROP_BITS-1:0]             recip_drop;
+
+  assign recip_drop = DROP_BITS'(step_t) * DROP_BITS'(offset_t);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      valid_c <= 1'b0;
+      skip_c <= 1'b0;
+      intercept_c <= '0;
+      base_c <= '0;
+      drop_c <= '0;
+      normalize_c <= 1'b0;
+    end else if (advance) begin
+      valid_c <= valid_t;
+      skip_c <= skip_t;
+      intercept_c <= intercept_t;
+      base_c <= base_t;
+      drop_c <= recip_drop[DROP_BITS-1:OFFSET_BITS];
+      normalize_c <= normalize_t;
+    end
+  end
+
   logic                             valid_r;
   logic                             skip_r;
   logic signed [INTERCEPT_BITS-1:0] intercept_r;
   logic [RECIP_BITS-1:0]            recip_r;
   logic                             normalize_r;
-  logic [STEP_BITS+OFFSET_BITS-1:0] recip_drop;
-
-  assign recip_drop = (STEP_BITS+OFFSET_BITS)'(step_t) * (STEP_BITS+OFFSET_BITS)'(offset_t);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -454,11 +501,11 @@ module upd_lane
       recip_r <= '0;
       normalize_r <= 1'b0;
     end else if (advance) begin
-      valid_r <= valid_t;
-      skip_r <= skip_t;
-      intercept_r <= intercept_t;
-      recip_r <= base_t - RECIP_BITS'(recip_drop >> OFFSET_BITS);
-      normalize_r <= normalize_t;
+      valid_r <= valid_c;
+      skip_r <= skip_c;
+      intercept_r <= intercept_c;
+      recip_r <= base_c - RECIP_BITS'(drop_c);
+      normalize_r <= normalize_c;
     end
   end
 
@@ -507,20 +554,26 @@ module upd_lane
   end
 
   // VTH CODE
+  // Instead of shifting the product by n, the rounding constant is halved and
+  // the code is taken one bit lower, which saves an addition.
   localparam int VTH_FULL = 36;
 
-  logic signed [VTH_FULL-1:0] vth_product;
-  logic signed [VTH_FULL-1:0] vth_round;
-  logic signed [VTH_FULL-21:0] vth_scaled;
-  logic [PARAM_BITS-1:0]      vth_code;
+  logic signed [VTH_FULL-1:0]  vth_half;
+  logic signed [VTH_FULL-1:0]  vth_round;
+  logic signed [VTH_FULL-20:0] vth_scaled;
+  logic [PARAM_BITS-1:0]       vth_code;
+
+  assign vth_half = VTH_FULL'(1 << (RECIP_FRAC + 3)) >>> normalize_g;
 
   always_comb begin
-    vth_product = (VTH_FULL'(vth_high) <<< 9) + VTH_FULL'(vth_low);
-    vth_round = VTH_FULL'(1 << (RECIP_FRAC + 3)) - (vth_product <<< normalize_g);
-    vth_scaled = vth_round[VTH_FULL-1:RECIP_FRAC+4];
+    vth_round = vth_half - (VTH_FULL'(vth_high) <<< 9) - VTH_FULL'(vth_low);
+    if (normalize_g)
+      vth_scaled = vth_round[VTH_FULL-1:RECIP_FRAC+3];
+    else
+      vth_scaled = (VTH_FULL-19)'(signed'(vth_round[VTH_FULL-1:RECIP_FRAC+4]));
     if (vth_scaled < 0)
       vth_code = '0;
-    else if (vth_scaled > (VTH_FULL-20)'((1 << PARAM_BITS) - 1))
+    else if (vth_scaled > (VTH_FULL-19)'((1 << PARAM_BITS) - 1))
       vth_code = '1;
     else
       vth_code = vth_scaled[PARAM_BITS-1:0];
@@ -604,8 +657,6 @@ module upd_lane
   logic [6:0]                 tile_m;
   logic [3:0][PARAM_BITS-1:0] vth_m;
   logic [3:0][PARAM_BITS-1:0] gain_m;
-  logic [PARAM_BITS+1:0]      vth_sum;
-  logic [PARAM_BITS+1:0]      gain_sum;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -614,18 +665,43 @@ module upd_lane
       tile_m <= '0;
       vth_m <= '0;
       gain_m <= '0;
-      vth_sum <= '0;
-      gain_sum <= '0;
     end else if (advance) begin
       valid_m <= merge;
       keep_m <= &new_skip;
       tile_m <= tile_index;
       vth_m <= merged_vth;
       gain_m <= merged_gain;
-      vth_sum <= (PARAM_BITS+2)'(merged_vth[0]) + (PARAM_BITS+2)'(merged_vth[1])
-                 + (PARAM_BITS+2)'(merged_vth[2]) + (PARAM_BITS+2)'(merged_vth[3]) + (PARAM_BITS+2)'(2);
-      gain_sum <= (PARAM_BITS+2)'(merged_gain[0]) + (PARAM_BITS+2)'(merged_gain[1])
-                  + (PARAM_BITS+2)'(merged_gain[2]) + (PARAM_BITS+2)'(merged_gain[3]) + (PARAM_BITS+2)'(2);
+    end
+  end
+
+  // TILE BASES
+  logic                       valid_s;
+  logic                       keep_s;
+  logic [6:0]                 tile_s;
+  logic [3:0][PARAM_BITS-1:0] vth_s;
+  logic [3:0][PARAM_BITS-1:0] gain_s;
+  logic [PARAM_BITS+1:0]      vth_sum;
+  logic [PARAM_BITS+1:0]      gain_sum;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      valid_s <= 1'b0;
+      keep_s <= 1'b0;
+      tile_s <= '0;
+      vth_s <= '0;
+      gain_s <= '0;
+      vth_sum <= '0;
+      gain_sum <= '0;
+    end else if (advance) begin
+      valid_s <= valid_m;
+      keep_s <= keep_m;
+      tile_s <= tile_m;
+      vth_s <= vth_m;
+      gain_s <= gain_m;
+      vth_sum <= (PARAM_BITS+2)'(vth_m[0]) + (PARAM_BITS+2)'(vth_m[1])
+                 + (PARAM_BITS+2)'(vth_m[2]) + (PARAM_BITS+2)'(vth_m[3]) + (PARAM_BITS+2)'(2);
+      gain_sum <= (PARAM_BITS+2)'(gain_m[0]) + (PARAM_BITS+2)'(gain_m[1])
+                  + (PARAM_BITS+2)'(gain_m[2]) + (PARAM_BITS+2)'(gain_m[3]) + (PARAM_BITS+2)'(2);
     end
   end
 
@@ -654,8 +730,8 @@ module upd_lane
     tile_word[TILE_VTH_BASE_LSB +: 12] = vth_base;
     tile_word[TILE_GAIN_BASE_LSB +: 12] = gain_base;
     for (int i = 0; i < 4; i++) begin
-      tile_word[TILE_VTH_DELTA_LSB + 5 * i +: 5] = encode_delta(vth_m[i], vth_base);
-      tile_word[TILE_GAIN_DELTA_LSB + 5 * i +: 5] = encode_delta(gain_m[i], gain_base);
+      tile_word[TILE_VTH_DELTA_LSB + 5 * i +: 5] = encode_delta(vth_s[i], vth_base);
+      tile_word[TILE_GAIN_DELTA_LSB + 5 * i +: 5] = encode_delta(gain_s[i], gain_base);
     end
   end
 
@@ -665,7 +741,7 @@ module upd_lane
   logic                   tile_push;
   logic                   tile_queue_pop;
 
-  assign tile_push = advance && valid_m && !keep_m;
+  assign tile_push = advance && valid_s && !keep_s;
 
   // STALL
   // The stall is registered, so it is raised whenever the next cycle could
@@ -691,8 +767,8 @@ module upd_lane
   end
 
   always_comb begin
-    pipe_empty = !valid_e && !valid_p && !valid_d && !valid_t && !valid_r && !valid_g && !valid_v
-                 && !valid_m;
+    pipe_empty = !valid_e && !valid_p && !valid_d && !valid_t && !valid_c && !valid_r && !valid_g && !valid_v
+                 && !valid_m && !valid_s;
     for (int k = 0; k <= ROOT_STAGES; k++)
       pipe_empty = pipe_empty && !side_valid[k];
   end
@@ -872,7 +948,7 @@ module upd_lane
       if (tile_queue_pop)
         tile_queue[0] <= tile_queue[1];
       if (tile_push)
-        tile_queue[tile_queue_count - 2'(tile_queue_pop)] <= {tile_m, tile_word};
+        tile_queue[tile_queue_count - 2'(tile_queue_pop)] <= {tile_s, tile_word};
       tile_queue_count <= tile_queue_next;
     end
   end

@@ -11,6 +11,9 @@ module tb_upd;
   localparam int GAIN_TIMEOUT = 2000;
   localparam int LANE_TIMEOUT = 20000;
   localparam int TAIL_LIMIT = 60;
+  localparam int STATE_WRITE_LATENCY = 13;   // from the cycle accepting column 1
+  localparam int TILE_WRITE_LATENCY = 19;    // from the cycle accepting column 3
+  localparam int DONE_LATENCY = 21;          // from the cycle accepting column 479
 
   // CLOCK AND RESET
   logic clk = 1'b0;
@@ -170,6 +173,34 @@ module tb_upd;
     end
   end
 
+  // LATENCIES
+  // First write requests and bat_done, in cycles after the cycle that accepts
+  // the column. Only a batch whose every request is granted is checked.
+  int accept_1 = -1;
+  int accept_3 = -1;
+  int accept_last = -1;
+  int state_write = -1;
+  int tile_write = -1;
+
+  always @(posedge clk) begin
+    if (bat_start) begin
+      accept_1 <= -1;
+      accept_3 <= -1;
+      state_write <= -1;
+      tile_write <= -1;
+    end
+    if (smp_valid && smp_ready && smp_col == 9'd1)
+      accept_1 <= cycle;
+    if (smp_valid && smp_ready && smp_col == 9'd3)
+      accept_3 <= cycle;
+    if (smp_valid && smp_ready && smp_col == 9'd479)
+      accept_last <= cycle;
+    if (st_req && st_we && state_write < 0)
+      state_write <= cycle;
+    if (tu_req && tu_we && tile_write < 0)
+      tile_write <= cycle;
+  end
+
   // VECTORS
   string       directory;
   logic [95:0] gain_data [1 + 5 * GAIN_CASES_MAX];
@@ -315,6 +346,14 @@ module tb_upd;
       end
       if (cycle - accepted_cycle > TAIL_LIMIT) begin
         $error("tb: bat_done %0d cycles after the last sample", cycle - accepted_cycle);
+        errors++;
+      end
+      $display("tb: batch %0d latencies: state write %0d, tile write %0d, done %0d cycles",
+               index, state_write - accept_1, tile_write - accept_3, cycle - accept_last);
+      if (state_write - accept_1 != STATE_WRITE_LATENCY || tile_write - accept_3 != TILE_WRITE_LATENCY
+          || cycle - accept_last != DONE_LATENCY) begin
+        $error("tb: latencies differ from %0d, %0d and %0d", STATE_WRITE_LATENCY, TILE_WRITE_LATENCY,
+               DONE_LATENCY);
         errors++;
       end
     end
