@@ -38,6 +38,42 @@ write 181 beats over an AXI port that prefetch already uses for 47% of its read
 cycles. With read latencies of about 50 cycles the batch retires in about
 1,300 cycles, which leaves a third of the 2,000-cycle target in hand.
 
+Size and update lanes
+---------------------
+
+The first synthesis of the full RTL (run r01) gave 53,692 cells and 8,557
+flops with one update lane, against the 32,000 planned. The update lane alone
+is 20,947 cells against an estimate of 11,000, because it holds about 2,200
+pipeline flops with stall muxes, six multipliers and two 17-step square roots.
+The pixel path is 12,200 against 7,300, mostly because each tile decoder holds
+three tiles ahead of the pixels. A second lane would add about 21,000 cells
+and move the count further from 32,000, so ``UPDATE_LANES`` is 1 and the planned
+size is corrected to the measured one. The lock's ceiling of 64,000 cells and
+sign-off's bar of 1.5 times that are met. Nothing was cut or added to reach a
+size.
+
+=====================  ========  ===============
+unit                   estimate  synthesized (r01)
+=====================  ========  ===============
+``upd_lane``           11,000    20,947
+``inv_lane`` x4        6,000     7,347
+``tile_dec`` x4        1,000     5,078
+``rls_gain``           1,500     3,060
+``axi_mst``            2,000     2,631
+``ram_port`` x12       2,400     4,651
+``prefetch``           600       2,065
+``writeback``          600       2,106
+``batch_ctl``          500       1,823
+``apb_regs``           1,200     814
+``slot_mgr``           2,000     693
+``pix_in``             300       341
+``tap_ctl``            600       251
+``mbist``              1,000     247
+``clk_rst``            200       105
+top-level glue                   1,533
+total                  about 31,000  53,692
+=====================  ========  ===============
+
 Pipeline and latency
 --------------------
 
@@ -100,16 +136,17 @@ Channel width
 ~~~~~~~~~~~~~
 
 Each macro takes one write data bus (64), one read data bus (64), one address
-(8), three enables and its BIST controls (about 15 after the per-macro BIST
-data registers) across the channel mouth. Write data and requests are selected
-before the mouth, so two macros bring about 310 nets. The channel runs east to
-west, so these nets cross the mouth on the horizontal layers Metal3 and Metal5
-at a 0.42 um pitch. A channel of height h offers 2 h / 0.42 tracks, less the
-Metal5 straps. With straps taking a quarter of Metal5, 310 nets at 70% need
-310 / 0.7 = 443 tracks, so h = 443 x 0.42 / 1.75 = 106 um. We take 130 um,
-which leaves room for the capture registers and address drivers that sit in
-the channel beside the pins, and gives 57% use. Partial placement blockages at
-each mouth keep the placer's density there at half, to leave routing room.
+(8), three enables and its BIST controls across the channel mouth. Write data
+and requests are selected before the mouth, so two macros bring about 310
+nets. The channel runs east to west, so these nets cross the mouth on the
+horizontal layers Metal3 and Metal5 at a 0.42 um pitch. A channel of height h
+offers 2 h / 0.42 tracks, less the share of Metal5 that the straps take. The
+floorplan script counts the nets of each pair of macros in the synthesized
+netlist and sizes the channel so that they fill at most 70% of the tracks left.
+In run r02 each mouth carried 325 nets, which gave a channel of 113 um against
+the 130 um first estimated. The capture registers and address drivers stand in
+the channel beside the pins. Partial placement blockages at each mouth keep
+the placer's density there at half, to leave routing room.
 
 Outline
 ~~~~~~~
@@ -119,9 +156,12 @@ area, over the core area, on the routed layout. The core is sized from the
 expected routed cell area, which is the synthesized area plus 14.5 um2 a flop
 for the scan swap plus 20% for the clock tree, repair and hold buffers. With
 the macros' 1.118 mm2 at 53%, the core is (routed cell area + 1.118 mm2) /
-0.53. The die then follows from the 3:2 ratio and a margin of about 30 um on
-each side for pins and the supply ring. The measured figures are in the README
-and in runs/.
+0.53. The die then follows from the 3:2 ratio and a margin of 30 um on each
+side for pins and the supply ring. With 840,800 um2 synthesized and 8,557
+flops (run r02), the core is 2,540 x 1,693 um and the die about 2,600 x 1,754
+um, against the 2,400 x 1,600 um of the first estimate. The band through the
+middle is 739 um high and the central column 971 um wide. The outline is
+frozen with the RTL.
 
 Pins
 ~~~~
