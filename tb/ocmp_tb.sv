@@ -436,12 +436,16 @@ module ocmp_tb;
   task automatic finish_run();
     int total;
     total = all_errors();
+    // Verilator carries on past $finish to the end of the task, so the
+    // failing branch must not follow it.
     if (total == 0) begin
       $display("BENCH PASS");
       $finish;
     end
-    $display("BENCH FAIL: %0d errors in run %s", total, test);
-    $fatal(1, "run %s failed", test);
+    else begin
+      $display("BENCH FAIL: %0d errors in run %s", total, test);
+      $fatal(1, "run %s failed", test);
+    end
   endtask
 
   always @(posedge clk) begin
