@@ -436,7 +436,7 @@ module ocmp_tb;
   task automatic finish_run();
     int total;
     total = all_errors();
-    // Verilator carries on past $finish to the end of the task, so the
+    // A simulator may carry on past $finish to the end of the task, so the
     // failing branch must not follow it.
     if (total == 0) begin
       $display("BENCH PASS");
