@@ -257,12 +257,15 @@ module batch_ctl
   logic [9:0]   gv2;
   logic         bf_req_q;
   logic         hw_req_q;
+  logic         fetched;            // every beat of the fetch is in the SRAMs
+  logic         gained;             // gains of the batch are ready
   logic [1:0]   rot;                // next state SRAM, one lane
   logic [1:0]   rot_hi;             // next state SRAM of each lane, two lanes
 
   logic         u_held;
   logic         wb_same;
   logic [L-1:0] lane_ok;
+  logic [L-1:0] lane_idle;
   logic [L-1:0][1:0] lane_next_sram;
   logic         open_go;
   logic         open_lane;
@@ -285,7 +288,11 @@ module batch_ctl
       end else begin
         lane_next_sram[l] = {rot_hi[l], 1'(l)};
       end
-      lane_ok[l] = !busy[l] && !own[l] && dph[lane_next_sram[l]] == D_FREE;
+      // A lane that has taken its last sample can open the next batch while
+      // it still writes its results, since the batch starts only after the
+      // fetch and the gains. An idle lane is preferred.
+      lane_ok[l]   = !own[l] && dph[lane_next_sram[l]] == D_FREE;
+      lane_idle[l] = lane_ok[l] && !busy[l];
     end
     // The SRAM is picked in the loop, since open_lane can index past the end of
     // lane_next_sram when there is one lane.
@@ -293,6 +300,12 @@ module batch_ctl
     open_sram = lane_next_sram[0];
     for (int l = L - 1; l >= 0; l--) begin
       if (lane_ok[l]) begin
+        open_lane = 1'(l);
+        open_sram = lane_next_sram[l];
+      end
+    end
+    for (int l = L - 1; l >= 0; l--) begin
+      if (lane_idle[l]) begin
         open_lane = 1'(l);
         open_sram = lane_next_sram[l];
       end
@@ -352,6 +365,8 @@ module batch_ctl
       gv2          <= '0;
       bf_req_q     <= 1'b0;
       hw_req_q     <= 1'b0;
+      fetched      <= 1'b0;
+      gained       <= 1'b0;
       rot          <= '0;
       rot_hi       <= '0;
       dph          <= {4{D_FREE}};
@@ -405,14 +420,15 @@ module batch_ctl
             end
           end
         end
+        // The header is fetched first, so the gains are computed while the
+        // state and tiles arrive. A drain lets both finish before the batch
+        // is dropped.
         O_FETCH: begin
-          if (bf_done) begin
-            bf_req_q <= 1'b0;
-            if (drain) begin
-              ost         <= O_IDLE;
-              dph[o_sram] <= D_FREE;
-            end else begin
-              ost          <= O_GAIN;
+          if (hdr_valid) begin
+            ost     <= O_GAIN;
+            fetched <= 1'b0;
+            gained  <= drain;
+            if (!drain) begin
               gain_start_q <= 1'b1;
               gv1          <= cfg_v1;
               gv2          <= cfg_v2;
@@ -420,7 +436,14 @@ module batch_ctl
           end
         end
         O_GAIN: begin
+          if (bf_done) begin
+            bf_req_q <= 1'b0;
+            fetched  <= 1'b1;
+          end
           if (gain_done && !gain_start_q) begin
+            gained <= 1'b1;
+          end
+          if (fetched && gained) begin
             if (drain) begin
               ost         <= O_IDLE;
               dph[o_sram] <= D_FREE;
@@ -442,10 +465,11 @@ module batch_ctl
           end
         end
         default: begin
-          ost <= O_IDLE;
           if (drain) begin
+            ost         <= O_IDLE;
             dph[o_sram] <= D_FREE;
-          end else begin
+          end else if (!busy[o_lane]) begin
+            ost                 <= O_IDLE;
             dph[o_sram]         <= D_RUN;
             bat_start_q[o_lane] <= 1'b1;
             busy[o_lane]        <= 1'b1;
@@ -595,6 +619,8 @@ module batch_ctl
       end
       assert (!(gain_done && ost != O_GAIN))
         else $error("gain done outside a batch start");
+      assert (!(bf_done && ost != O_GAIN))
+        else $error("fetch done before its header");
       assert (!(hdr_valid && ost != O_FETCH))
         else $error("header outside a batch fetch");
       assert (!(wb_retire && dph[wb_cur] != D_WB))

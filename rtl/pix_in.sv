@@ -40,8 +40,11 @@ module pix_in #(
   logic        line_closed;   // line ended or drained, lanes not yet reported empty
   logic        await_line;    // no line ready in the lanes since the last one ended
   logic [3:0]  flush;         // cycles until the lanes are empty
+  logic        stop;          // display disabled or drained
+  logic        enable_q;
 
   assign accept = pix_valid && pix_ready;
+  assign stop   = drain || !cfg_enable;
 
   // INPUT REGISTER
   always_ff @(posedge clk or negedge rst_n) begin
@@ -74,7 +77,8 @@ module pix_in #(
 
   // COLUMN AND LINE COUNT
   // The count follows accepted pixels only. A misplaced sof or eol is
-  // reported but does not move it. A drain restarts it at the top of a frame.
+  // reported but does not move it. A drain or a disable restarts it at the
+  // top of a frame, since the display then starts again at line 0.
   // The compares are registered to keep the port inputs off them, and
   // last_line may lag a line change by a cycle, as it is used 480 accepts later.
   always_ff @(posedge clk or negedge rst_n) begin
@@ -85,7 +89,7 @@ module pix_in #(
       last_line <= 1'b0;
     end else begin
       last_line <= (line == cfg_num_lines - 12'd1);
-      if (drain) begin
+      if (stop) begin
         column   <= '0;
         last_col <= 1'b0;
         line     <= '0;
@@ -102,8 +106,8 @@ module pix_in #(
   // PORT READY
   // The lanes lower lane_ready a cycle or two after the last column, so the
   // port closes on its own count and opens again only after lane_ready has
-  // been seen low. A drain closes it the same way, so that a line cut short
-  // is never resumed from the tiles still held in the lanes.
+  // been seen low. A drain or a disable closes it the same way, so that a
+  // line cut short is never resumed from the tiles still held in the lanes.
   logic line_closed_next;
 
   assign line_closed_next = (accept && last_col) || (line_closed && lane_ready);
@@ -114,8 +118,8 @@ module pix_in #(
       await_line  <= 1'b1;
       pix_ready   <= 1'b0;
     end else begin
-      line_closed <= line_closed_next || drain;
-      if (drain || (accept && last_col)) begin
+      line_closed <= line_closed_next || stop;
+      if (stop || (accept && last_col)) begin
         await_line <= 1'b1;
       end else if (lane_ready && !line_closed) begin
         await_line <= 1'b0;
@@ -127,13 +131,17 @@ module pix_in #(
   // WAKE AND IDLE
   // The pixel clock runs from the cycle of an accept until the code register
   // has returned to invalid, and while the lanes wait for the next line so
-  // that they see disp_go and fetch its first tiles.
+  // that they see disp_go and fetch its first tiles. A disable also runs it
+  // for a flush, so that reads the lanes have in flight settle before the
+  // clock stops.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       flush    <= '0;
       pix_idle <= 1'b1;
+      enable_q <= 1'b0;
     end else begin
-      if (px_valid) begin
+      enable_q <= cfg_enable;
+      if (px_valid || (enable_q && !cfg_enable)) begin
         flush <= 4'(PIPE_DEPTH);
       end else if (flush != 4'd0) begin
         flush <= flush - 4'd1;

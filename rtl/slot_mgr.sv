@@ -127,6 +127,7 @@ module slot_mgr
   // ROLE TABLE
   logic [3:0][3:0][1:0] slot_of;     // [color][role]
   logic [3:0]           d_full;
+  logic [3:0]           d_kept;      // displayed slot still holds the line shown before a disable
   logic [3:0][1:0]      p_state;
   logic [3:0][11:0]     p_line_q;
   logic [3:0]           w_busy_q;
@@ -162,6 +163,7 @@ module slot_mgr
         slot_of[c][ROLE_WB]   <= 2'd3;
       end
       d_full      <= '0;
+      d_kept      <= '0;
       p_state     <= '0;
       p_line_q    <= '0;
       w_busy_q    <= '0;
@@ -179,7 +181,14 @@ module slot_mgr
       conv_done_q <= |conv_fire;
 
       // DISPLAY SLOTS
+      // Pixels taken just before a disable still read the displayed slot,
+      // which keeps its line until the display is enabled again.
       for (int c = 0; c < 4; c++) begin
+        if (bist_clear || cfg_enable) begin
+          d_kept[c] <= 1'b0;
+        end else if (d_full[c]) begin
+          d_kept[c] <= 1'b1;
+        end
         if (bist_clear || !cfg_enable) begin
           d_full[c]  <= 1'b0;
           p_state[c] <= P_EMPTY;
@@ -265,9 +274,16 @@ module slot_mgr
   end
 
   // TILE SRAM ARBITRATION
+  localparam int UP_WAIT = 1;       // cycles the update lane waits for a fill at most
+  localparam int WR_WAIT = 2;       // cycles the write-back waits for a fill at most
+
   logic [7:0]      req_disp;
   logic [7:0]      req_up;
   logic [7:0][1:0] rr_last;         // 0 update, 1 write-back, 2 copy
+  logic [7:0][1:0] up_wait;         // cycles the update lane has waited
+  logic [7:0][1:0] wr_wait;         // cycles the write-back has waited
+  logic [7:0]      up_first;
+  logic [7:0]      wr_first;
   logic [7:0]      g_disp;
   logic [7:0]      g_fill;
   logic [7:0]      g_cw;
@@ -327,12 +343,20 @@ module slot_mgr
         end
       endcase
 
+      // A prefetch fills its color's SRAMs in most cycles, so the update lane
+      // and the write-back go ahead of a fill once they have waited UP_WAIT
+      // and WR_WAIT cycles. This keeps them moving while their color is
+      // prefetched, at a cost to the prefetch that its schedule absorbs.
+      // The waits are registered, and a waiting lane or write-back holds its
+      // request, so the fill sees no path from the request of this cycle.
+      up_first[m] = up_wait[m] == 2'(UP_WAIT);
+      wr_first[m] = wr_wait[m] == 2'(WR_WAIT) && !up_first[m];
       g_disp[m] = req_disp[m];
-      g_fill[m] = !req_disp[m] && fl_req[m];
-      g_cw[m]   = !req_disp[m] && !fl_req[m] && cw_req[m];
-      c3        = !req_disp[m] && !fl_req[m] && !cw_req[m];
-      g_up[m]   = c3 && pick_up;
-      g_wr[m]   = c3 && pick_wr;
+      g_fill[m] = !req_disp[m] && fl_req[m] && !up_first[m] && !wr_first[m];
+      g_cw[m]   = !req_disp[m] && !fl_req[m] && cw_req[m] && !up_first[m] && !wr_first[m];
+      c3        = !req_disp[m] && !fl_req[m] && !cw_req[m] && !up_first[m] && !wr_first[m];
+      g_up[m]   = (!req_disp[m] && up_first[m] && req_up[m]) || (c3 && pick_up);
+      g_wr[m]   = (!req_disp[m] && wr_first[m] && wr_req[m]) || (c3 && pick_wr);
       g_cr[m]   = c3 && pick_cr;
 
       tile_addr[m] = ({8{g_disp[m]}} & {slot_of[c][ROLE_DISP], rd_word[c]})
@@ -383,13 +407,25 @@ module slot_mgr
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      rr_last <= '0;
-      src1    <= '0;
-      src2    <= '0;
+      rr_last  <= '0;
+      up_wait  <= '0;
+      wr_wait  <= '0;
+      src1     <= '0;
+      src2     <= '0;
     end else begin
       src1 <= rcode;
       src2 <= src1;
       for (int m = 0; m < 8; m++) begin
+        if (req_up[m] && !g_up[m]) begin
+          up_wait[m] <= up_wait[m] == 2'(UP_WAIT) ? up_wait[m] : up_wait[m] + 2'd1;
+        end else begin
+          up_wait[m] <= 2'd0;
+        end
+        if (wr_req[m] && !g_wr[m]) begin
+          wr_wait[m] <= wr_wait[m] == 2'(WR_WAIT) ? wr_wait[m] : wr_wait[m] + 2'd1;
+        end else begin
+          wr_wait[m] <= 2'd0;
+        end
         if (g_up[m]) begin
           rr_last[m] <= 2'd0;
         end else if (g_wr[m]) begin
@@ -528,9 +564,9 @@ module slot_mgr
                 && slot_of[c][0] != slot_of[c][3] && slot_of[c][1] != slot_of[c][2]
                 && slot_of[c][1] != slot_of[c][3] && slot_of[c][2] != slot_of[c][3])
           else $error("slot roles of color %0d are not a permutation", c);
-        assert (!(rd_req[c] && !d_full[c]))
+        assert (!(rd_req[c] && !d_full[c] && !d_kept[c]))
           else $error("display read of color %0d with no displayed line", c);
-        assert (!(line_end && !d_full[c]))
+        assert (!(line_end && !d_full[c] && !d_kept[c]))
           else $error("line end while color %0d shows no line", c);
         assert (!(pf_begin && pf_color == c[1:0] && p_state[c] != P_EMPTY))
           else $error("prefetch begins into a full prefetched slot of color %0d", c);
@@ -542,8 +578,8 @@ module slot_mgr
           else $error("two grants on tile SRAM %0d", m);
         assert (!(fl_req[m] && !fl_uslot && !(p_state[m/2] == P_DRAM)))
           else $error("fill write of tile SRAM %0d outside a prefetch", m);
-        assert (!(cw_req[m] && p_state[m/2] != P_COPY && cfg_enable))
-          else $error("copy write of tile SRAM %0d outside a copy", m);
+        assert (!(cw_req[m] && p_state[m/2] != P_COPY && p_state[m/2] != P_DRAM && cfg_enable))
+          else $error("copy port write of tile SRAM %0d outside a prefetch", m);
         assert (!((wr_req[m] || cr_req[m]) && !w_busy_q[m/2]))
           else $error("read of a free writing-back slot on tile SRAM %0d", m);
         assert (one_or_none(8'(up_lane[m])))

@@ -51,8 +51,35 @@ module writeback
   output logic                 wake
 );
 
-  localparam int NUM_BEATS  = STATE_BEATS + TILE_BEATS;   // 181
-  localparam int NUM_BURSTS = 12;                         // 8 state, 4 tile
+  // BURSTS
+  // State and tile bursts of 16 beats go out as S0 T0 S1 T1 S2 T2 S3 T3 S4 S5
+  // S6 S7, the last state burst 9 beats long and ending with the header, the
+  // last tile burst 12. The state SRAM gives half a beat a cycle and the tile
+  // SRAMs a beat, so each has its own read engine and queue, and the state
+  // reads, which set the pace, run on while a tile burst is sent. Shorter
+  // bursts would keep the state reads busier, but a fabric that limits the
+  // writes in flight and takes an address only beside write data can then
+  // be left with addresses after the last data beat.
+  localparam int NUM_BURSTS  = 12;
+  localparam int STATE_DEPTH = 4;
+  localparam int TILE_DEPTH  = 4;
+  localparam int SP = $clog2(STATE_DEPTH);
+  localparam int TP = $clog2(TILE_DEPTH);
+
+  function automatic logic is_tile(input logic [3:0] index);
+    return index < 4'd8 && index[0];
+  endfunction
+
+  function automatic logic [2:0] burst_number(input logic [3:0] index);
+    return index < 4'd8 ? {1'b0, index[2:1]} : 3'(index - 4'd4);
+  endfunction
+
+  function automatic logic [3:0] last_beat(input logic [3:0] index);
+    if (is_tile(index)) begin
+      return burst_number(index) == 3'd3 ? 4'd11 : 4'd15;
+    end
+    return burst_number(index) == 3'd7 ? 4'd8 : 4'd15;
+  endfunction
 
   typedef enum logic [1:0] {
     S_IDLE,
@@ -68,104 +95,109 @@ module writeback
   logic        ack_q;
   logic        retire_q;
   logic        hold;
+  logic        start;
+  logic        reading;
 
   logic [3:0]  aw_idx;
+  logic [2:0]  aw_number;
   logic [3:0]  b_cnt;
-  logic [7:0]  rb;              // beat being read
-  logic        rb_active;
-  logic        rb_tag;          // buffer entry of that beat
-  logic        rb_sub;          // state beat: high half next
-  logic [1:0]  rb_tpend;        // tile beat: halves still to read
-  logic        rb_is_state;
-  logic [5:0]  rb_tile;
-  logic        rb_last;
-  logic        rb_issue_done;
-  logic        rb_start;
-  logic        rb_last_next;
+  logic [3:0]  w_idx;
+  logic [3:0]  w_beat;
+  logic        w_tile;
+  logic        w_fire;
 
-  // two-entry beat buffer
-  logic [1:0]        e_alloc;
-  logic [1:0][1:0]   e_hv;
-  logic [1:0]        e_last;
-  logic [1:0][127:0] e_data;
-  logic              e_head;
-  logic              e_tail;
-  logic              pop;
+  // state engine and queue
+  logic [6:0]    s_beat;        // beat being read or next to read, 121 when done
+  logic          s_act;
+  logic          s_half;        // high word of s_beat is read
+  logic [6:0]    s_next;
+  logic          s_start;
+  logic          s_pop;
+  logic [SP-1:0] s_cur;         // entry of s_beat
+  logic [SP-1:0] s_wp;
+  logic [SP-1:0] s_rd;
+  logic [SP:0]   s_used;
+  logic [STATE_DEPTH-1:0][1:0]   s_hv;
+  logic [STATE_DEPTH-1:0][127:0] s_data;
+
+  // tile engine and queue
+  logic [5:0]    t_beat;        // beat being read or next to read, 60 when done
+  logic          t_act;
+  logic [1:0]    t_pend;        // halves still to read
+  logic [1:0]    t_gnt;
+  logic          t_done;
+  logic [5:0]    t_next;
+  logic          t_start;
+  logic          t_pop;
+  logic [TP-1:0] t_cur;
+  logic [TP-1:0] t_wp;
+  logic [TP-1:0] t_rd;
+  logic [TP:0]   t_used;
+  logic [TILE_DEPTH-1:0][1:0]   t_hv;
+  logic [TILE_DEPTH-1:0][127:0] t_data;
 
   // read return tags, two cycles deep
-  logic [1:0]        s_tag_v;
-  logic [1:0]        s_tag_e;
-  logic [1:0]        s_tag_h;
-  logic [1:0][1:0]   t_tag_v;   // [stage][parity]
-  logic [1:0][1:0]   t_tag_e;
+  logic [1:0]         s_tag_v;
+  logic [1:0][SP-1:0] s_tag_e;
+  logic [1:0]         s_tag_h;
+  logic [1:0][1:0]    t_tag_v;  // [stage][parity]
+  logic [1:0][TP-1:0] t_tag_e;
 
-  assign hold = p_fill_dram[color_q] && p_line[color_q] == line_q;
+  assign hold    = p_fill_dram[color_q] && p_line[color_q] == line_q;
+  assign start   = state == S_IDLE && wb_req && !ack_q;
+  assign reading = state != S_IDLE;
 
-  // BEAT READS
-  assign rb_is_state = rb < 8'(STATE_BEATS);
-  assign rb_tile     = 6'(rb - 8'(STATE_BEATS));
+  // STATE READS
+  // The SRAM reads may start while the first write still waits for a prefetch.
+  assign s_next  = (s_act && s_half) ? s_beat + 7'd1 : s_beat;
+  assign s_start = reading && (!s_act || s_half) && s_next != 7'(STATE_BEATS)
+                   && s_used != (SP+1)'(STATE_DEPTH);
 
-  always_comb begin
-    if (rb < 8'd112) begin
-      rb_last = rb[3:0] == 4'd15;
-    end else if (rb_is_state) begin
-      rb_last = rb == 8'(STATE_BEATS - 1);
-    end else begin
-      rb_last = rb_tile[3:0] == 4'd15 || rb_tile == 6'(TILE_BEATS - 1);
-    end
-  end
+  assign sr_req  = s_act;
+  assign sr_sram = sram_q;
+  assign sr_addr = (s_beat == 7'(STATE_BEATS - 1) && !skipped_q) ? {7'(STATE_BEATS), s_half}
+                                                                : {s_beat, s_half};
+
+  // TILE READS
+  assign t_gnt[0] = wr_gnt[{color_q, 1'b0}];
+  assign t_gnt[1] = wr_gnt[{color_q, 1'b1}];
+  assign t_done   = t_act && (t_pend & ~t_gnt) == 2'b00;
+  assign t_next   = t_done ? t_beat + 6'd1 : t_beat;
+  assign t_start  = reading && (!t_act || t_done) && t_next != 6'(TILE_BEATS)
+                    && t_used != (TP+1)'(TILE_DEPTH);
 
   always_comb begin
     for (int m = 0; m < 8; m++) begin
-      wr_req[m] = rb_active && !rb_is_state && color_q == m[2:1] && rb_tpend[m%2];
+      wr_req[m] = t_act && color_q == m[2:1] && t_pend[m%2];
     end
   end
 
-  assign wr_word = rb_tile;
-  assign sr_req  = rb_active && rb_is_state;
-  assign sr_sram = sram_q;
-
-  always_comb begin
-    if (rb == 8'(STATE_BEATS - 1)) begin
-      sr_addr = (skipped_q ? 8'd240 : 8'd242) + {7'd0, rb_sub};
-    end else begin
-      sr_addr = {rb[6:0], rb_sub};
-    end
-  end
-
-  logic [1:0] t_gnt;
-  assign t_gnt[0] = wr_gnt[{color_q, 1'b0}];
-  assign t_gnt[1] = wr_gnt[{color_q, 1'b1}];
-
-  assign rb_issue_done = rb_active && (rb_is_state ? rb_sub : (rb_tpend & ~t_gnt) == 2'b00);
-  assign rb_start      = state == S_RUN
-                         && ((!rb_active && rb != 8'(NUM_BEATS))
-                             || (rb_issue_done && rb != 8'(NUM_BEATS - 1)))
-                         && (!e_alloc[e_tail] || (pop && e_tail == e_head));
-
-  assign pop       = e_alloc[e_head] && e_hv[e_head] == 2'b11 && wq_ready;
-  assign wq_valid  = e_alloc[e_head] && e_hv[e_head] == 2'b11;
-  assign wq_data   = e_data[e_head];
-  assign wq_last   = e_last[e_head];
+  assign wr_word = t_beat;
 
   // AW REQUESTS
-  logic [2:0] aw_state_burst;
-  logic [1:0] aw_tile_burst;
-  assign aw_state_burst = aw_idx[2:0];
-  assign aw_tile_burst  = aw_idx[1:0];
+  assign aw_number = burst_number(aw_idx);
   assign awq_valid = state == S_RUN && aw_idx != 4'(NUM_BURSTS);
 
   always_comb begin
-    if (aw_idx < 4'd8) begin
-      awq_id   = AWID_STATE;
-      awq_addr = {cfg_state_base[31:11] + {7'd0, line_q, color_q}, aw_state_burst, 8'h00};
-      awq_len  = aw_state_burst == 3'd7 ? 8'd8 : 8'd15;
-    end else begin
+    if (is_tile(aw_idx)) begin
       awq_id   = AWID_TILES;
-      awq_addr = {cfg_tile_base[31:12] + {8'd0, line_q}, color_q, aw_tile_burst, 8'h00};
-      awq_len  = aw_tile_burst == 2'd3 ? 8'd11 : 8'd15;
+      awq_addr = {cfg_tile_base[31:12] + {8'd0, line_q}, color_q, aw_number[1:0], 8'h00};
+    end else begin
+      awq_id   = AWID_STATE;
+      awq_addr = {cfg_state_base[31:11] + {7'd0, line_q, color_q}, aw_number, 8'h00};
     end
+    awq_len = {4'd0, last_beat(aw_idx)};
   end
+
+  // W BEATS
+  assign w_tile   = is_tile(w_idx);
+  assign wq_valid = state == S_RUN && w_idx != 4'(NUM_BURSTS)
+                    && (w_tile ? t_hv[t_rd] == 2'b11 : s_hv[s_rd] == 2'b11);
+  assign wq_data  = w_tile ? t_data[t_rd] : s_data[s_rd];
+  assign wq_last  = w_beat == last_beat(w_idx);
+  assign w_fire   = wq_valid && wq_ready;
+  assign s_pop    = w_fire && !w_tile;
+  assign t_pop    = w_fire && w_tile;
 
   // SEQUENCE
   always_ff @(posedge clk or negedge rst_n) begin
@@ -179,16 +211,24 @@ module writeback
       retire_q  <= 1'b0;
       aw_idx    <= '0;
       b_cnt     <= '0;
-      rb        <= '0;
-      rb_active <= 1'b0;
-      rb_tag    <= 1'b0;
-      rb_sub    <= 1'b0;
-      rb_tpend  <= '0;
-      e_alloc   <= '0;
-      e_hv      <= '0;
-      e_last    <= '0;
-      e_head    <= 1'b0;
-      e_tail    <= 1'b0;
+      w_idx     <= '0;
+      w_beat    <= '0;
+      s_beat    <= '0;
+      s_act     <= 1'b0;
+      s_half    <= 1'b0;
+      s_cur     <= '0;
+      s_wp      <= '0;
+      s_rd      <= '0;
+      s_used    <= '0;
+      s_hv      <= '0;
+      t_beat    <= '0;
+      t_act     <= 1'b0;
+      t_pend    <= '0;
+      t_cur     <= '0;
+      t_wp      <= '0;
+      t_rd      <= '0;
+      t_used    <= '0;
+      t_hv      <= '0;
       s_tag_v   <= '0;
       s_tag_e   <= '0;
       s_tag_h   <= '0;
@@ -200,16 +240,13 @@ module writeback
 
       case (state)
         S_IDLE: begin
-          if (wb_req && !ack_q) begin
+          if (start) begin
             state     <= S_HOLD;
             line_q    <= wb_line;
             color_q   <= wb_color;
             sram_q    <= wb_sram;
             skipped_q <= wb_skipped;
             ack_q     <= 1'b1;
-            aw_idx    <= '0;
-            b_cnt     <= '0;
-            rb        <= '0;
           end
         end
         S_HOLD: begin
@@ -232,96 +269,121 @@ module writeback
         end
       endcase
 
-      // read issue
-      if (rb_active) begin
-        if (rb_is_state) begin
-          rb_sub <= 1'b1;
+      // W bursts
+      if (w_fire) begin
+        if (wq_last) begin
+          w_idx  <= w_idx + 4'd1;
+          w_beat <= '0;
         end else begin
-          rb_tpend <= rb_tpend & ~t_gnt;
+          w_beat <= w_beat + 4'd1;
         end
       end
-      if (rb_issue_done) begin
-        rb_active <= 1'b0;
-        rb        <= rb + 8'd1;
+
+      // state engine
+      if (s_start) begin
+        s_act  <= 1'b1;
+        s_half <= 1'b0;
+        s_beat <= s_next;
+        s_cur  <= s_wp;
+        s_wp   <= s_wp + 1'b1;
+      end else if (s_act && s_half) begin
+        s_act  <= 1'b0;
+        s_beat <= s_next;
+      end else if (s_act) begin
+        s_half <= 1'b1;
       end
-      if (rb_start) begin
-        rb_active        <= 1'b1;
-        rb_tag           <= e_tail;
-        rb_sub           <= 1'b0;
-        rb_tpend         <= 2'b11;
-        e_tail           <= !e_tail;
+      if (s_pop) begin
+        s_rd <= s_rd + 1'b1;
       end
+      s_used <= s_used + (SP+1)'(s_start) - (SP+1)'(s_pop);
+
+      // tile engine
+      if (t_start) begin
+        t_act  <= 1'b1;
+        t_pend <= 2'b11;
+        t_beat <= t_next;
+        t_cur  <= t_wp;
+        t_wp   <= t_wp + 1'b1;
+      end else if (t_done) begin
+        t_act  <= 1'b0;
+        t_beat <= t_next;
+      end else if (t_act) begin
+        t_pend <= t_pend & ~t_gnt;
+      end
+      if (t_pop) begin
+        t_rd <= t_rd + 1'b1;
+      end
+      t_used <= t_used + (TP+1)'(t_start) - (TP+1)'(t_pop);
 
       // return tags
       s_tag_v[0] <= sr_req;
-      s_tag_e[0] <= rb_tag;
-      s_tag_h[0] <= rb_sub;
+      s_tag_e[0] <= s_cur;
+      s_tag_h[0] <= s_half;
       s_tag_v[1] <= s_tag_v[0];
       s_tag_e[1] <= s_tag_e[0];
       s_tag_h[1] <= s_tag_h[0];
-      t_tag_v[0] <= rb_active && !rb_is_state ? rb_tpend & t_gnt : 2'b00;
-      t_tag_e[0] <= {rb_tag, rb_tag};
+      t_tag_v[0] <= t_act ? t_pend & t_gnt : 2'b00;
+      t_tag_e[0] <= t_cur;
       t_tag_v[1] <= t_tag_v[0];
       t_tag_e[1] <= t_tag_e[0];
 
-      // buffer entries
-      for (int e = 0; e < 2; e++) begin
-        if (pop && e_head == 1'(e)) begin
-          e_alloc[e] <= 1'b0;
+      // queue entries
+      for (int e = 0; e < STATE_DEPTH; e++) begin
+        if (s_pop && s_rd == SP'(e)) begin
+          s_hv[e] <= 2'b00;
         end
-        if (s_tag_v[1] && s_tag_e[1] == 1'(e)) begin
-          e_hv[e][s_tag_h[1]] <= 1'b1;
+        if (s_tag_v[1] && s_tag_e[1] == SP'(e)) begin
+          s_hv[e][s_tag_h[1]] <= 1'b1;
+        end
+      end
+      for (int e = 0; e < TILE_DEPTH; e++) begin
+        if (t_pop && t_rd == TP'(e)) begin
+          t_hv[e] <= 2'b00;
         end
         for (int p = 0; p < 2; p++) begin
-          if (t_tag_v[1][p] && t_tag_e[1][p] == 1'(e)) begin
-            e_hv[e][p] <= 1'b1;
+          if (t_tag_v[1][p] && t_tag_e[1] == TP'(e)) begin
+            t_hv[e][p] <= 1'b1;
           end
         end
-        if (rb_start && e_tail == 1'(e)) begin
-          e_alloc[e] <= 1'b1;
-          e_hv[e]    <= 2'b00;
-          e_last[e]  <= rb_issue_done ? rb_last_next : rb_last;
-        end
-      end
-      if (pop) begin
-        e_head <= !e_head;
       end
 
-      if (state == S_IDLE) begin
-        rb_active <= 1'b0;
+      // a new batch starts from empty queues
+      if (start) begin
+        aw_idx <= '0;
+        b_cnt  <= '0;
+        w_idx  <= '0;
+        w_beat <= '0;
+        s_beat <= '0;
+        s_act  <= 1'b0;
+        s_half <= 1'b0;
+        s_wp   <= '0;
+        s_rd   <= '0;
+        s_used <= '0;
+        t_beat <= '0;
+        t_act  <= 1'b0;
+        t_wp   <= '0;
+        t_rd   <= '0;
+        t_used <= '0;
       end
-    end
-  end
-
-  // last flag of the beat after the current one
-  always_comb begin
-    logic [7:0] nb;
-    logic [5:0] nt;
-    nb = rb + 8'd1;
-    nt = 6'(nb - 8'(STATE_BEATS));
-    if (nb < 8'd112) begin
-      rb_last_next = nb[3:0] == 4'd15;
-    end else if (nb < 8'(STATE_BEATS)) begin
-      rb_last_next = nb == 8'(STATE_BEATS - 1);
-    end else begin
-      rb_last_next = nt[3:0] == 4'd15 || nt == 6'(TILE_BEATS - 1);
     end
   end
 
   always_ff @(posedge clk) begin
-    for (int e = 0; e < 2; e++) begin
-      if (s_tag_v[1] && s_tag_e[1] == 1'(e)) begin
+    for (int e = 0; e < STATE_DEPTH; e++) begin
+      if (s_tag_v[1] && s_tag_e[1] == SP'(e)) begin
         if (s_tag_h[1]) begin
-          e_data[e][127:64] <= sr_rdata;
+          s_data[e][127:64] <= sr_rdata;
         end else begin
-          e_data[e][63:0] <= sr_rdata;
+          s_data[e][63:0] <= sr_rdata;
         end
       end
-      if (t_tag_v[1][0] && t_tag_e[1][0] == 1'(e)) begin
-        e_data[e][63:0] <= wr_rdata[0];
+    end
+    for (int e = 0; e < TILE_DEPTH; e++) begin
+      if (t_tag_v[1][0] && t_tag_e[1] == TP'(e)) begin
+        t_data[e][63:0] <= wr_rdata[0];
       end
-      if (t_tag_v[1][1] && t_tag_e[1][1] == 1'(e)) begin
-        e_data[e][127:64] <= wr_rdata[1];
+      if (t_tag_v[1][1] && t_tag_e[1] == TP'(e)) begin
+        t_data[e][127:64] <= wr_rdata[1];
       end
     end
   end
@@ -343,10 +405,12 @@ module writeback
       assert (!(bq_valid && state != S_RUN))
         else $error("write response outside a write-back");
       assert (!(state == S_RUN && b_cnt == 4'(NUM_BURSTS - 1) && bq_valid
-                && (rb != 8'(NUM_BEATS) || e_alloc != 2'b00)))
+                && (w_idx != 4'(NUM_BURSTS) || s_used != '0 || t_used != '0)))
         else $error("batch retires before every beat is sent");
       assert (!(wq_valid && state != S_RUN))
         else $error("write data outside a write-back");
+      assert (!(start && (s_used != '0 || t_used != '0 || s_act || t_act)))
+        else $error("write-back starts with beats left from the last one");
     end
   end
 
