@@ -10,9 +10,31 @@ PLACED_DEF = $(LAYOUT_DIR)/ocmp_placed.def
 GLOBAL_DEF = $(LAYOUT_DIR)/ocmp_global.def
 EQUIVALENCE_DIR = $(abspath $(shell realpath -m $(BUILD)))/equivalence
 
+FINAL_DEF = $(LAYOUT_DIR)/ocmp_final.def
+FINAL_NETLIST = $(LAYOUT_DIR)/ocmp_final.v
+FINAL_GDS = $(LAYOUT_DIR)/ocmp_final.gds
+HANDOFF = $(BUILD)/handoff
+
 include tools/tools.mk
 
-.PHONY: unit synth floorplan place timing ci-flow equivalence check-floorplan check-floorplan-cases ci clean
+# CONTENT OF THE INPUTS
+# Each source file stands for its checksum, which changes only with its content, so a stage is
+# redone when an input's content changes and not when a checkout only touches it.
+HASH_DIR = $(BUILD)/hash
+hashed = $(addprefix $(HASH_DIR)/,$(addsuffix .sha256,$(1)))
+LAYOUT_SETUP = $(call hashed,flow/setup.tcl flow/settings.tcl)
+TIMING_INPUTS = $(call hashed,flow/scenes.tcl $(wildcard constraints/*.sdc))
+
+$(HASH_DIR)/%.sha256: % FORCE
+	@mkdir -p $(@D)
+	@sha256sum $< > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+.PHONY: FORCE
+FORCE:
+
+.PHONY: unit synth floorplan place scan cts route layout timing ci-flow equivalence check-floorplan check-floorplan-cases ci \
+        signoff own-checks check-feeds layout-picture clean
 
 # Every step runs even after a failure, so that one run reports them all.
 CI_STEPS = "signoff run -j $(THREADS) signoff/ocmp.toml --only lock,design,bench" \
@@ -42,7 +64,7 @@ unit:
 # SYNTHESIS
 synth: $(BUILD)/synth/$(TOP).v
 
-$(BUILD)/synth/$(TOP).v: $(RTL_FILES) $(wildcard constraints/*.sdc) tools/synth.tcl
+$(BUILD)/synth/$(TOP).v: $(call hashed,$(RTL_FILES) $(wildcard constraints/*.sdc) tools/synth.tcl)
 	mkdir -p $(@D)
 	$(call synthesize,$(@D),$(FLOW_SDC),$(RTL_FILES))
 	tclsh scripts/unit_cells.tcl $@ > $(BUILD)/unit_cells.txt
@@ -51,24 +73,94 @@ $(BUILD)/synth/$(TOP).v: $(RTL_FILES) $(wildcard constraints/*.sdc) tools/synth.
 # FLOORPLAN, SCAN SWAP AND GRID
 floorplan: $(LAYOUT_DIR)/2_3_grid.odb
 
-$(LAYOUT_DIR)/2_1_floorplan.odb: $(BUILD)/synth/$(TOP).v flow/floorplan.tcl flow/setup.tcl flow/settings.tcl flow/straps.tcl
+$(LAYOUT_DIR)/2_1_floorplan.odb: $(BUILD)/synth/$(TOP).v $(LAYOUT_SETUP) $(call hashed,flow/floorplan.tcl flow/straps.tcl flow/macro_rows.tcl)
 	mkdir -p $(@D)
 	$(call layout,flow/floorplan.tcl,$(LAYOUT_DIR)/2_1_floorplan.log)
 
-$(LAYOUT_DIR)/2_2_scan.odb: $(LAYOUT_DIR)/2_1_floorplan.odb flow/scan_swap.tcl flow/scan_exceptions.tcl
+$(LAYOUT_DIR)/2_2_scan.odb: $(LAYOUT_DIR)/2_1_floorplan.odb $(LAYOUT_SETUP) $(call hashed,flow/scan_swap.tcl flow/scan_exceptions.tcl)
 	$(call layout,flow/scan_swap.tcl,$(LAYOUT_DIR)/2_2_scan.log)
 
-$(LAYOUT_DIR)/2_3_grid.odb: $(LAYOUT_DIR)/2_2_scan.odb flow/grid.tcl flow/straps.tcl
+$(LAYOUT_DIR)/2_3_grid.odb: $(LAYOUT_DIR)/2_2_scan.odb $(LAYOUT_SETUP) $(call hashed,flow/grid.tcl flow/straps.tcl)
 	$(call layout,flow/grid.tcl,$(LAYOUT_DIR)/2_3_grid.log)
 
 # PLACEMENT
 place: $(PLACED_DEF)
 
-$(LAYOUT_DIR)/3_1_global.odb: $(LAYOUT_DIR)/2_3_grid.odb flow/place.tcl $(wildcard constraints/*.sdc)
+$(LAYOUT_DIR)/3_1_global.odb: $(LAYOUT_DIR)/2_3_grid.odb $(LAYOUT_SETUP) $(TIMING_INPUTS) $(call hashed,flow/place.tcl)
 	$(call layout,flow/place.tcl,$(LAYOUT_DIR)/3_1_global.log)
 
-$(PLACED_DEF): $(LAYOUT_DIR)/3_1_global.odb flow/repair.tcl
+$(PLACED_DEF): $(LAYOUT_DIR)/3_1_global.odb $(LAYOUT_SETUP) $(TIMING_INPUTS) $(call hashed,flow/repair.tcl)
 	$(call layout,flow/repair.tcl,$(LAYOUT_DIR)/3_2_place.log)
+
+# SCAN GROUPS AND CHAINS
+# Flops move to their scan group's copy of their root gate, by location and count, and are then
+# stitched into four chains a group. The chain and stagger description goes to the hand-off.
+scan: $(LAYOUT_DIR)/3_4_chains.odb
+
+$(LAYOUT_DIR)/3_3_groups.odb: $(PLACED_DEF) $(LAYOUT_SETUP) $(call hashed,flow/scan_groups.tcl)
+	$(call layout,flow/scan_groups.tcl,$(LAYOUT_DIR)/3_3_groups.log)
+
+$(LAYOUT_DIR)/3_4_chains.odb: $(LAYOUT_DIR)/3_3_groups.odb $(LAYOUT_SETUP) $(call hashed,flow/scan_chains.tcl)
+	$(call layout,flow/scan_chains.tcl,$(LAYOUT_DIR)/3_4_chains.log)
+
+$(HANDOFF)/chains.txt: $(LAYOUT_DIR)/3_4_chains.odb
+
+# CLOCK TREE AND REPAIR AT BOTH CORNERS
+cts: $(LAYOUT_DIR)/4_2_cts_repair.odb
+
+$(LAYOUT_DIR)/4_1_cts.odb: $(LAYOUT_DIR)/3_4_chains.odb $(LAYOUT_SETUP) $(TIMING_INPUTS) $(call hashed,flow/cts.tcl)
+	$(call layout,flow/cts.tcl,$(LAYOUT_DIR)/4_1_cts.log)
+
+$(LAYOUT_DIR)/4_2_cts_repair.odb: $(LAYOUT_DIR)/4_1_cts.odb $(LAYOUT_SETUP) $(TIMING_INPUTS) $(call hashed,flow/cts_repair.tcl)
+	$(call layout,flow/cts_repair.tcl,$(LAYOUT_DIR)/4_2_cts_repair.log)
+
+# ROUTING
+route: $(FINAL_DEF)
+
+$(LAYOUT_DIR)/5_1_global_route.odb: $(LAYOUT_DIR)/4_2_cts_repair.odb $(LAYOUT_SETUP) $(TIMING_INPUTS) $(call hashed,flow/global_route.tcl)
+	$(call layout,flow/global_route.tcl,$(LAYOUT_DIR)/5_1_global_route.log)
+
+$(LAYOUT_DIR)/5_2_detail_route.odb: $(LAYOUT_DIR)/5_1_global_route.odb $(LAYOUT_SETUP) $(call hashed,flow/detail_route.tcl)
+	$(call layout,flow/detail_route.tcl,$(LAYOUT_DIR)/5_2_detail_route.log)
+
+$(FINAL_DEF): $(LAYOUT_DIR)/5_2_detail_route.odb $(LAYOUT_SETUP) $(call hashed,flow/finish.tcl)
+	$(call layout,flow/finish.tcl,$(LAYOUT_DIR)/6_1_finish.log)
+
+$(FINAL_NETLIST): $(FINAL_DEF)
+
+# GDS
+layout: $(FINAL_GDS) $(FINAL_NETLIST) $(HANDOFF)/chains.txt
+
+$(FINAL_GDS): $(FINAL_DEF) $(call hashed,flow/gds.py)
+	$(PYTHON_EXE) flow/gds.py $(FINAL_DEF) $@ > $(LAYOUT_DIR)/6_2_gds.log 2>&1 || (tail -20 $(LAYOUT_DIR)/6_2_gds.log; false)
+	tail -2 $(LAYOUT_DIR)/6_2_gds.log
+
+# Small picture of the routed layout (runs/layout.png is a copy).
+layout-picture: $(LAYOUT_DIR)/layout.png
+
+$(LAYOUT_DIR)/layout.png: $(FINAL_GDS) $(call hashed,scripts/layout_picture.py)
+	$(PYTHON_EXE) scripts/layout_picture.py $(FINAL_GDS) $@
+
+# SIGN-OFF
+# Every result is rebuilt from the sources, then the sign-off command and the project's own checks
+# run. Each own check is a make target named in OWN_CHECKS; a failure of either fails the target.
+OWN_CHECKS ?=
+signoff: layout $(BUILD)/synth/$(TOP).v check-feeds
+	status=0; \
+	signoff run -j $(THREADS) signoff/ocmp.toml || status=1; \
+	$(MAKE) own-checks || status=1; \
+	exit $$status
+
+# The power sources of the sign-off configuration must follow the outline.
+check-feeds: $(FINAL_DEF)
+	FEED_DEF=$(FINAL_DEF) openroad -exit -no_init scripts/feed_points.tcl
+
+own-checks:
+	@failed=0; \
+	for check in $(OWN_CHECKS); do \
+	  echo "=== $$check"; $(MAKE) $$check || { failed=$$((failed + 1)); echo "FAILED: $$check"; }; \
+	done; \
+	test $$failed -eq 0
 
 # TIMING BY MODE AT THE SLOW CORNER
 timing: $(PLACED_DEF)
@@ -117,3 +209,172 @@ check-floorplan-cases:
 
 clean:
 	rm -rf $(BUILD)
+
+# PROJECT CHECKS
+# Figures that the sign-off command does not measure. Each check prints FIGURE lines and PASS or
+# FAIL against its limit, and fails when the limit is missed or an input is missing. The checks
+# read the final layout, netlist and chain description as they stand and never rebuild them, so
+# that they can run beside the flow. What they derive (extraction, simulator builds, activity) is
+# made again when it is older than its inputs.
+OWN_CHECKS = chain_balance utilization hold_buffers reset_x scan_shift bist_netlist clock_tree idle_power shift_ir
+CHECKS = $(BUILD)/checks
+CHAINS = $(HANDOFF)/chains.txt
+CHECK_THREADS = 4
+OPENROAD_CHECK = THREADS=$(CHECK_THREADS) openroad -exit -no_init -threads $(CHECK_THREADS)
+KIT_MODELS = $(or $(PDK_ROOT),/opt/pdk)/ihp-sg13g2/libs.ref
+CELL_MODELS = $(KIT_MODELS)/sg13g2_stdcell/verilog/sg13g2_udp.v $(KIT_MODELS)/sg13g2_stdcell/verilog/sg13g2_stdcell.v
+SRAM_MODELS = $(KIT_MODELS)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
+              $(KIT_MODELS)/sg13g2_sram/verilog/RM_IHPSG13_1P_256x64_c2_bm_bist.v
+BENCH_FILES = $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["files"]))')
+
+.PHONY: $(OWN_CHECKS) check-own-cases
+
+# $(call judge,CHECK,COMMAND) runs a check with its log in CHECKS and shows its findings. It passes
+# only when the command succeeds and prints the check's PASS line.
+judge = mkdir -p $(CHECKS); \
+        ( $(2) ) > $(CHECKS)/$(1)$(CASE_TAG).log 2>&1; status=$$?; \
+        grep -E '(FIGURE|PASS|FAIL|ERROR) ' $(CHECKS)/$(1)$(CASE_TAG).log | head -40; \
+        grep -q 'FAIL $(1)' $(CHECKS)/$(1)$(CASE_TAG).log || test $$status -eq 0 || \
+          { tail -3 $(CHECKS)/$(1)$(CASE_TAG).log; echo "FAIL $(1): the check stopped (exit $$status)"; }; \
+        test $$status -eq 0 && grep -q '^PASS $(1)' $(CHECKS)/$(1)$(CASE_TAG).log && \
+          ! grep -q 'FAIL $(1)' $(CHECKS)/$(1)$(CASE_TAG).log
+# $(call need,FILE,CHECK) fails the check when FILE cannot be read.
+need = test -r $(1) || { echo "FAIL $(2): cannot read $(1)"; exit 1; }
+# $(call stale,OUTPUT,INPUTS) succeeds when OUTPUT is missing or older than one of INPUTS.
+stale = { ! test -f $(1) $(foreach input,$(2),|| test $(input) -nt $(1)); }
+
+# CHAINS AND AREAS
+chain_balance:
+	@$(call judge,$@,CHAINS=$(CHAINS) tclsh scripts/chain_balance.tcl)
+
+utilization hold_buffers:
+	@$(call judge,$@,$(call need,$(FINAL_DEF),$@) && LAYOUT_DEF=$(FINAL_DEF) $(OPENROAD_CHECK) scripts/$@.tcl)
+
+# FOUR-STATE NETLIST RUNS
+reset_x:
+	@$(call judge,$@,$(call need,$(FINAL_NETLIST),$@) && \
+	  $(NETLIST_SIM) $(CELL_MODELS) $(SRAM_MODELS) $(FINAL_NETLIST) scripts/reset_x_tb.sv --top reset_x_tb \
+	  $(if $(RESET_X_CASE),-f $(RESET_X_CASE)))
+
+scan_shift:
+	@$(call judge,$@,$(call need,$(FINAL_NETLIST),$@) && $(call need,$(CHAINS),$@) && \
+	  $(NETLIST_SIM) $(CELL_MODELS) $(SRAM_MODELS) $(FINAL_NETLIST) scripts/scan_shift_tb.sv --top scan_shift_tb \
+	  +chains=$(CHAINS))
+
+# GATE SIMULATION WITH CELLS FROM LIBERTY
+# The testbench runs on the final netlist, with a bound module that can dump its activity.
+LIBERTY_CELLS = $(CHECKS)/liberty_cells.v
+GATE_BENCH = $(CHECKS)/gate_bench/Vocmp_tb
+GATE_SOURCES = $(LIBERTY_CELLS) scripts/clock_gate_cells.v $(SRAM_MODELS) $(FINAL_NETLIST) $(BENCH_FILES) \
+               scripts/bench_hooks.sv
+
+$(LIBERTY_CELLS): $(VIEWS)/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+	mkdir -p $(@D)
+	TMPDIR=/tmp yosys -q -p "read_liberty -ignore_miss_func $<; write_verilog -noattr $@" > $@.log 2>&1 \
+	  || { cat $@.log; false; }
+
+gate_bench = $(call need,$(FINAL_NETLIST),$(1)) && \
+  if $(call stale,$(GATE_BENCH),$(GATE_SOURCES)); then \
+    $(GATE_SIM_BUILD) --top-module ocmp_tb -Mdir $(dir $(GATE_BENCH)) $(GATE_SOURCES) > $(CHECKS)/gate_bench.log 2>&1 || \
+      { tail -20 $(CHECKS)/gate_bench.log; echo "FAIL $(1): the gate-level bench does not build"; exit 1; }; \
+  fi
+
+bist_netlist: $(LIBERTY_CELLS)
+	@$(call judge,$@,$(call gate_bench,$@) && \
+	  $(GATE_BENCH) $(GATE_SIM_RUN) +test=bist $(if $(BIST_CASE),$$(cat $(BIST_CASE))) > $(CHECKS)/bist_run$(CASE_TAG).log 2>&1; \
+	  tclsh scripts/bench_verdict.tcl $@ $(CHECKS)/bist_run$(CASE_TAG).log)
+
+# PARASITICS OF THE FINAL LAYOUT
+FINAL_SPEF = $(CHECKS)/final.spef
+parasitics = $(call need,$(FINAL_DEF),$(1)) && \
+  if $(call stale,$(FINAL_SPEF),$(FINAL_DEF)); then \
+    CHECK=$(1) SPEF=$(FINAL_SPEF) LAYOUT_DEF=$(FINAL_DEF) $(OPENROAD_CHECK) scripts/extract.tcl > $(CHECKS)/extract.log 2>&1 || \
+      { tail -5 $(CHECKS)/extract.log; exit 1; }; \
+  fi
+
+clock_tree:
+	@$(call judge,$@,$(call parasitics,$@) && status=0 && \
+	  for mode in $(MODES); do \
+	    MODE=$$mode SPEF=$(FINAL_SPEF) LAYOUT_DEF=$(FINAL_DEF) CASE_TCL=$(CLOCK_TREE_CASE) \
+	      $(OPENROAD_CHECK) scripts/clock_tree.tcl || status=1; \
+	  done; exit $$status)
+
+# ACTIVITY AND POWER
+# The idle window is the 2,000 cycles from 200 quiet cycles after the idle run's prefetch, taken
+# as the difference of two runs that end at its two ends. Full load is the whole sustained run.
+IDLE_ACTIVITY = $(CHECKS)/idle$(CASE_TAG).saif
+LOAD_ACTIVITY = $(CHECKS)/workload.saif
+SHIFT_ACTIVITY = $(CHECKS)/shift.vcd
+
+idle_activity = $(call gate_bench,$(1)) && \
+  if $(call stale,$(IDLE_ACTIVITY),$(GATE_BENCH)) || test -n "$(IDLE_CASE)"; then \
+    for end in 0 2000; do \
+      $(GATE_BENCH) $(GATE_SIM_RUN) +test=idle +saif=$(CHECKS)/idle_$$end$(CASE_TAG).saif +quiet_after=$$end \
+        $(if $(IDLE_CASE),$$(cat $(IDLE_CASE))) > $(CHECKS)/idle_$$end$(CASE_TAG).log 2>&1; \
+      grep -q '^ACTIVITY window end' $(CHECKS)/idle_$$end$(CASE_TAG).log || \
+        { tail -5 $(CHECKS)/idle_$$end$(CASE_TAG).log; echo "FAIL $(1): the idle run found no quiet time"; exit 1; }; \
+    done; \
+    tclsh scripts/saif_window.tcl $(CHECKS)/idle_0$(CASE_TAG).saif $(CHECKS)/idle_2000$(CASE_TAG).saif $(IDLE_ACTIVITY) || exit 1; \
+    rm -f $(CHECKS)/idle_0$(CASE_TAG).saif $(CHECKS)/idle_2000$(CASE_TAG).saif; \
+  fi
+load_activity = $(call gate_bench,$(1)) && \
+  if $(call stale,$(LOAD_ACTIVITY),$(GATE_BENCH)); then \
+    $(GATE_BENCH) $(GATE_SIM_RUN) +test=workload +saif=$(LOAD_ACTIVITY).new > $(CHECKS)/workload_run.log 2>&1; \
+    tclsh scripts/bench_verdict.tcl workload_netlist $(CHECKS)/workload_run.log > $(LOAD_ACTIVITY).verdict; \
+    mv $(LOAD_ACTIVITY).new $(LOAD_ACTIVITY); \
+  fi
+shift_activity = $(call need,$(FINAL_NETLIST),$(1)) && $(call need,$(CHAINS),$(1)) && \
+  if $(call stale,$(SHIFT_ACTIVITY),$(FINAL_NETLIST) $(CHAINS) scripts/scan_shift_tb.sv); then \
+    $(NETLIST_SIM) $(CELL_MODELS) $(SRAM_MODELS) $(FINAL_NETLIST) scripts/scan_shift_tb.sv --top scan_shift_tb \
+      +chains=$(CHAINS) +vcd=$(SHIFT_ACTIVITY) > $(CHECKS)/shift_activity.log 2>&1; \
+    grep -q '^ACTIVITY' $(CHECKS)/shift_activity.log || \
+      { tail -5 $(CHECKS)/shift_activity.log; echo "FAIL $(1): the shift run dumped no activity"; exit 1; }; \
+  fi
+
+idle_power: $(LIBERTY_CELLS)
+	@$(call judge,$@,$(call parasitics,$@) && $(call idle_activity,$@) && $(call load_activity,$@) && \
+	  SPEF=$(FINAL_SPEF) LAYOUT_DEF=$(FINAL_DEF) IDLE_ACTIVITY=$(IDLE_ACTIVITY) LOAD_ACTIVITY=$(LOAD_ACTIVITY) \
+	  $(OPENROAD_CHECK) scripts/idle_power.tcl)
+
+# STATIC DROP OF THE SHIFT RUN, AND THE MAPS OF BOTH WORKLOADS
+ir_map = CHECK=$(1) SPEF=$(FINAL_SPEF) LAYOUT_DEF=$(FINAL_DEF) SCRATCH=$(CHECKS) $(OPENROAD_CHECK) scripts/ir_map.tcl
+
+shift_ir: $(LIBERTY_CELLS)
+	@$(call judge,$@,$(call parasitics,$@) && $(if $(CASE_TAG),,$(call load_activity,$@) &&) $(call shift_activity,$@) && \
+	  mkdir -p $(HANDOFF) && \
+	  $(if $(CASE_TAG),,WORKLOAD=sustained MODE=func SCOPE=ocmp_tb/dut ACTIVITY=$(LOAD_ACTIVITY) MAP=$(HANDOFF)/ir_sustained.csv \
+	    $(call ir_map,$@) > $(CHECKS)/ir_sustained.log 2>&1 || { tail -5 $(CHECKS)/ir_sustained.log; exit 1; }; \
+	  grep -E '^(FIGURE|wrote)' $(CHECKS)/ir_sustained.log;) \
+	  WORKLOAD=shift MODE=shift SCOPE=scan_shift_tb/dut ACTIVITY=$(SHIFT_ACTIVITY) LIMIT_PCT=1.6 CASE_TCL=$(IR_CASE) \
+	    MAP=$(if $(CASE_TAG),$(CHECKS)/ir_shift$(CASE_TAG).csv,$(HANDOFF)/ir_shift.csv) $(call ir_map,$@))
+
+# BAD INPUTS
+# Each file in tests/cases whose name starts with a check's name is a bad input of that check, which
+# must fail with the text in the .expect file beside it. The variable below names what it replaces.
+CASE_chain_balance = CHAINS
+CASE_utilization = FINAL_DEF
+CASE_hold_buffers = FINAL_DEF
+CASE_scan_shift = CHAINS
+CASE_reset_x = RESET_X_CASE
+CASE_bist_netlist = BIST_CASE
+CASE_clock_tree = CLOCK_TREE_CASE
+CASE_idle_power = IDLE_CASE
+CASE_shift_ir = IR_CASE
+OWN_CASES = $(filter-out %.expect,$(wildcard $(foreach check,$(OWN_CHECKS),tests/cases/$(check)_*)))
+case_check = $(firstword $(foreach check,$(OWN_CHECKS),$(if $(filter $(check)_%,$(notdir $(1))),$(check))))
+
+check-own-cases:
+	@failed=0; \
+	$(foreach case,$(OWN_CASES), \
+	  tag=.$(basename $(notdir $(case))); \
+	  if $(MAKE) --no-print-directory $(call case_check,$(case)) $(CASE_$(call case_check,$(case)))=$(case) \
+	       CASE_TAG=$$tag > /dev/null 2>&1; then \
+	    echo "$(case) passed $(call case_check,$(case))"; failed=$$((failed + 1)); \
+	  elif grep -qF -f $(basename $(case)).expect $(CHECKS)/$(call case_check,$(case))$$tag.log; then \
+	    echo "$(case) fails $(call case_check,$(case)) as expected"; \
+	  else \
+	    echo "$(case) failed $(call case_check,$(case)) for another reason, see $(CHECKS)/$(call case_check,$(case))$$tag.log"; \
+	    failed=$$((failed + 1)); \
+	  fi;) \
+	echo "own check cases: $(words $(OWN_CASES)) run, $$failed wrong"; \
+	test $$failed -eq 0

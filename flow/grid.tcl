@@ -52,6 +52,32 @@ add_pdn_connect -grid sram -layers {Metal4 Metal5}
 
 pdngen -dont_add_pins
 
+# STACKED CUTS UNDER THE STRAP VIAS
+# Where a Metal5 strap lies on a rail of its own net, the core grid's stack from the rail and the
+# strap grid's via both put TopVia1 cuts at the crossing. Where the two arrays are out of step (at
+# the top row), their cuts overlap and break the cut rules, so the smaller array goes; the larger
+# one carries the same connection.
+foreach name {VDD VSS} {
+  set vias {}
+  foreach swire [[$block findNet $name] getSWires] {
+    foreach box [$swire getWires] {
+      if {[$box isVia] && [$box getBlockVia] ne "NULL" && [string match via5_6_* [[$box getBlockVia] getName]]} { lappend vias $box }
+    }
+  }
+  set covered {}
+  foreach box $vias {
+    foreach other $vias {
+      if {$other ne $box && [$box xMin] >= [$other xMin] && [$box xMax] <= [$other xMax]
+          && [$box yMin] < [$other yMax] && [$other yMin] < [$box yMax] && [$box getDY] < [$other getDY]} {
+        lappend covered $box
+        break
+      }
+    }
+  }
+  foreach box $covered { odb::dbSBox_destroy $box }
+  puts "$name: [llength $covered] TopVia1 arrays inside larger ones removed"
+}
+
 # FEED PINS
 # Six TopMetal1 pins a net, where the feed straps meet the north and south edges.
 set top_layer [[ord::get_db_tech] findLayer TopMetal1]

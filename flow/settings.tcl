@@ -24,6 +24,26 @@ set pin_layers {
   north {Metal2 Metal4}
 }
 
+# PORTS AND SCAN
+set port_buffer sg13g2_buf_4
+
+# CLOCK TREE
+set macro_pin_clearance 3               ;# rows kept free in front of the macros' pins
+set sram_clock_buffer sg13g2_buf_16
+set sram_clock_first_buffer sg13g2_buf_2
+set sram_clock_step 400.0              ;# um between the buffers of a macro's clock chain
+set register_tree_delay {sg13g2_dlygate4sd3_1 sg13g2_buf_8}   ;# about 0.8 ns at the slow corner
+
+# REPAIR AFTER THE TREE
+set timing_modes {func mbist capture shift}
+set setup_margin 0.1
+set hold_margin 0.1
+set routed_setup_margin 0.4
+set routed_limit_margin 25       ;# percent of the slew and capacitance limits
+
 # ROUTING
 set signal_layers {Metal2 Metal5}
+set routing_adjustments {Metal2 0.65 Metal3 0.35 Metal4-Metal5 0.15}
+set antenna_diode sg13g2_antennanp
+set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 set supply_layers {Metal1 Metal4 Metal5 TopMetal1}

@@ -4,3 +4,20 @@ r01,detailed placement,0.140,0.140,0.140,2.071,0.000,,,,1032259,50.0,r01_first_p
 r02,global placement,-3.510,-3.510,-3.510,2.113,-14.117,,0.099,,,,r02_repair_after_legalization.rst
 r02,detailed placement (before fix),-1.260,-1.260,-1.260,2.091,-2.437,,,,,,r02_repair_after_legalization.rst
 r02,detailed placement,0.219,0.219,0.219,2.020,0.000,,,,1025192,49.8,r02_repair_after_legalization.rst
+r03,clock tree and repair at both corners,0.085,0.085,0.085,1.739,0.000,0.100,,,1066497,,r03_clock_tree_and_route.rst
+r03,global route (Metal3 0.5),0.107,0.107,0.107,1.715,0.000,0.087,1580,,,,r03_clock_tree_and_route.rst
+r03,global route (Metal3 0.35),,,0.115,1.661,0.000,0.087,858,,,,r03_clock_tree_and_route.rst
+r03,detailed route (stopped),,,,,,,,10 to 24,,,r03_clock_tree_and_route.rst
+r04,detailed placement,1.075,1.075,1.075,,0.000,,,,1049977,50.5,r04_routed_layout.rst
+r04,clock tree and repair at both corners,0.056,0.056,0.056,1.696,0.000,0.100,,,1088304,,r04_routed_layout.rst
+r04,global route,0.188,0.188,0.183,1.692,0.000,0.100,1320,,,,r04_routed_layout.rst
+r04,detailed route,,,,,,,0,0,1103266,51.3,r04_routed_layout.rst
+r04,sign-off (whole run),-0.145,-0.145,-0.145,1.671,-2.429,0.077,,2,1114747,51.3,r05_signoff_fixes.rst
+r05,clock tree and repair at both corners,0.440,0.440,0.440,1.243,0.000,0.100,,,1280720,,r05_signoff_fixes.rst
+r05,global route,0.403,,,,0.000,0.101,539,,,,r05_signoff_fixes.rst
+r05,detailed route,,,,,,,0,0,1297670,,r05_signoff_fixes.rst
+r05,sign-off (whole run),-0.390,-0.237,-0.390,,-0.843,0.063,,0,1312758,50.9,r05_signoff_fixes.rst
+r06,clock tree and repair at both corners,0.628,,,,0.000,0.100,,,1246163,,r06_clock_chains_and_margins.rst
+r06,global route,0.651,,,,0.000,0.097,246,,,,r06_clock_chains_and_margins.rst
+r06,detailed route,,,,,,,0,0,,,r06_clock_chains_and_margins.rst
+r06,sign-off (slack and electrical only),-0.094,,-0.094,,-0.094,,,,,,r06_clock_chains_and_margins.rst

@@ -3,7 +3,26 @@ design = "design.json"
 
 [files]
 synth = "build/ocmp/synth/ocmp.v"
-def = "build/ocmp/layout/ocmp_placed.def"
+def = "build/ocmp/layout/ocmp_final.def"
+gds = "build/ocmp/layout/ocmp_final.gds"
+
+# POWER
+# The sustained run, fed only at the six TopMetal1 pins of each net where the chip's TopMetal2 taps
+# land: one sixth, one half and five sixths of the die's width on the north and south edges. The
+# points are the centres of those pins on the 2713.92 x 1829.52 um die; make check-feeds holds them
+# to the routed layout.
+[power]
+workload = "test=workload"
+sources.VDD = [["TopMetal1", 442.32, 5.0], ["TopMetal1", 1346.96, 5.0], ["TopMetal1", 2251.6, 5.0],
+               ["TopMetal1", 442.32, 1824.52], ["TopMetal1", 1346.96, 1824.52], ["TopMetal1", 2251.6, 1824.52]]
+sources.VSS = [["TopMetal1", 462.32, 5.0], ["TopMetal1", 1366.96, 5.0], ["TopMetal1", 2271.6, 5.0],
+               ["TopMetal1", 462.32, 1824.52], ["TopMetal1", 1366.96, 1824.52], ["TopMetal1", 2271.6, 1824.52]]
+
+# DECKS
+# The block has over 10,000 cells, so the kit's extra rules are left out below a release run, where
+# the sign-off command runs them anyway.
+[decks]
+extra_rules = false
 
 # MODES
 [[mode]]
@@ -28,10 +47,10 @@ name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
 
 # SCAN
 [[inserted]]
-hold = { scan_en = 0 }
+hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "plain flops become scan flops after the floorplan and are stitched after placement"
+reason = "plain flops become scan flops after the floorplan, move to their scan group's copy of their root gate after placement, and are stitched into chains there; the gate copies differ only in their test enable, so they are compared with test_mode low"
 
 # CROSSINGS
 [[crossing]]
