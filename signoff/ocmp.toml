@@ -107,3 +107,19 @@ scheme = "static"
 from = ["u_tap_ctl.capture_group"]
 modes = ["capture"]
 reason = "the capture group is loaded through the TAP before the tester clocks a capture and holds while it does"
+
+# FIXED AND UNUSED PORT BITS
+[[allow]]
+what = "constant_output"
+names = ["axi_arsize", "axi_arburst", "axi_awsize", "axi_awburst", "axi_wstrb"]
+reason = "every AXI beat is 16 bytes, every burst is INCR and every write strobe is set, as the interface specifies"
+
+[[allow]]
+what = "unread_input"
+names = ["apb_penable"]
+reason = "the register bridge takes the address and data in the setup phase, when they are already stable, and ends the transfer with PREADY in the access phase"
+
+[[allow]]
+what = "unread_input"
+names = ["axi_bid"]
+reason = "only one batch writes back at a time, and it retires when all of its write responses have arrived, whatever their ID"
