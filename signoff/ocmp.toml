@@ -9,14 +9,12 @@ gds = "build/ocmp/layout/ocmp_final.gds"
 # POWER
 # The sustained run, fed only at the six TopMetal1 pins of each net where the chip's TopMetal2 taps
 # land: one sixth, one half and five sixths of the die's width on the north and south edges. The
-# points are the centres of those pins on the 2713.92 x 1829.52 um die; make check-feeds holds them
+# points are the centres of those pins on the 2695.68 x 1818.18 um die; make check-feeds holds them
 # to the routed layout.
 [power]
 workload = "test=workload"
-sources.VDD = [["TopMetal1", 442.32, 5.0], ["TopMetal1", 1346.96, 5.0], ["TopMetal1", 2251.6, 5.0],
-               ["TopMetal1", 442.32, 1824.52], ["TopMetal1", 1346.96, 1824.52], ["TopMetal1", 2251.6, 1824.52]]
-sources.VSS = [["TopMetal1", 462.32, 5.0], ["TopMetal1", 1366.96, 5.0], ["TopMetal1", 2271.6, 5.0],
-               ["TopMetal1", 462.32, 1824.52], ["TopMetal1", 1366.96, 1824.52], ["TopMetal1", 2271.6, 1824.52]]
+sources.VDD = [["TopMetal1", 439.28, 5.00], ["TopMetal1", 439.28, 1813.18], ["TopMetal1", 1337.84, 5.00], ["TopMetal1", 1337.84, 1813.18], ["TopMetal1", 2236.40, 5.00], ["TopMetal1", 2236.40, 1813.18]]
+sources.VSS = [["TopMetal1", 459.28, 5.00], ["TopMetal1", 459.28, 1813.18], ["TopMetal1", 1357.84, 5.00], ["TopMetal1", 1357.84, 1813.18], ["TopMetal1", 2256.40, 5.00], ["TopMetal1", 2256.40, 1813.18]]
 
 # DECKS
 # The block has over 10,000 cells, so the kit's extra rules are left out below a release run, where
