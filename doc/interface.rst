@@ -291,7 +291,7 @@ Meetings on one address or resource
 =====================================================  ==========================================================
 meeting                                                outcome
 =====================================================  ==========================================================
-Display, fill, update and write-back on one tile SRAM  All are served. The display read wins the cycle, then the fill write, then update and write-back reads in turn. Each touches its own slot, so no data changes hands.
+Display, fill, update and write-back on one tile SRAM  All are served. The display read always wins the cycle. The fill write goes next, except that an update access that has waited one cycle, or a write-back read that has waited two, goes ahead of it. Each touches its own slot, so no data changes hands.
 Line L displayed while a batch of (L, c) updates it    The displayed slot keeps the tiles that were prefetched. The batch works in its own updating slot.
 Prefetch of (L, c) while a batch of (L, c) updates     The prefetch reads DRAM and gets the old tiles.
 Prefetch of (L, c) while a batch of (L, c) writes back The prefetch copies the new tiles from the writing-back slot. That slot is released only when its writes are acknowledged and every copy that selected it has finished.

@@ -30,13 +30,18 @@ tile SRAM words used per slot              60               one parity of one co
 prefetch load                              240 beats/line   47% of the line's AXI read cycles
 batch read load                            181 beats        120 state, 1 header, 60 tiles
 batch write load                           181 beats        same
-batch time                                 about 1,300      181 + 480 + 181 beats, latency and sharing
+batch time                                 1,407 to 1,475   bench workload over 40 seeds
 =========================================  ===============  ==========================================
 
 A batch has 480 samples, one a cycle, but must first read 181 beats and later
 write 181 beats over an AXI port that prefetch already uses for 47% of its read
-cycles. With read latencies of about 50 cycles the batch retires in about
-1,300 cycles, which leaves a third of the 2,000-cycle target in hand.
+cycles. We fetch the header first, so the 449 cycles of the gains unit overlap
+the state and tile reads, and display prefetch keeps the read port whenever
+its line would otherwise end late. The write-back interleaves state bursts
+with tile bursts, since the state SRAM gives only half a beat a cycle. With
+read latencies of 40 to 60 cycles the testbench's sustained run retires a
+batch in 1,407 to 1,475 cycles over 40 seeds, and the first sample then waits
+mostly on the gains unit.
 
 Size and update lanes
 ---------------------

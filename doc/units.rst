@@ -100,9 +100,11 @@ carries ``sof``/``eol`` beside the data. Lane outputs feed ``code_*`` registers.
 Memory system
 -------------
 
-``slot_mgr`` arbitrates each tile SRAM in the cycle of the request, in this
-order: display read, fill write (prefetch or batch fetch), then update
-read-modify-write and write-back read. It owns the slot role table of each color
+``slot_mgr`` arbitrates each tile SRAM in the cycle of the request. The
+display read always wins. The fill write (prefetch or batch fetch) comes next,
+but an update access that has waited one cycle and a write-back read that has
+waited two go ahead of it, so that neither starves while a color is
+prefetched. It owns the slot role table of each color
 and the valid line of each slot. It drives ``disp_go`` and takes ``line_end``.
 Every read returns its word two cycles after the grant, from the capture
 register in ``ram_port``.
