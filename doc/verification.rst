@@ -29,7 +29,10 @@ it the bench has:
   inside its own area (one color of one line for tiles, one batch for state),
   and responses only for issued IDs,
 * an APB master (``tb/apb_master.sv``) that drives on the falling edge of
-  ``apb_pclk`` and checks that ``apb_pready`` is low during ``apb_presetn``,
+  ``apb_pclk`` and checks that ``apb_pready`` is low during ``apb_presetn``
+  and that every access takes exactly five wait states, unless it ends at once
+  with ``apb_pslverr`` because the core is in reset or is the first access
+  after ``apb_presetn``, which the RTL ends after up to 11,
 * a TAP driver (``tb/tap_driver.sv``) that changes TMS and TDI on the falling
   edge of ``tap_tck`` and samples TDO on the rising one,
 * a pixel source that follows 4K120 line timing (480 pixels, then 29 idle
@@ -136,8 +139,12 @@ run             what it does and checks
                 came). Bursty pixels, two batches.
 ``hazards``     Three batches of line 2 color B each completing 1, 5 and 10 cycles after the prefetch read of
                 their line and color is accepted, with that read returning 300 cycles late. A batch whose
-                slow write-back is met by the prefetch of its line (the display must show the new tiles
-                without a DRAM read), with the next batch of the color waiting. A first sample of a second
+                write-back is met by the prefetch of its line, with the next batch of the color waiting. The
+                DRAM model holds WREADY low from before the batch writes until that line is displayed, so
+                DRAM still has the old tiles and the line must show the new ones. The write responses are
+                then held until the next prefetch of the line begins and given at once, so the slot is
+                acknowledged during that copy while the next batch of the color waits for it, and the line
+                must again show the new tiles. A first sample of a second
                 batch of one color while the first owes samples, then that batch queued behind it. A batch
                 of a line and color offered while the earlier one still writes back, which must wait for the
                 retirement.
@@ -145,7 +152,8 @@ run             what it does and checks
                 the write-back finishes and DRAM holds its results, the other batch is dropped and its later
                 samples are discarded and flagged, no read is issued until a fresh prefetch of line 0 and no
                 write at all, DONE and PASS with no FAIL bit, no second March while START stays set, display
-                from line 0, and a batch after the March.
+                from line 0, and a batch after the March. A second March with CTRL.ENABLE clear must drain
+                and end with DONE and PASS.
 ``reset_core``  ``rst_n`` pulsed while a prefetch burst is half returned and while a write burst of a batch has
                 taken six beats. Ports closed during reset and for two edges after it, an APB access during
                 the reset ending with ``apb_pslverr`` and reading 0, an APB access and a waiting pixel and

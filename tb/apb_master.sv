@@ -16,6 +16,7 @@ module apb_master (
   int errors   = 0;
   bit busy     = 0;
   bit watching = 0;   // set once the power-on reset has been applied
+  bit restarted = 0;  // no access has completed since apb_presetn fell
 
   initial begin
     psel    = 1'b0;
@@ -29,6 +30,8 @@ module apb_master (
     errors++;
     $display("ERROR apb at %0t: %s", $time, text);
   endfunction
+
+  always @(negedge presetn) restarted = 1;
 
   // PREADY LOW DURING RESET
   always @(posedge pclk) begin
@@ -64,6 +67,11 @@ module apb_master (
       if (pready === 1'b1) begin
         rdata  = prdata;
         slverr = pslverr;
+        // An access refused while the core is in reset ends at once. The first access
+        // after an APB reset takes up to 11 wait states on the RTL, so it is not held to 5.
+        if (waited != 5 && !(slverr && waited == 0) && !restarted)
+          fail($sformatf("access to %h took %0d wait states, expected 5", address, waited));
+        restarted = 0;
         break;
       end
       waited++;

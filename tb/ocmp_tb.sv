@@ -1452,6 +1452,8 @@ module ocmp_tb;
   endtask
 
   task automatic run_hazards();
+    int unsigned start;
+    int unsigned held_beats;
     configure(CTRL_ENABLE | CTRL_UPDATE);
     start_pixels(PIX_LINES, 100000);
     wait_pix_ready(4000);
@@ -1463,13 +1465,45 @@ module ocmp_tb;
     wait_shown(B_LATE_2, 3 * LINES * 509);
 
     // a prefetch of a line and color that is writing back copies the new tiles
-    u_dram.w_ready_percent   = 8;
     u_dram.write_latency_min = 40;
     u_dram.write_latency_max = 80;
+    // W is held until the copied line is displayed, so DRAM still has the old tiles
+    // and only a copy gives the new ones (the line floor then allows those alone)
+    u_dram.w_ready_percent = 0;
+    repeat (4) @(posedge clk);
+    held_beats = u_dram.beats_written;
     // with the next batch of the color waiting for the slot
     copy_batch_watch = B_COPY;
     send_batch(B_COPY);
     send_batch(B_COLOR_0);
+    fork
+      begin
+        start = cycle;
+        while (!copy_seen && cycle - start < 3 * LINES * 509) @(posedge clk);
+        @(posedge clk);
+        if (!copy_seen) fail("no prefetch of the line started while the write-back of batch copy was held");
+        if (u_dram.beats_written != held_beats) fail("DRAM took write data while W was held");
+        if (line_floor[batch_line(B_COPY)][batch_color(B_COPY)] != batch_version[B_COPY])
+          fail("the line floor does not require the tiles of batch copy");
+        while (pix_line != batch_line(B_COPY) && cycle - start < 4 * LINES * 509) @(posedge clk);
+        while (pix_line == batch_line(B_COPY) && pix_col < 8 && cycle - start < 4 * LINES * 509) @(posedge clk);
+
+        // The next prefetch of the line copies again. The write responses are held until
+        // it begins and then given at once, so the slot is acknowledged during the copy
+        // while the next batch of the color waits for it.
+        u_dram.b_valid_percent = 0;
+        u_dram.w_ready_percent = 100;
+        while (pix_line != (batch_line(B_COPY) + LINES - 1) % LINES && cycle - start < 8 * LINES * 509) @(posedge clk);
+        if (batch_state[B_COPY] != WRITING) fail("batch copy retired before the second prefetch of its line");
+        u_dram.read_latency_min = 2;
+        u_dram.read_latency_max = 4;
+        u_dram.b_valid_percent  = 100;
+        while (batch_state[B_COPY] == WRITING && cycle - start < 8 * LINES * 509) @(posedge clk);
+        u_dram.b_valid_percent  = 90;
+        u_dram.read_latency_min = 8;
+        u_dram.read_latency_max = 32;
+      end
+    join_none
 
     // two batches of one color: a first sample while the first batch owes samples is dropped
     wait_until_col(B_COLOR_0, 100, 12000);
@@ -1561,6 +1595,15 @@ module ocmp_tb;
     wait_shown(B_WORK_0, 3 * LINES * 509);
     finish_lines(2000);
     u_apb.expect_value(REG_RETIRED, 32'd2);
+
+    // a March with the display disabled drains and finishes as well
+    u_apb.write(REG_CTRL, CTRL_UPDATE);
+    repeat (100) @(posedge clk);
+    bist_control(1);
+    wait_bist_done(400, status);
+    if (status[2:0] !== 3'b110 || status[14:3] !== 12'h0)
+      fail($sformatf("MBIST_STATUS %h after a March with CTRL.ENABLE clear, expected DONE and PASS", status));
+    bist_control(0);
   endtask
 
   // RESET_CORE
