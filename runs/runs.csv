@@ -21,3 +21,7 @@ r06,clock tree and repair at both corners,0.628,,,,0.000,0.100,,,1246163,,r06_cl
 r06,global route,0.651,,,,0.000,0.097,246,,,,r06_clock_chains_and_margins.rst
 r06,detailed route,,,,,,,0,0,,,r06_clock_chains_and_margins.rst
 r06,sign-off (slack and electrical only),-0.094,,-0.094,,-0.094,,,,,,r06_clock_chains_and_margins.rst
+r07,clock tree and repair at both corners,0.472,0.472,0.531,1.837,0.000,0.100,,,1219329,,r07_full_signoff.rst
+r07,global route,0.271,0.271,,,0.000,-0.020,,,,,r07_full_signoff.rst
+r07,detailed route,,,,,,,0,0,,,r07_full_signoff.rst
+r07,sign-off (whole run),-0.114,,-0.114,,-0.129,,,0,,,r07_full_signoff.rst

@@ -1,0 +1,106 @@
+set check clock_tree
+source scripts/read_layout.tcl
+set spef [need_file SPEF]
+set mode $::env(MODE)
+
+# The specification's limits at the slow corner. A latency runs from the clock's port to a
+# register's clock pin, less the time of the clock edge, and is taken midway between the early and
+# late arrival, so that the constraints' 5% derates, which model variation between paths, do not
+# widen the tree itself. Each mode runs in a session of its own, because the port budgets of two
+# modes cannot stand in one session.
+set insertion_limit 3.0
+set skew_limit 0.6
+
+read_liberty $views/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+read_liberty $views/lib/RM_IHPSG13_1P_256x64_c2_bm_bist_slow_1p08V_125C.lib
+if {[catch {read_spef $spef} message]} { give_up "cannot read $spef: $message" }
+
+# A bad input of the check's own tests can change the layout here.
+if {[info exists ::env(CASE_TCL)] && $::env(CASE_TCL) ne ""} { source $::env(CASE_TCL) }
+
+set ::clock_tree_built 1
+if {[catch {read_sdc constraints/ocmp_$mode.sdc} message]} { give_up "cannot read the $mode constraints: $message" }
+set_propagated_clock [all_clocks]
+
+# SINKS
+# Registers are every flop; clock gates are no sinks of the tree, and the macros' clock pins are
+# reported apart.
+set registers {}
+set sram_pins {}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set name [$inst getName]
+  if {[$master isBlock]} {
+    foreach pin {A_CLK A_BIST_CLK} { lappend sram_pins [get_pins -of_objects [get_cells $name] -filter "lib_pin_name == $pin"] }
+  } elseif {[string match sg13g2_*df* [$master getName]]} {
+    lappend registers [get_pins -of_objects [get_cells $name] -filter "lib_pin_name == CLK"]
+  }
+}
+if {![llength $registers]} { give_up "no registers in the layout" }
+
+# Latencies of the rising transition at a pin, as {tree {nominal late}}, for each clock that
+# reaches it. The scan group clocks are generated from clk and share its tree.
+proc latencies {pin} {
+  with_output_to_variable text [list report_arrival -digits 4 $pin]
+  set found {}
+  foreach {all clock edge early late} [regexp -all -inline {\(([^ ]+) ([\^v])\) r (-?[0-9.]+):(-?[0-9.]+)} $text] {
+    lassign [lmap time [[lindex [get_clocks $clock] 0] waveform] { sta::time_sta_ui $time }] rise fall
+    set edge_time [expr {$edge eq "^" ? $rise : $fall}]
+    set tree [expr {[string match shift_g* $clock] ? "clk" : $clock}]
+    set nominal [expr {0.5 * ($early + $late) - $edge_time}]
+    if {![dict exists $found $tree] || $nominal > [lindex [dict get $found $tree] 0]} {
+      dict set found $tree [list $nominal [expr {$late - $edge_time}]]
+    }
+  }
+  return $found
+}
+
+proc mean {values} { expr {[tcl::mathop::+ {*}$values] / double([llength $values])} }
+
+# REGISTERS BY TREE
+set faults {}
+set unclocked 0
+foreach pin $registers {
+  set found [latencies $pin]
+  if {![dict size $found]} { incr unclocked; continue }
+  dict for {tree latency} $found { lappend by_tree($tree) [list {*}$latency [get_full_name $pin]] }
+}
+foreach tree [lsort [array names by_tree]] {
+  set sorted [lsort -real -index 0 $by_tree($tree)]
+  lassign [lindex $sorted 0] earliest earliest_late earliest_pin
+  lassign [lindex $sorted end] latest latest_late latest_pin
+  set skew [expr {$latest - $earliest}]
+  puts [format "%-8s %-9s %5d registers, latency %.3f to %.3f ns (latest %.3f ns late), skew %.3f ns" \
+    $mode $tree [llength $sorted] $earliest $latest $latest_late $skew]
+  puts "         earliest $earliest_pin, latest $latest_pin"
+  puts [format "FIGURE clock_insertion_%s_%s_ns %.3f" $mode $tree $latest]
+  puts [format "FIGURE clock_skew_%s_%s_ns %.3f" $mode $tree $skew]
+  if {$latest > $insertion_limit} { lappend faults [format "%s %s insertion delay %.3f ns over %.1f ns" $mode $tree $latest $insertion_limit] }
+  if {$skew > $skew_limit} { lappend faults [format "%s %s register skew %.3f ns over %.1f ns" $mode $tree $skew $skew_limit] }
+}
+if {$unclocked} { puts "$mode: $unclocked registers see no clock in this mode" }
+if {![info exists by_tree(clk)]} { lappend faults "no register sees clk in $mode" }
+
+# SRAM CLOCK OFFSET
+# Reported beside the register skew: how far the macros' clock pins lead the registers on average.
+set sram {}
+foreach pin $sram_pins {
+  set found [latencies $pin]
+  if {[dict exists $found clk]} { lappend sram [lindex [dict get $found clk] 0] }
+}
+if {[llength $sram] && [info exists by_tree(clk)]} {
+  set register_mean [mean [lmap entry $by_tree(clk) { lindex $entry 0 }]]
+  set offset [expr {$register_mean - [mean $sram]}]
+  puts [format "%-8s SRAM clock pins %d, mean %.3f ns (%.3f to %.3f ns), registers mean %.3f ns, SRAM clock ahead by %.3f ns" \
+    $mode [llength $sram] [mean $sram] [tcl::mathfunc::min {*}$sram] [tcl::mathfunc::max {*}$sram] $register_mean $offset]
+  puts [format "FIGURE sram_clock_offset_%s_ns %.3f" $mode $offset]
+}
+
+# VERDICT
+foreach fault $faults { puts "ERROR $fault" }
+if {[llength $faults]} {
+  puts "FAIL clock_tree: $mode misses [llength $faults] limits (insertion delay $insertion_limit ns, register skew $skew_limit ns)"
+  exit 1
+}
+puts "PASS clock_tree: $mode within $insertion_limit ns of insertion delay and $skew_limit ns of register skew"
+exit 0

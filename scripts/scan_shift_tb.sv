@@ -1,0 +1,449 @@
+`timescale 1ns/1ps
+
+package scan_probe_pkg;
+
+  localparam int UNLISTED = 4;   // scan flop that no chain lists
+  localparam int PLAIN    = 5;   // flop left out of scan
+
+  int    group_of [string];
+  bit    described = 0;      // the chain description has been read
+  int    scan_flops = 0;
+  int    clocked [6];
+  int    resets = 0;
+
+  // Instance name as the chain description writes it, from the probe's own path.
+  function automatic string flop_name(string path);
+    int first;
+    int last;
+    first = 0;
+    for (int i = 0; i + 4 <= path.len(); i++) begin
+      if (path.substr(i, i + 3) == "dut.") begin
+        first = i + 4;
+        break;
+      end
+    end
+    last = path.len() - 1 - ".u_probe".len();
+    return path.substr(first, last);
+  endfunction
+
+endpackage
+
+// Bound into every flop of the netlist: counts its clock edges by scan group, and falls of its reset.
+module scan_probe #(
+  parameter bit SCAN = 1
+) (
+  input logic CLK,
+  input logic RESET_B
+);
+
+  string name;
+  int    group = -1;
+
+  initial begin
+    name = scan_probe_pkg::flop_name($sformatf("%m"));
+    if (SCAN) scan_probe_pkg::scan_flops++;
+  end
+
+  always @(posedge CLK) begin
+    if (group < 0 || !scan_probe_pkg::described) begin
+      if (!SCAN) group = scan_probe_pkg::PLAIN;
+      else if (scan_probe_pkg::group_of.exists(name)) group = scan_probe_pkg::group_of[name];
+      else group = scan_probe_pkg::UNLISTED;
+    end
+    scan_probe_pkg::clocked[group]++;
+  end
+
+  always @(negedge RESET_B) scan_probe_pkg::resets++;
+
+endmodule
+
+module scan_shift_tb;
+
+  import scan_probe_pkg::*;
+
+  bind sg13g2_sdfrbpq_1 scan_probe #(.SCAN(1)) u_probe (.CLK(CLK), .RESET_B(RESET_B));
+  bind sg13g2_sdfrbpq_2 scan_probe #(.SCAN(1)) u_probe (.CLK(CLK), .RESET_B(RESET_B));
+  bind sg13g2_sdfrbp_1  scan_probe #(.SCAN(1)) u_probe (.CLK(CLK), .RESET_B(RESET_B));
+  bind sg13g2_sdfrbp_2  scan_probe #(.SCAN(1)) u_probe (.CLK(CLK), .RESET_B(RESET_B));
+  bind sg13g2_dfrbpq_1  scan_probe #(.SCAN(0)) u_probe (.CLK(CLK), .RESET_B(RESET_B));
+  bind sg13g2_dfrbpq_2  scan_probe #(.SCAN(0)) u_probe (.CLK(CLK), .RESET_B(RESET_B));
+  bind sg13g2_dfrbp_1   scan_probe #(.SCAN(0)) u_probe (.CLK(CLK), .RESET_B(RESET_B));
+  bind sg13g2_dfrbp_2   scan_probe #(.SCAN(0)) u_probe (.CLK(CLK), .RESET_B(RESET_B));
+
+  localparam int CHAINS       = 16;
+  localparam int GROUPS       = 4;
+  localparam real TESTER_NS   = 10.0;
+  localparam real TCK_NS      = 50.0;
+  localparam logic [3:0] IR_CAPTURE_GROUP = 4'hA;
+
+  // PORTS
+  // Functional inputs are held at 0. The tester holds every reset inactive while it shifts.
+  logic         clk         = 1'b0;
+  logic         rst_n       = 1'b1;
+  logic         apb_pclk    = 1'b0;
+  logic         apb_presetn = 1'b1;
+  logic         tap_tck     = 1'b0;
+  logic         tap_tms     = 1'b1;
+  logic         tap_tdi     = 1'b0;
+  logic         tap_trst_n  = 1'b1;
+  logic         test_mode   = 1'b1;
+  logic         scan_en     = 1'b0;
+  logic [15:0]  scan_in     = '0;
+  wire  [15:0]  scan_out;
+  wire          tap_tdo;
+
+  ocmp dut (
+    .clk         (clk),
+    .rst_n       (rst_n),
+    .pix_valid   (1'b0),
+    .pix_ready   (),
+    .pix_data    (48'd0),
+    .pix_sof     (1'b0),
+    .pix_eol     (1'b0),
+    .code_valid  (),
+    .code_data   (),
+    .code_sof    (),
+    .code_eol    (),
+    .sns_valid   (1'b0),
+    .sns_ready   (),
+    .sns_data    (24'd0),
+    .sns_first   (1'b0),
+    .sns_skip    (1'b0),
+    .sns_line    (12'd0),
+    .sns_color   (2'd0),
+    .axi_awid    (),
+    .axi_awaddr  (),
+    .axi_awlen   (),
+    .axi_awsize  (),
+    .axi_awburst (),
+    .axi_awvalid (),
+    .axi_awready (1'b0),
+    .axi_wdata   (),
+    .axi_wstrb   (),
+    .axi_wlast   (),
+    .axi_wvalid  (),
+    .axi_wready  (1'b0),
+    .axi_bid     (4'd0),
+    .axi_bresp   (2'd0),
+    .axi_bvalid  (1'b0),
+    .axi_bready  (),
+    .axi_arid    (),
+    .axi_araddr  (),
+    .axi_arlen   (),
+    .axi_arsize  (),
+    .axi_arburst (),
+    .axi_arvalid (),
+    .axi_arready (1'b0),
+    .axi_rid     (4'd0),
+    .axi_rdata   (128'd0),
+    .axi_rresp   (2'd0),
+    .axi_rlast   (1'b0),
+    .axi_rvalid  (1'b0),
+    .axi_rready  (),
+    .apb_pclk    (apb_pclk),
+    .apb_presetn (apb_presetn),
+    .apb_psel    (1'b0),
+    .apb_penable (1'b0),
+    .apb_pwrite  (1'b0),
+    .apb_paddr   (12'd0),
+    .apb_pwdata  (32'd0),
+    .apb_prdata  (),
+    .apb_pready  (),
+    .apb_pslverr (),
+    .tap_tck     (tap_tck),
+    .tap_tms     (tap_tms),
+    .tap_tdi     (tap_tdi),
+    .tap_tdo     (tap_tdo),
+    .tap_trst_n  (tap_trst_n),
+    .test_mode   (test_mode),
+    .scan_en     (scan_en),
+    .scan_in     (scan_in),
+    .scan_out    (scan_out)
+  );
+
+  // CHAIN DESCRIPTION
+  int    chain_group  [CHAINS];
+  int    chain_length [CHAINS];
+  int    chain_listed [CHAINS];
+  int    group_size   [GROUPS];
+  int    chains_read = 0;
+  int    errors    = 0;
+  string sync_flops [$];
+
+  // Each kind of fault is printed three times at most, and every fault is counted.
+  int printed [string];
+
+  function automatic void fail(string text, string kind = "");
+    errors++;
+    if (kind == "") kind = text;
+    if (!printed.exists(kind)) printed[kind] = 0;
+    if (printed[kind]++ < 3) $display("ERROR %s", text);
+  endfunction
+
+  function automatic bit starts_with(string text, string prefix);
+    return text.len() >= prefix.len() && text.substr(0, prefix.len() - 1) == prefix;
+  endfunction
+
+  task automatic read_chains(string file);
+    int    fd;
+    string line;
+    string word;
+    string name;
+    int    chain;
+    int    group;
+    int    length;
+    int    current;
+    int    number;
+    current = -1;
+    number  = 0;
+    fd = $fopen(file, "r");
+    if (fd == 0) $fatal(1, "FAIL scan_shift: cannot read the chain description %s", file);
+    while ($fgets(line, fd) > 0) begin
+      number++;
+      if ($sscanf(line, "%s", word) != 1 || word[0] == "#") continue;
+      if (word == "chain") begin
+        if ($sscanf(line, "chain %d group %d length %d", chain, group, length) != 3
+            || chain < 0 || chain >= CHAINS || group < 0 || group >= GROUPS || chain_length[chain] != 0) begin
+          $fatal(1, "FAIL scan_shift: %s line %0d not understood: %s", file, number, line);
+        end
+        chain_group[chain]  = group;
+        chain_length[chain] = length;
+        group_size[group]  += length;
+        current = chain;
+        chains_read++;
+        continue;
+      end
+      if (current < 0 || !(line[0] inside {" ", "\t"})) $fatal(1, "FAIL scan_shift: %s line %0d not understood: %s", file, number, line);
+      name = word;
+      if (group_of.exists(name)) fail($sformatf("%s is listed twice", name));
+      group_of[name] = chain_group[current];
+      chain_listed[current]++;
+      if (starts_with(name, "u_clk_rst.u_core_rst.") || starts_with(name, "u_clk_rst.u_apb_rst."))
+        sync_flops.push_back($sformatf("%s (chain %0d)", name, current));
+    end
+    $fclose(fd);
+    if (chains_read != CHAINS) $fatal(1, "FAIL scan_shift: %s describes %0d chains, not %0d", file, chains_read, CHAINS);
+    described = 1;
+    for (int c = 0; c < CHAINS; c++) begin
+      if (chain_listed[c] != chain_length[c])
+        fail($sformatf("chain %0d lists %0d flops but gives length %0d", c, chain_listed[c], chain_length[c]));
+    end
+  endtask
+
+  // TESTER
+  function automatic void clear_counts();
+    for (int i = 0; i < 6; i++) clocked[i] = 0;
+  endfunction
+
+  task automatic tester_edge();
+    clear_counts();
+    clk = 1'b1;
+    #(TESTER_NS / 2);
+    clk = 1'b0;
+    #(TESTER_NS / 2);
+  endtask
+
+  task automatic tck_step(bit tms, bit tdi);
+    tap_tms = tms;
+    tap_tdi = tdi;
+    #(TCK_NS / 2) tap_tck = 1'b1;
+    #(TCK_NS / 2) tap_tck = 1'b0;
+  endtask
+
+  task automatic load_capture_group(int group);
+    tck_step(1, 0);
+    tck_step(1, 0);
+    tck_step(0, 0);
+    tck_step(0, 0);
+    for (int i = 0; i < 4; i++) tck_step(i == 3, IR_CAPTURE_GROUP[i]);
+    tck_step(1, 0);
+    tck_step(0, 0);
+    tck_step(1, 0);
+    tck_step(0, 0);
+    tck_step(0, 0);
+    for (int i = 0; i < 2; i++) tck_step(i == 1, group[i]);
+    tck_step(1, 0);
+    tck_step(0, 0);
+  endtask
+
+  // FLUSH STREAM
+  // Zeros clear each chain, then 0011 repeats. The first 1 marks the chain's length, and the
+  // repeating 0011 must come out whole.
+  int zeros;
+
+  function automatic logic stream(int n);
+    logic [3:0] flush;
+    flush = 4'b1100;
+    if (n < zeros) return 1'b0;
+    return flush[(n - zeros) % 4];
+  endfunction
+
+  // RUN
+  int   shifts    [CHAINS];
+  logic observed  [CHAINS][$];
+  int   edge_max  = 0;
+  int   edge_min  = 1 << 30;
+  int   worst_edge = -1;
+  int   capture_max = 0;
+  int   chains_passed = 0;
+
+  // SHIFT ACTIVITY
+  // With +vcd=FILE the run dumps the netlist for a number of tester edges once every chain holds
+  // the repeating 0011, which toggles each flop on every other shift as random fill does, and then
+  // ends without a verdict.
+  string activity;
+  int    activity_edges = 200;
+  int    dumped = -1;
+
+  initial begin
+    string chains;
+    int    longest;
+    int    total_shifts;
+    int    edges;
+    int    scanned;
+    int    shifted [GROUPS];
+    real   quarter;
+    bit    group_ok;
+    int    first_in;
+    int    first_out;
+    int    length;
+    int    mismatches;
+
+    if (!$value$plusargs("chains=%s", chains)) $fatal(1, "FAIL scan_shift: no chain description given (+chains=FILE)");
+    void'($value$plusargs("vcd=%s", activity));
+    void'($value$plusargs("vcd_edges=%d", activity_edges));
+    read_chains(chains);
+    longest = 0;
+    for (int c = 0; c < CHAINS; c++) longest = (chain_length[c] > longest) ? chain_length[c] : longest;
+    zeros        = longest + 4;
+    total_shifts = zeros + longest + 8;
+
+    // reset in test mode with the clocks still
+    #5.0;
+    rst_n       = 1'b0;
+    apb_presetn = 1'b0;
+    tap_trst_n  = 1'b0;
+    #50.0;
+    rst_n       = 1'b1;
+    apb_presetn = 1'b1;
+    tap_trst_n  = 1'b1;
+    #20.0;
+    tck_step(0, 0);
+
+    quarter = real'(scan_flops) / GROUPS;
+    $display("scan flops in the netlist %0d, a quarter %0.2f, groups %0d %0d %0d %0d by the description",
+             scan_flops, quarter, group_size[0], group_size[1], group_size[2], group_size[3]);
+
+    // SHIFT
+    // A chain shifts on the edges that clock its group. After each of them its next stream bit is
+    // applied and its scan output is recorded.
+    scan_en = 1'b1;
+    for (int c = 0; c < CHAINS; c++) scan_in[c] = stream(0);
+    resets = 0;
+    edges  = 0;
+    forever begin
+      bit done;
+      done = 1;
+      for (int c = 0; c < CHAINS; c++) done &= (shifts[c] >= total_shifts);
+      if (done || edges > 8 * total_shifts) break;
+      tester_edge();
+      scanned = clocked[0] + clocked[1] + clocked[2] + clocked[3] + clocked[UNLISTED];
+      if (clocked[UNLISTED] > 0) fail($sformatf("shift edge %0d clocks %0d scan flops that no chain lists", edges, clocked[UNLISTED]), "unlisted");
+      if (scanned > edge_max) begin
+        edge_max   = scanned;
+        worst_edge = edges;
+      end
+      edge_min = (scanned < edge_min) ? scanned : edge_min;
+      if (scanned > quarter + 1.0 || scanned < quarter - 1.0)
+        fail($sformatf("shift edge %0d clocks %0d scan flops (groups %0d %0d %0d %0d), a quarter is %0.2f",
+                       edges, scanned, clocked[0], clocked[1], clocked[2], clocked[3], quarter), "quarter");
+      for (int g = 0; g < GROUPS; g++) begin
+        if (clocked[g] > 0 && clocked[g] != group_size[g])
+          fail($sformatf("shift edge %0d clocks %0d of the %0d flops of group %0d", edges, clocked[g], group_size[g], g), "partial");
+      end
+      for (int c = 0; c < CHAINS; c++) begin
+        if (clocked[chain_group[c]] > 0 && shifts[c] < total_shifts) begin
+          shifts[c]++;
+          observed[c].push_back(scan_out[c]);
+          scan_in[c] = stream(shifts[c]);
+        end
+      end
+      edges++;
+
+      if (activity != "") begin
+        int fewest;
+        fewest = shifts[0];
+        for (int c = 1; c < CHAINS; c++) fewest = (shifts[c] < fewest) ? shifts[c] : fewest;
+        if (dumped < 0 && fewest >= zeros + 4) begin
+          $dumpfile(activity);
+          $dumpvars(0, dut);
+          dumped = 0;
+        end
+        else if (dumped >= 0 && ++dumped >= activity_edges) begin
+          $display("ACTIVITY %0d tester edges dumped to %s, ending at %0t", dumped, activity, $realtime);
+          $finish;
+        end
+      end
+    end
+    $display("shift: %0d tester edges, %0d to %0d scan flops clocked on an edge, most on edge %0d", edges, edge_min, edge_max, worst_edge);
+    if (resets > 0) fail($sformatf("%0d flop resets fell while shifting", resets));
+
+    // FLUSH AND LENGTH
+    // After shift n the last flop of a chain of length L holds stream bit n - L + 1.
+    for (int c = 0; c < CHAINS; c++) begin
+      first_in  = zeros + 2;
+      first_out = -1;
+      mismatches = 0;
+      for (int n = 0; n < observed[c].size(); n++) begin
+        if (first_out < 0 && observed[c][n] === 1'b1 && n >= longest) first_out = n;
+      end
+      length = (first_out < 0) ? -1 : first_out - first_in + 1;
+      for (int n = chain_length[c] - 1; n < observed[c].size(); n++) begin
+        if (observed[c][n] !== stream(n - chain_length[c] + 1)) mismatches++;
+      end
+      if (shifts[c] < total_shifts) fail($sformatf("chain %0d shifted only %0d times in %0d edges", c, shifts[c], edges));
+      else if (length != chain_length[c] || mismatches > 0)
+        fail($sformatf("chain %0d (group %0d) measures %0d flops against %0d described, %0d flush bits wrong",
+                       c, chain_group[c], length, chain_length[c], mismatches));
+      else chains_passed++;
+    end
+
+    // CAPTURE
+    // Each capture group, loaded through the TAP, must clock its own group alone.
+    scan_en = 1'b0;
+    for (int g = 0; g < GROUPS; g++) begin
+      load_capture_group(g);
+      for (int k = 0; k < 2; k++) begin
+        tester_edge();
+        scanned = clocked[0] + clocked[1] + clocked[2] + clocked[3] + clocked[UNLISTED];
+        capture_max = (scanned > capture_max) ? scanned : capture_max;
+        group_ok = (clocked[g] == group_size[g]) && (scanned == clocked[g]);
+        $display("capture group %0d, edge %0d: %0d scan flops clocked (groups %0d %0d %0d %0d)",
+                 g, k, scanned, clocked[0], clocked[1], clocked[2], clocked[3]);
+        if (!group_ok || scanned > quarter + 1.0 || scanned < quarter - 1.0)
+          fail($sformatf("capture group %0d clocks %0d scan flops, %0d of its own %0d", g, scanned, clocked[g], group_size[g]));
+      end
+    end
+
+    // RESET SYNCHRONIZERS
+    if (sync_flops.size() == 0) fail("no reset synchronizer flop is on a chain");
+    foreach (sync_flops[i]) $display("reset synchronizer flop %s flushed with 0011", sync_flops[i]);
+
+    // FIGURES
+    $display("FIGURE scan_shift_chains_passed %0d", chains_passed);
+    $display("FIGURE scan_shift_edge_flops_max %0d", edge_max);
+    $display("FIGURE scan_shift_edge_flops_min %0d", edge_min);
+    $display("FIGURE scan_capture_edge_flops_max %0d", capture_max);
+    $display("FIGURE scan_shift_resets %0d", resets);
+    $display("%s scan_shift: %0d of %0d chains flush 0011 at their described lengths", chains_passed == CHAINS ? "PASS" : "FAIL",
+             chains_passed, CHAINS);
+    $display("%s scan_shift: %0d to %0d scan flops on a shift edge, %0d on a capture edge, limit a quarter (%0.2f) within one flop",
+             (edge_max <= quarter + 1.0 && edge_min >= quarter - 1.0 && capture_max <= quarter + 1.0) ? "PASS" : "FAIL",
+             edge_min, edge_max, capture_max, quarter);
+    $display("%s scan_shift: %0d resets while shifting", resets == 0 ? "PASS" : "FAIL", resets);
+    if (errors > 0) $fatal(1, "FAIL scan_shift: %0d errors", errors);
+    $display("PASS scan_shift");
+    $finish;
+  end
+
+endmodule
