@@ -37,7 +37,7 @@ FORCE:
         signoff own-checks check-feeds layout-picture clean
 
 # Every step runs even after a failure, so that one run reports them all.
-CI_STEPS = "signoff run -j $(THREADS) signoff/ocmp.toml --only lock,design,bench,mutants" \
+CI_STEPS = "signoff run -j $(THREADS) signoff/ocmp.toml --only lock,design,bench,mutants,coverage" \
            "$(MAKE) ci-flow" \
            "$(MAKE) equivalence" \
            "signoff run -j $(THREADS) signoff/ocmp.toml --early $(GLOBAL_DEF)" \

@@ -27,20 +27,31 @@ and its whole sign-off run.
 | pixel stalls in the sustained run | 0 | 0 | bench, CI on ac8af4d |
 | batch retire time in the sustained run | <= 2,000 cycles | 1,440 (1,407 to 1,475 over 40 seeds) | bench, CI on ac8af4d |
 | static IR drop, sustained run | <= 1.6% per net | 0.45% VDD, 0.47% VSS | r07 sign-off |
-| static IR drop, shift run | <= 1.6% per net | not measured | open |
 | clock insertion delay | <= 3.0 ns | 2.33 to 2.57 ns (slow) | r07 layout |
 | register skew | <= 0.6 ns | 0.244 ns (slow) | r07 layout |
 | SRAM clock ahead of registers | about 0.8 ns slow | 0.66 to 0.81 ns slow, 0.28 to 0.35 ns fast | r06 layout |
-| idle standard-cell power | <= 15% of full load | not measured | open |
 | hold buffers | < 8% of cell area | 0.37% after the tree | r07 layout |
 | scan chains balanced | within 10% | 16 chains of 633 or 634 flops, groups of 2,533 or 2,532 | r07 layout |
 | utilization (cells and macros over core, routed) | 53% | see r07 record | r07 sign-off |
 | logic cells | planned 32,000, lock ceiling 64,000 | 60,408 with one update lane | synthesis, CI on ac8af4d |
 | DRC, LVS | clean | clean | r07 sign-off |
 | memory BIST on the final netlist | passes | passes (bench run bist, gate-level) | r07 sign-off |
+| idle standard-cell power, own script | <= 15% | 8.40% (7.13 of 84.85 mW) | r06 layout |
+| shift-run IR drop, own script | <= 1.6% | 0.109% VDD, 0.115% VSS | r06 layout |
+| flops clocked on one shift edge, own scan flush | a quarter within one flop | 10,402 on the first edge after reset, 2,600 or 2,601 after; the cause is fixed in the RTL since and not yet re-run | r06 layout |
+| coverage of the RTL by the bench | 90% lines and branches | 98.7% lines, 94.6% branches | sign-off coverage on 35c4057 |
 
 The sign-off verdict and every open item are in `signoff/pending` and the
 record of run r07.
+
+## RTL freeze
+
+The RTL is frozen from this commit on. The bench covers 98.7% of its lines
+and 94.6% of its branches, and CI runs coverage on every landing. A later RTL
+change needs a reason from a report, a review or a failing test. One such
+reason is open: in run r07, 18 registers of the update lane's skip pipeline
+differ from the RTL. Mutants: 27 of 30 caught over all modules and 14 of 20 in
+control logic.
 
 ## Building and testing
 
