@@ -3,7 +3,7 @@ Layout of the current RTL and its whole sign-off run
 
 This run rebuilds the layout with ``make layout`` on the RTL of commit 1f49c51 (the throughput
 fixes), which is the RTL that sign-off reads, and runs ``signoff run signoff/ocmp.toml`` on it in
-full. Synthesis gave 60,408 cells. The die is 2,695.68 x 1,818.18 um, and the feed points of
+full. Synthesis gave 60,408 cells. The die is 2,695.68 x 1,818.18 um, the routed utilization 51.24%, and the feed points of
 ``[power]`` were moved to it (``make check-feeds`` had failed on the old ones and printed the new
 ones).
 

@@ -22,17 +22,17 @@ and its whole sign-off run.
 | target (the specification's) | limit | measured | run |
 |---|---|---|---|
 | clock at the slow corner, 1.08 V, 125 C | 7.272 ns, setup slack >= 0 | -0.114 ns on 2 of 21,258 endpoints (into SRAM address pins) | r07 sign-off |
-| hold, every mode, slow and fast corners | >= 0 | met | r07 sign-off |
+| hold, every mode, slow and fast corners | >= 0 | +0.047 ns | r07 sign-off |
 | pixel latency | <= 12 cycles | 11 | bench, CI on ac8af4d |
 | pixel stalls in the sustained run | 0 | 0 | bench, CI on ac8af4d |
 | batch retire time in the sustained run | <= 2,000 cycles | 1,440 (1,407 to 1,475 over 40 seeds) | bench, CI on ac8af4d |
-| static IR drop, sustained run | <= 1.6% per net | 0.45% VDD, 0.47% VSS | r07 sign-off |
-| clock insertion delay | <= 3.0 ns | 2.33 to 2.57 ns (slow) | r07 layout |
-| register skew | <= 0.6 ns | 0.244 ns (slow) | r07 layout |
+| static IR drop, sustained run | <= 1.6% per net | 0.45% VDD, 0.47% VSS at 89.2 mW | r07 sign-off |
+| clock insertion delay | <= 3.0 ns | 2.50 ns (sign-off figure), registers 2.33 to 2.57 ns at the slow corner | r07 sign-off and layout |
+| register skew | <= 0.6 ns | 0.350 ns | r07 sign-off |
 | SRAM clock ahead of registers | about 0.8 ns slow | 0.66 to 0.81 ns slow, 0.28 to 0.35 ns fast | r06 layout |
 | hold buffers | < 8% of cell area | 0.37% after the tree | r07 layout |
 | scan chains balanced | within 10% | 16 chains of 633 or 634 flops, groups of 2,533 or 2,532 | r07 layout |
-| utilization (cells and macros over core, routed) | 53% | see r07 record | r07 sign-off |
+| utilization (cells and macros over core, routed) | 53% | 51.24% (die 2,695.68 x 1,818.18 um) | r07 sign-off |
 | logic cells | planned 32,000, lock ceiling 64,000 | 60,408 with one update lane | synthesis, CI on ac8af4d |
 | DRC, LVS | clean | clean | r07 sign-off |
 | memory BIST on the final netlist | passes | passes (bench run bist, gate-level) | r07 sign-off |
