@@ -41,10 +41,7 @@ first always-on edge by one cycle. Every gate is open while its reset is low,
 so each flop is clocked during reset. A two-state simulation that starts with
 the reset already low sees no reset edge, and its flops would otherwise keep
 their start values behind a closed gate. The core reset releases on the second
-``clk`` rising edge after ``rst_n`` rises. Because the registers come out of
-reset at 1, each gate also masks its functional enable with ``test_mode``, so
-that in test modes only the scan group's own test enable opens it, from the
-first tester edge on.
+``clk`` rising edge after ``rst_n`` rises.
 
 Only the five enable registers and the stagger counter are on the ungated
 clock, and they feed nothing but the gates. They are not scanned. In test modes

@@ -46,7 +46,7 @@ and the item is listed in signoff/pending.
      - Scan groups allowed 2.5 points off a quarter switch more flops than the tester supply allows, and unbalance the chains by 22%.
      - serious
      - Flops are moved to per-group copies of the root gates in the layout, by location and count.
-     - Chain balance on r07 (groups of 2,533 or 2,532, chains of 633 or 634). The own scan flush on r06 found the first shift edge after reset clocking every flop, because the gate enables came out of reset open; fixed in clk_rst, not yet re-run.
+     - Chain balance on r07 (groups of 2,533 or 2,532, chains of 633 or 634). The own scan flush on r06 found the first shift edge after reset clocking every flop, because the gate enables come out of reset open. Open (signoff/pending, scan_shift).
    * - DR-7
      - In capture the APB registers run on ``clk`` against APB budgets (-2.95 ns), and a free-running stagger counter leaves the tester blind.
      - serious

@@ -38,7 +38,7 @@ and its whole sign-off run.
 | memory BIST on the final netlist | passes | passes (bench run bist, gate-level) | r07 sign-off |
 | idle standard-cell power, own script | <= 15% | 8.40% (7.13 of 84.85 mW) | r06 layout |
 | shift-run IR drop, own script | <= 1.6% | 0.109% VDD, 0.115% VSS | r06 layout |
-| flops clocked on one shift edge, own scan flush | a quarter within one flop | 10,402 on the first edge after reset, 2,600 or 2,601 after; the cause is fixed in the RTL since and not yet re-run | r06 layout |
+| flops clocked on one shift edge, own scan flush | a quarter within one flop | 10,402 on the first edge after reset, 2,600 or 2,601 after; open | r06 layout |
 | coverage of the RTL by the bench | 90% lines and branches | 98.7% lines, 94.6% branches | sign-off coverage on 35c4057 |
 
 The sign-off verdict and every open item are in `signoff/pending` and the
@@ -48,9 +48,10 @@ record of run r07.
 
 The RTL is frozen from this commit on. The bench covers 98.7% of its lines
 and 94.6% of its branches, and CI runs coverage on every landing. A later RTL
-change needs a reason from a report, a review or a failing test. One such
-reason is open: in run r07, 18 registers of the update lane's skip pipeline
-differ from the RTL. Mutants: 27 of 30 caught over all modules and 14 of 20 in
+change needs a reason from a report, a review or a failing test. Two such
+reasons are open: in run r07, 18 registers of the update lane's skip pipeline
+differ from the RTL, and the scan flush shows every flop clocked on the first
+shift edge after reset. Mutants: 27 of 30 caught over all modules and 14 of 20 in
 control logic.
 
 ## Building and testing
