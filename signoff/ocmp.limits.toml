@@ -102,3 +102,8 @@ max = 0
 [[goal]]
 figure = "bench_max_pixel_latency"   # source-driver timing, every run
 max = 12
+
+# OUTLINE
+[[goal]]
+figure = "die_area_um2"              # 3:2 outline at 53% routed utilization of the frozen design's cells and macros
+max = 4760000
