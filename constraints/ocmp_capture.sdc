@@ -19,6 +19,10 @@ source constraints/core_ports.sdc
 set apb_reference $core_reference
 set apb_budget [expr {0.5 * $core_period}]
 source constraints/apb_ports.sdc
+# The reset mux passes apb_presetn straight to the APB registers in test modes, so the tester drives
+# it like the other APB inputs.
+set_input_delay {*}$apb_reference -max $apb_budget [get_ports apb_presetn]
+set_input_delay {*}$apb_reference -min 0.0 [get_ports apb_presetn]
 source constraints/tap_ports.sdc
 set test_reference $core_reference
 set test_budget [expr {0.5 * $core_period}]

@@ -49,6 +49,10 @@ foreach group {0 1 2 3} {
 set apb_reference [at_mean_arrival shift_g3]
 set apb_budget 20.0
 source constraints/apb_ports.sdc
+# The reset mux passes apb_presetn straight to the APB registers in test modes, so the tester drives
+# it like the other APB inputs.
+set_input_delay {*}$apb_reference -max $apb_budget [get_ports apb_presetn]
+set_input_delay {*}$apb_reference -min 0.0 [get_ports apb_presetn]
 source constraints/tap_ports.sdc
 set apb_register_period $core_period
 source constraints/resets.sdc

@@ -83,40 +83,43 @@ module clk_rst (
   end
 
   // ROOT GATES
+  // The enable registers come out of reset at 1 and load !test_mode only at
+  // the first edge after release, so the functional enable is also masked
+  // here. Otherwise every group would take that first edge in test modes.
   for (genvar group = 0; group < 4; group++) begin : g_group
     assign group_open[group] = test_mode && (scan_en ? stagger == 2'(group) : capture_group == 2'(group));
 
     cg_cell u_aon (
       .clk         (clk),
-      .enable      (enable_aon),
+      .enable      (enable_aon && !test_mode),
       .test_enable (group_open[group]),
       .gclk        (gclk_aon[group])
     );
 
     cg_cell u_pix (
       .clk         (clk),
-      .enable      (enable_pix),
+      .enable      (enable_pix && !test_mode),
       .test_enable (group_open[group]),
       .gclk        (gclk_pix[group])
     );
 
     cg_cell u_upd (
       .clk         (clk),
-      .enable      (enable_upd),
+      .enable      (enable_upd && !test_mode),
       .test_enable (group_open[group]),
       .gclk        (gclk_upd[group])
     );
 
     cg_cell u_mem (
       .clk         (clk),
-      .enable      (enable_mem),
+      .enable      (enable_mem && !test_mode),
       .test_enable (group_open[group]),
       .gclk        (gclk_mem[group])
     );
 
     cg_cell u_bist (
       .clk         (clk),
-      .enable      (enable_bist),
+      .enable      (enable_bist && !test_mode),
       .test_enable (group_open[group]),
       .gclk        (gclk_bist[group])
     );
