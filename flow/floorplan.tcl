@@ -21,14 +21,18 @@ foreach inst [$block getInsts] {
 }
 
 # OUTLINE
-# The core holds the routed cell area (synthesized area, the scan swap, then the tree, repair and hold
-# buffers) and the macros at the target utilization, in a 3:2 rectangle.
+# The outline was derived once, at the freeze, from run r07's routed areas, and stays fixed so that
+# the feed points and the chip's taps stay put. The estimate below is only printed beside it: the
+# routed cell area is the synthesized area, the scan swap, then the tree, repair and hold buffers.
+lassign $core_outline core_width core_height
 set routed_area [expr {($cell_area + $scan_swap_area * $flops) * (1.0 + $tree_and_repair)}]
-set core_area [expr {($routed_area + $macro_area) / $target_utilization}]
 set site_width 0.48
 set row_height 3.78
-set core_width [expr {$site_width * ceil(sqrt($aspect_ratio * $core_area) / $site_width)}]
-set core_height [expr {$row_height * ceil($core_width / $aspect_ratio / $row_height)}]
+set core_area [expr {($routed_area + $macro_area) / $target_utilization}]
+set derived_width [expr {$site_width * ceil(sqrt($aspect_ratio * $core_area) / $site_width)}]
+set derived_height [expr {$row_height * round($derived_width / $aspect_ratio / $row_height)}]
+puts [format "outline at %.0f%% from this netlist: core %.2f x %.2f um" \
+  [expr {100.0 * $target_utilization}] $derived_width $derived_height]
 
 # CHANNELS
 # Each corner's edge and middle rows face each other across a channel that its nets leave through the
@@ -98,6 +102,8 @@ if {$band < 250.0 || $column < 300.0} {
 
 set die_width [expr {$core_width + 2 * $die_margin}]
 set die_height [expr {$core_height + 2 * $die_margin}]
+puts [format "die %.2f x %.2f um, %.0f um2; expected routed utilization %.1f%%" $die_width $die_height \
+  [expr {$die_width * $die_height}] [expr {100.0 * ($routed_area + $macro_area) / ($core_width * $core_height)}]]
 initialize_floorplan -site CoreSite -die_area [list 0 0 $die_width $die_height] \
   -core_area [list $die_margin $die_margin [expr {$die_margin + $core_width}] [expr {$die_margin + $core_height}]]
 

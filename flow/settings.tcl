@@ -1,8 +1,9 @@
 # FLOORPLAN TARGETS
 set target_utilization 0.53
 set aspect_ratio 1.5
+set core_outline {2592.48 1727.46}   ;# um, from run r07 at 53%, see the plan
 set scan_swap_area 14.5                 ;# um2 a flop
-set tree_and_repair 0.20
+set tree_and_repair 0.128                ;# routed over scan-swapped area, run r07
 set die_margin 30.24
 set channel_fill 0.70
 set placed_utilization_band {0.48 0.58} ;# before the tree and hold buffers

@@ -1,12 +1,12 @@
 set check utilization
 source scripts/read_layout.tcl
 
-# The core was sized for the specification's 53% on the routed layout, from the synthesized area plus
-# an allowance of 20% for the tree, repair and hold buffers. Three points either way is about 14% of
-# the cell area, most of that allowance, so a layout outside the band was sized on a wrong estimate
-# and its outline must be derived again.
+# The core is sized for the specification's 53% on the routed layout, from the synthesized area, the
+# scan swap and an allowance for the tree, repair and hold buffers measured on routed runs. Half a
+# point either way is about 2% of the cell area, so a layout outside the band was sized on a wrong
+# allowance and the outline must be derived again.
 set target_pct 53.0
-set band_pct {50.0 56.0}
+set band_pct {52.5 53.5}
 
 # AREAS
 set cell_area 0.0
@@ -41,6 +41,6 @@ if {$routed < 0.99} {
   set verdict FAIL
 }
 if {$utilization_pct < $low || $utilization_pct > $high} { set verdict FAIL }
-puts [format "%s utilization: %.2f%% against the specification's %.0f%% (band %.0f%% to %.0f%%)" \
+puts [format "%s utilization: %.2f%% against the specification's %.1f%% (band %.1f%% to %.1f%%)" \
   $verdict $utilization_pct $target_pct $low $high]
 exit [expr {$verdict eq "PASS" ? 0 : 1}]

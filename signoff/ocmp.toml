@@ -9,12 +9,12 @@ gds = "build/ocmp/layout/ocmp_final.gds"
 # POWER
 # The sustained run, fed only at the six TopMetal1 pins of each net where the chip's TopMetal2 taps
 # land: one sixth, one half and five sixths of the die's width on the north and south edges. The
-# points are the centres of those pins on the 2695.68 x 1818.18 um die; make check-feeds holds them
+# points are the centres of those pins on the 2652.96 x 1787.94 um die; make check-feeds holds them
 # to the routed layout.
 [power]
 workload = "test=workload"
-sources.VDD = [["TopMetal1", 439.28, 5.00], ["TopMetal1", 439.28, 1813.18], ["TopMetal1", 1337.84, 5.00], ["TopMetal1", 1337.84, 1813.18], ["TopMetal1", 2236.40, 5.00], ["TopMetal1", 2236.40, 1813.18]]
-sources.VSS = [["TopMetal1", 459.28, 5.00], ["TopMetal1", 459.28, 1813.18], ["TopMetal1", 1357.84, 5.00], ["TopMetal1", 1357.84, 1813.18], ["TopMetal1", 2256.40, 5.00], ["TopMetal1", 2256.40, 1813.18]]
+sources.VDD = [["TopMetal1", 432.16, 5.00], ["TopMetal1", 432.16, 1782.94], ["TopMetal1", 1316.48, 5.00], ["TopMetal1", 1316.48, 1782.94], ["TopMetal1", 2200.80, 5.00], ["TopMetal1", 2200.80, 1782.94]]
+sources.VSS = [["TopMetal1", 452.16, 5.00], ["TopMetal1", 452.16, 1782.94], ["TopMetal1", 1336.48, 5.00], ["TopMetal1", 1336.48, 1782.94], ["TopMetal1", 2220.80, 5.00], ["TopMetal1", 2220.80, 1782.94]]
 
 # DECKS
 # The block has over 10,000 cells, so the kit's extra rules are left out below a release run, where
