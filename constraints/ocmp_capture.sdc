@@ -27,7 +27,7 @@ source constraints/tap_ports.sdc
 set test_reference $core_reference
 set test_budget [expr {0.5 * $core_period}]
 source constraints/test_ports.sdc
-set apb_register_period $core_period
+set apb_reset_clocked 1
 source constraints/resets.sdc
 
 # CROSSINGS

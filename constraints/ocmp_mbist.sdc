@@ -30,6 +30,7 @@ set test_reference $core_reference
 set test_budget [expr {0.5 * $core_period}]
 source constraints/test_ports.sdc
 set apb_register_period $apb_period
+set apb_reset_clocked 0
 source constraints/resets.sdc
 
 # CROSSINGS

@@ -54,7 +54,7 @@ source constraints/apb_ports.sdc
 set_input_delay {*}$apb_reference -max $apb_budget [get_ports apb_presetn]
 set_input_delay {*}$apb_reference -min 0.0 [get_ports apb_presetn]
 source constraints/tap_ports.sdc
-set apb_register_period $core_period
+set apb_reset_clocked 1
 source constraints/resets.sdc
 
 # CROSSINGS
