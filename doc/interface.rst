@@ -195,6 +195,13 @@ tile write    AW 0    60 beats a batch
 state write   AW 1    121 beats a batch
 ============  ======  ==================================================
 
+The order in which the block issues display prefetch, batch header, batch
+state and batch tile bursts is its own choice and is not part of this
+interface. It favours the prefetch whenever the displayed line would otherwise
+end late. Only the results are specified: no pixel stall at 4K120 line timing
+and the batch time given under "Sense samples and batches". Two designs that
+order the bursts differently but meet both are equally correct.
+
 The block keeps several bursts outstanding. It relies on the AXI rule that
 transactions of one ID complete in order, and accepts reads and writes of
 different IDs in any order, with any latency, and with ready held low for any
@@ -208,9 +215,22 @@ APB registers
 An access is an APB3 transfer. The registers live in the core domain, so every
 access crosses to ``clk`` and back, and a served access takes five wait states.
 While the APB side sees the core in reset, an access ends at once, without wait
-states, with ``apb_pslverr`` high, reads 0 and has no effect. That view lags
-the port by up to about 160 ns after ``rst_n`` rises, so an access that starts
-within that time may end either way. An unmapped address, an address that is
+states, with ``apb_pslverr`` high, reads 0 and has no effect.
+
+After ``apb_presetn`` or ``rst_n`` rises, the bridge first rebuilds its link to
+the core through the reset synchronizer and the two-flop synchronizers of the
+handshake. We count the first rising edge of ``apb_pclk`` after the reset port
+rises as edge 1. An access whose setup phase is sampled at edge 7 or later
+takes the usual five wait states. An access set up earlier is held with
+``apb_pready`` low and completes by edge 13, that is within 13 APB cycles of
+the release. After ``rst_n`` it may instead end at once with ``apb_pslverr``,
+as long as the APB side still sees the core in reset, which is never the case
+from edge 7 on. These bounds hold at the periods above and whenever ``clk`` runs
+more than 2.5 times as fast as ``apb_pclk``. After ``rst_n`` they assume that
+the reset was held low for at least three APB cycles, and a shorter pulse can
+add two edges to each. A TAP reset leaves the APB timing unchanged.
+
+An unmapped address, an address that is
 not a multiple of four, and a write to ID, STATUS or RETIRED end with
 ``apb_pslverr`` and have no effect. An error flag raised in the cycle of its
 clear stays set.
@@ -279,11 +299,12 @@ answers as described above.
 ``apb_presetn`` alone resets the APB side of the register bridge. The core and
 its register values are unaffected. A write whose access was in flight may
 land or not. ``apb_pready`` is low during the reset, and the first access after
-it completes normally.
+it completes normally, within the bound given under "APB registers".
 
 ``tap_trst_n`` alone resets the TAP: the instruction becomes IDCODE, START and
 CAPTURE_GROUP become 0. A BIST that was running stops early, as when START is
-cleared. The core keeps running otherwise.
+cleared. The core and the APB side keep running otherwise, and an APB access
+made during or right after the TAP reset takes five wait states.
 
 Meetings on one address or resource
 -----------------------------------
@@ -291,7 +312,7 @@ Meetings on one address or resource
 =====================================================  ==========================================================
 meeting                                                outcome
 =====================================================  ==========================================================
-Display, fill, update and write-back on one tile SRAM  All are served. The display read always wins the cycle. The fill write goes next, except that an update access that has waited one cycle, or a write-back read that has waited two, goes ahead of it. Each touches its own slot, so no data changes hands.
+Display, fill, update and write-back on one tile SRAM  All are served. The display read always wins the cycle. The fill write goes next, except that an update access that has waited one cycle, or a write-back read that has waited two, goes ahead of it. The order among update, write-back and copy reads that have not waited is not specified. Each touches its own slot, so no data changes hands.
 Line L displayed while a batch of (L, c) updates it    The displayed slot keeps the tiles that were prefetched. The batch works in its own updating slot.
 Prefetch of (L, c) while a batch of (L, c) updates     The prefetch reads DRAM and gets the old tiles.
 Prefetch of (L, c) while a batch of (L, c) writes back The prefetch copies the new tiles from the writing-back slot. That slot is released only when its writes are acknowledged and every copy that selected it has finished.

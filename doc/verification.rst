@@ -30,9 +30,11 @@ it the bench has:
   and responses only for issued IDs,
 * an APB master (``tb/apb_master.sv``) that drives on the falling edge of
   ``apb_pclk`` and checks that ``apb_pready`` is low during ``apb_presetn``
-  and that every access takes exactly five wait states, unless it ends at once
-  with ``apb_pslverr`` because the core is in reset or is the first access
-  after ``apb_presetn``, which the RTL ends after up to 11,
+  and that every access takes exactly five wait states. It counts APB edges
+  from the last release of ``apb_presetn`` and of ``rst_n``, and holds an access
+  set up before edge 7 to the bound of "APB registers" in the interface
+  (complete by edge 13, or end at once with ``apb_pslverr`` while the core
+  reset may still be seen). It prints every such access with its edges,
 * a TAP driver (``tb/tap_driver.sv``) that changes TMS and TDI on the falling
   edge of ``tap_tck`` and samples TDO on the rising one,
 * a pixel source that follows 4K120 line timing (480 pixels, then 29 idle
@@ -142,9 +144,9 @@ run             what it does and checks
                 write-back is met by the prefetch of its line, with the next batch of the color waiting. The
                 DRAM model holds WREADY low from before the batch writes until that line is displayed, so
                 DRAM still has the old tiles and the line must show the new ones. The write responses are
-                then held until the next prefetch of the line begins and given at once, so the slot is
-                acknowledged during that copy while the next batch of the color waits for it, and the line
-                must again show the new tiles. A first sample of a second
+                then held until the next prefetch of the line reads the next color, so its copy has begun,
+                and are given at once. The slot is acknowledged during that copy while the next batch of the
+                color waits for it, and the line must again show the new tiles in every column. A first sample of a second
                 batch of one color while the first owes samples, then that batch queued behind it. A batch
                 of a line and color offered while the earlier one still writes back, which must wait for the
                 retirement.
@@ -157,14 +159,18 @@ run             what it does and checks
 ``reset_core``  ``rst_n`` pulsed while a prefetch burst is half returned and while a write burst of a batch has
                 taken six beats. Ports closed during reset and for two edges after it, an APB access during
                 the reset ending with ``apb_pslverr`` and reading 0, an APB access and a waiting pixel and
-                sample on the first cycle after release, registers back at reset values.
+                sample on the first cycle after release, after the second pulse an APB access set up at edge
+                5, and after each an access set up at edge 7 that must be served with five wait states,
+                registers back at reset values.
                 Every beat of the lost batch must be wholly old or wholly new. The batch then runs again from
                 the old data.
 ``reset_apb``   ``apb_presetn`` pulsed during a read and during a write while pixels and a batch run. Pixels
-                are never stalled, an access on the first cycle after release completes normally, and the
-                register values survive.
+                are never stalled, an access on the first cycle after release completes normally within the
+                bound, and the register values survive. Then eight more pulses, each released at another
+                phase of ``clk``, with a read set up 1 to 8 edges after the release.
 ``reset_tap``   ``tap_trst_n`` pulsed during a data shift with the display running, and during the March. An
-                IDCODE shift starting on the first TCK cycle after release must read 0x1000C0D3,
+                IDCODE shift starting on the first TCK cycle after release must read 0x1000C0D3, an APB read
+                set up in the first APB cycle after release takes five wait states,
                 CAPTURE_GROUP returns to 0, a March stopped by the TAP reset or by clearing START leaves DONE
                 clear, and the display restarts at line 0.
 ==============  =========================================================================================
@@ -206,6 +212,59 @@ Not covered
   scan shift and capture simulations are separate.
 * Batch time is held to 2,000 cycles only in the workload run. Under the
   latencies of the ``axi`` run batches are checked for their results alone.
+* The APB bound after a reset is checked in a simulation in which every
+  synchronizer passes its input on its second edge. A flop that resolves late
+  in silicon can add an edge to each crossing. The bound is checked tightly
+  after ``apb_presetn`` alone (edge 13 is reached) and after ``rst_n`` alone,
+  not after both resets released together.
+* The update lane never stalls in any run. Every ``else if (advance)`` arm of
+  ``upd_lane`` with ``advance`` low is unreached (coverage), because with one
+  lane no SRAM refuses the lane for long enough to fill its two-entry write
+  queues.
+
+Surviving mutants
+-----------------
+
+The sign-off mutant check, run on this bench together with the bench and
+coverage checks, catches 27 of 30 mutants over all modules and 14 of 20 in
+control logic. Coverage in the same run is 98.2% of lines and 94.0% of
+branches. The mutants below stay alive, and none is answered by a change to
+the design. The batch times quoted come from the workload run of each mutant.
+
+==================  ============================================  ==============================================================
+mutant              change                                        why no run catches it
+==================  ============================================  ==============================================================
+18 (all)            ``rst_sync``: the reset port stuck at 0 in    It acts only while ``test_mode`` is high. The bench holds
+                    the test-mode branch of ``u_apb_rst``         ``test_mode`` at 0, since the netlist with its scan chains
+                                                                  behaves differently there and the scan simulations are
+                                                                  separate.
+30 (all)            ``slot_mgr``: the copy select of color R      The ``hazards`` run meets a copy with the acknowledge of its
+                    stuck at 0                                    slot only for color B. The same fault on color B fails that
+                                                                  run, but no run sets up the meeting for color R.
+29 (all)            ``prefetch``: ``pf_tail`` never set           Burst order is free (interface, "AXI manager"). The mutant
+                                                                  issues batch state bursts later and keeps every result (codes,
+                                                                  DRAM, no stall). In the workload run the batch time becomes
+                                                                  1,482 cycles against 1,440.
+102 (control)       ``prefetch``: ``pf_ahead`` inverted           As 29, with the batch time of the workload run at 1,875
+                                                                  cycles, still within 2,000. The order is free, but the margin
+                                                                  is small.
+100 (control)       ``slot_mgr``: the round robin records a       The order among update, write-back and copy reads that have
+                    write-back grant as an update grant           not waited is free (interface, meetings table). The workload
+                                                                  run gives the same batch times and beat counts as without the
+                                                                  mutant.
+109 (control)       ``mbist``: ``armed`` stuck at 0 in the BIST   The BIST clock also runs while idle, and START is taken one
+                    gate wake                                     core cycle earlier. START comes from the TCK domain through a
+                                                                  synchronizer, so the drain has no fixed cycle at the ports to
+                                                                  check. In the workload run the batch time becomes 1,432
+                                                                  cycles against 1,440, with every result unchanged.
+90 (control)        ``upd_lane``: ``m2b`` loaded in every cycle   The gains unit holds K2b until the second half of the next
+                    but a batch start                             batch's gain computation, hundreds of cycles after that batch
+                                                                  starts. With one lane the next batch starts only after the
+                                                                  last sample of the batch in the lane, which has drained long
+                                                                  before.
+99, 108 (control)   ``upd_lane``: ``gather_index`` and            No run stalls the update lane (see "Not covered"), so the
+                    ``intercept_p`` advance through a stall       stall arm is never taken.
+==================  ============================================  ==============================================================
 
 Running
 -------

@@ -3,6 +3,7 @@
 module apb_master (
   input  logic        pclk,
   input  logic        presetn,
+  input  logic        core_rst_n,   // rst_n of the block, for the bound after a core reset
   output logic        psel,
   output logic        penable,
   output logic        pwrite,
@@ -13,10 +14,27 @@ module apb_master (
   input  logic        pslverr
 );
 
+  // An access set up from edge READY_EDGE after apb_presetn or rst_n rises takes five wait
+  // states. One set up earlier completes by edge BOUND_EDGE, or ends at once with pslverr
+  // while the core reset is still seen.
+  localparam int READY_EDGE = 7;
+  localparam int BOUND_EDGE = 13;
+
   int errors   = 0;
   bit busy     = 0;
   bit watching = 0;   // set once the power-on reset has been applied
-  bit restarted = 0;  // no access has completed since apb_presetn fell
+
+  // APB EDGE COUNT
+  // Edges are counted with a nonblocking update, so a task woken by an edge reads the
+  // number of edges before it.
+  int unsigned edges        = 0;
+  int unsigned apb_release  = 0;   // edges before apb_presetn last rose
+  int unsigned core_release = 0;   // edges before rst_n last rose
+  int          slowest_after_reset = 0;   // largest edge count from a release to a completion
+
+  always @(posedge pclk) edges <= edges + 1;
+  always @(posedge presetn) apb_release = edges;
+  always @(posedge core_rst_n) core_release = edges;
 
   initial begin
     psel    = 1'b0;
@@ -31,8 +49,6 @@ module apb_master (
     $display("ERROR apb at %0t: %s", $time, text);
   endfunction
 
-  always @(negedge presetn) restarted = 1;
-
   // PREADY LOW DURING RESET
   always @(posedge pclk) begin
     if (watching && presetn === 1'b0 && pready !== 1'b0) fail("apb_pready high while apb_presetn is low");
@@ -43,7 +59,11 @@ module apb_master (
   // slave see them at the edge that launches them. An access cut by apb_presetn ends as aborted.
   task automatic access(input bit write, input logic [11:0] address, input logic [31:0] wdata,
                         output logic [31:0] rdata, output bit slverr, output bit aborted);
-    int waited;
+    int          waited;
+    int unsigned setup;
+    int unsigned done;
+    int unsigned latest;
+    bit          core_down;
     while (busy) @(posedge pclk);
     busy    = 1;
     rdata   = '0;
@@ -55,6 +75,8 @@ module apb_master (
     pwrite  = write;
     paddr   = address;
     pwdata  = wdata;
+    setup     = edges + 1;
+    core_down = core_rst_n !== 1'b1;
     @(negedge pclk);
     penable = 1'b1;
     waited = 0;
@@ -67,11 +89,24 @@ module apb_master (
       if (pready === 1'b1) begin
         rdata  = prdata;
         slverr = pslverr;
-        // An access refused while the core is in reset ends at once. The first access
-        // after an APB reset takes up to 11 wait states on the RTL, so it is not held to 5.
-        if (waited != 5 && !(slverr && waited == 0) && !restarted)
-          fail($sformatf("access to %h took %0d wait states, expected 5", address, waited));
-        restarted = 0;
+        done   = edges + 1;
+        latest = apb_release > core_release ? apb_release : core_release;
+        if (watching && int'(setup - latest) < READY_EDGE) begin
+          $display("apb: access to %h set up at edge %0d after a reset, completed at edge %0d, pslverr %0d",
+                   address, setup - latest, done - latest, pslverr);
+          if (int'(done - latest) > slowest_after_reset) slowest_after_reset = int'(done - latest);
+        end
+        if (!watching) begin
+        end else if (slverr && waited == 0 && (core_down || int'(setup - core_release) < READY_EDGE)) begin
+          // refused while the APB side may still see the core in reset
+        end else if (int'(setup - latest) >= READY_EDGE) begin
+          if (waited != 5)
+            fail($sformatf("access to %h set up %0d edges after a reset took %0d wait states, expected 5",
+                           address, setup - latest, waited));
+        end else if (int'(done - latest) > BOUND_EDGE) begin
+          fail($sformatf("access to %h set up %0d edges after a reset completed %0d edges after it, bound %0d",
+                         address, setup - latest, done - latest, BOUND_EDGE));
+        end
         break;
       end
       waited++;

@@ -933,16 +933,17 @@ module ocmp_tb;
   //--------------------------------------------------------------------------
 
   apb_master u_apb (
-    .pclk    (apb_pclk),
-    .presetn (apb_presetn),
-    .psel    (apb_psel),
-    .penable (apb_penable),
-    .pwrite  (apb_pwrite),
-    .paddr   (apb_paddr),
-    .pwdata  (apb_pwdata),
-    .prdata  (apb_prdata),
-    .pready  (apb_pready),
-    .pslverr (apb_pslverr)
+    .pclk       (apb_pclk),
+    .presetn    (apb_presetn),
+    .core_rst_n (rst_n),
+    .psel       (apb_psel),
+    .penable    (apb_penable),
+    .pwrite     (apb_pwrite),
+    .paddr      (apb_paddr),
+    .pwdata     (apb_pwdata),
+    .prdata     (apb_prdata),
+    .pready     (apb_pready),
+    .pslverr    (apb_pslverr)
   );
 
   tap_driver u_tap (
@@ -1454,6 +1455,7 @@ module ocmp_tb;
   task automatic run_hazards();
     int unsigned start;
     int unsigned held_beats;
+    logic [31:0] next_color_read;
     configure(CTRL_ENABLE | CTRL_UPDATE);
     start_pixels(PIX_LINES, 100000);
     wait_pix_ready(4000);
@@ -1489,12 +1491,17 @@ module ocmp_tb;
         while (pix_line == batch_line(B_COPY) && pix_col < 8 && cycle - start < 4 * LINES * 509) @(posedge clk);
 
         // The next prefetch of the line copies again. The write responses are held until
-        // it begins and then given at once, so the slot is acknowledged during the copy
-        // while the next batch of the color waits for it.
+        // that prefetch asks for the next color, so the copy has begun, and are then given
+        // at once. The slot is acknowledged during the copy while the next batch of the
+        // color waits for it, and must not be handed to that batch before the copy ends.
         u_dram.b_valid_percent = 0;
         u_dram.w_ready_percent = 100;
         while (pix_line != (batch_line(B_COPY) + LINES - 1) % LINES && cycle - start < 8 * LINES * 509) @(posedge clk);
+        next_color_read = TILE_BASE + 32'(batch_line(B_COPY) * 4096 + (batch_color(B_COPY) + 1) * 1024);
+        while (!(axi_arvalid && axi_arready && axi_arid == 4'd0 && axi_araddr == next_color_read)
+               && cycle - start < 8 * LINES * 509) @(posedge clk);
         if (batch_state[B_COPY] != WRITING) fail("batch copy retired before the second prefetch of its line");
+        if (batch_state[B_COLOR_0] != SAMPLED) fail("the next batch of the color is not waiting for the slot of batch copy");
         u_dram.read_latency_min = 2;
         u_dram.read_latency_max = 4;
         u_dram.b_valid_percent  = 100;
@@ -1607,7 +1614,7 @@ module ocmp_tb;
   endtask
 
   // RESET_CORE
-  task automatic core_reset_pulse();
+  task automatic core_reset_pulse(int early_edge);
     logic [31:0] value;
     bit          slverr;
     bit          aborted;
@@ -1652,11 +1659,19 @@ module ocmp_tb;
     // an APB access that starts right away ends either way
     u_apb.access(0, REG_CTRL, 32'h0, value, slverr, aborted);
     if (!slverr && value !== 32'h0) fail($sformatf("CTRL reads %h right after a core reset", value));
-    repeat (10) begin
+    // one set up a few edges later ends either way within the bound
+    if (early_edge > 0) begin
+      while (int'(u_apb.edges - u_apb.core_release) < early_edge - 2) @(negedge apb_pclk);
       u_apb.access(0, REG_CTRL, 32'h0, value, slverr, aborted);
-      if (!slverr) break;
+      if (!slverr && value !== 32'h0) fail($sformatf("CTRL reads %h soon after a core reset", value));
     end
-    if (slverr) fail("APB accesses still end with pslverr long after rst_n rose");
+
+    // and one set up at the seventh edge is served with five wait states
+    while (int'(u_apb.edges - u_apb.core_release) < u_apb.READY_EDGE - 2) @(negedge apb_pclk);
+    u_apb.access(0, REG_CTRL, 32'h0, value, slverr, aborted);
+    if (slverr) fail("an APB access set up at the seventh edge after rst_n rose ended with pslverr");
+    $display("apb: an access set up early after a core reset completed at most %0d APB edges after the release",
+             u_apb.slowest_after_reset);
 
     // registers are back at their reset values and the stray sample was discarded
     u_apb.expect_value(REG_CTRL, 32'h0);
@@ -1689,7 +1704,7 @@ module ocmp_tb;
       foreach (u_dram.reads[i]) if (u_dram.reads[i].id == 4'd0 && u_dram.reads[i].beat > 0) midway = 1;
     end
     if (!midway) fail("no prefetch burst was under way to reset");
-    core_reset_pulse();
+    core_reset_pulse(0);
 
     // mid write burst
     configure(CTRL_ENABLE | CTRL_UPDATE);
@@ -1700,7 +1715,7 @@ module ocmp_tb;
     start = cycle;
     while (u_axi_check.w_beat < 6 && cycle - start < 4000) @(posedge clk);
     if (u_axi_check.w_beat < 6) fail("no write burst was under way to reset");
-    core_reset_pulse();
+    core_reset_pulse(5);
 
     // every beat of the lost batch is old or new, and whole
     fresh = 0;
@@ -1743,6 +1758,21 @@ module ocmp_tb;
     if (value !== (CTRL_ENABLE | CTRL_UPDATE)) fail($sformatf("CTRL reads %h right after an APB reset", value));
   endtask
 
+  // A read set up at edges 1 to 8 after the release, with the release at a new
+  // phase of clk each time. The master holds each to the bound after a reset.
+  task automatic presetn_sweep();
+    logic [31:0] value;
+    for (int delay = 0; delay < 8; delay++) begin
+      @(posedge apb_pclk);
+      #3.0 apb_presetn = 1'b0;
+      repeat (3) @(posedge apb_pclk);
+      #(1.0 + 2.3 * delay) apb_presetn = 1'b1;
+      repeat (delay) @(posedge apb_pclk);
+      u_apb.read(REG_NUM_LINES, value);
+      if (value !== LINES) fail($sformatf("NUM_LINES reads %h after an APB reset, expected %h", value, LINES));
+    end
+  endtask
+
   task automatic run_reset_apb();
     int stalls;
     workload_dram();
@@ -1761,7 +1791,10 @@ module ocmp_tb;
     u_apb.expect_value(REG_SENSE_V, SENSE_V_RESET);
     presetn_pulse(1);
     u_apb.expect_value(REG_STATUS, 32'h3);
+    presetn_sweep();
     if (pix_stalls != stalls) fail($sformatf("%0d stall cycles while the APB side was reset", pix_stalls - stalls));
+    $display("apb: an access set up early after a reset completed at most %0d APB edges after the release",
+             u_apb.slowest_after_reset);
     wait_retired(B_WORK_1, 8000);
     wait_shown(B_WORK_1, 3 * LINES * 509);
     finish_lines(2000);
@@ -1776,6 +1809,9 @@ module ocmp_tb;
     #13.0 tap_trst_n = 1'b0;
     repeat (2) @(posedge tap_tck);
     #7.0 tap_trst_n = 1'b1;
+    fork
+      u_apb.expect_value(REG_ID, BLOCK_ID);
+    join_none
     repeat (3) u_tap.step(0, 0, tdo);
     u_tap.dr_scan(32, 32'h0, dout);
     if (dout !== IDCODE) fail($sformatf("IDCODE %h right after a TAP reset, expected %h", dout, IDCODE));
