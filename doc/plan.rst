@@ -103,8 +103,12 @@ The SRAM read path takes 5.15 to 5.45 ns of the 7.272 ns period at the slow
 corner, so each ``A_DOUT`` bus goes into a capture register beside the macro
 and nothing else is on that path. Addresses are driven in the cycle of the
 request by two levels of arbitration logic at the channel mouth. The macro's
-clock is tapped about 0.8 ns ahead of the registers (below), which costs the
-read path those 0.8 ns and gives them to the address and data paths.
+clock is tapped about 0.8 ns ahead of the registers (below), which gives the
+read path those 0.8 ns and takes them from the address and data paths. Every
+input path therefore starts at a register whose output is already decoded for
+its corner: each tile SRAM has its own copy of the update lane's color match
+and each state SRAM its own copy of the lane's SRAM select, loaded with the
+central registers, and the state write data comes straight from registers.
 
 Floorplan
 ---------
@@ -157,16 +161,20 @@ Outline
 ~~~~~~~
 
 Utilization is the placed standard-cell area (no fill or decap) plus the macro
-area, over the core area, on the routed layout. The core is sized from the
-expected routed cell area, which is the synthesized area plus 14.5 um2 a flop
-for the scan swap plus 20% for the clock tree, repair and hold buffers. With
-the macros' 1.118 mm2 at 53%, the core is (routed cell area + 1.118 mm2) /
-0.53. The die then follows from the 3:2 ratio and a margin of 30 um on each
-side for pins and the supply ring. With 840,800 um2 synthesized and 8,557
-flops (run r02), the core is 2,540 x 1,693 um and the die about 2,600 x 1,754
-um, against the 2,400 x 1,600 um of the first estimate. The band through the
-middle is 739 um high and the central column 971 um wide. The outline is
-frozen with the RTL.
+area, over the core area, on the routed layout. The specification asks for 53%.
+Run r07 routed 1,255,320 um2 of cells from 964,354 um2 synthesized with 10,215
+flops, so the tree, repair and hold buffers added 12.8% to the synthesized area
+plus the scan swap (14.5 um2 a flop). With the macros' 1,118,166 um2 at 53% the
+core needs 4.478 mm2, which in a 3:2 rectangle on the site and row grid is
+2,592.48 x 1,727.46 um. The die adds 30.24 um on each side for the pins and the
+supply ring, 2,652.96 x 1,787.94 um (4.743 mm2, against the limit of 4.76 mm2).
+
+This outline is fixed in the flow settings, so that the feed points and the
+chip's taps stay where they are while the RTL takes its last fixes. The
+floorplan prints the outline that its own netlist would give beside it. The
+channels, the channel mouths, the band and the central column are derived from
+the outline and the netlist at every run: in the run that fixed it each channel
+is 113 um high, the band 773 um and the column 1,024 um.
 
 Pins
 ~~~~

@@ -44,7 +44,8 @@ module batch_ctl
   input  logic [UPDATE_LANES-1:0]           bat_done,
   input  logic [UPDATE_LANES-1:0]           bat_skipped,
   input  logic [UPDATE_LANES-1:0]           upd_busy,
-  output logic [UPDATE_LANES-1:0][1:0]      lane_sram,
+  output logic [UPDATE_LANES-1:0][7:0]      lane_tile_sel,
+  output logic [UPDATE_LANES-1:0][3:0]      lane_state_sel,
 
   // GAINS
   output logic                              gain_start,
@@ -129,6 +130,11 @@ module batch_ctl
   logic [L-1:0][11:0]   lline;
   logic [L-1:0][1:0]    lcolor;
   logic [L-1:0][1:0]    lsram;
+  // The color and SRAM of a lane are also kept decoded, one register for each
+  // SRAM, because the arbitration of every corner reads them in the cycle of the
+  // request. Equal registers are kept apart on purpose.
+  logic [L-1:0][7:0]    tile_sel;   // tile SRAM m holds the lane's color
+  logic [L-1:0][3:0]    state_sel;  // state SRAM s is the lane's
   logic [L-1:0][9:0]    lv1;
   logic [L-1:0][9:0]    lv2;
 
@@ -251,7 +257,8 @@ module batch_ctl
   logic [1:0]   o_color;
   logic [1:0]   o_sram;
   logic         o_lane;
-  logic [127:0] hdr_q;
+  logic [95:0]  hdr_q;
+  logic [31:0]  hdr_count;          // header count plus one, for the write-back
   logic         gain_start_q;
   logic [9:0]   gv1;
   logic [9:0]   gv2;
@@ -382,6 +389,8 @@ module batch_ctl
       lline        <= '0;
       lcolor       <= '0;
       lsram        <= '0;
+      tile_sel     <= {L{8'b0000_0011}};
+      state_sel    <= {L{4'b0001}};
       lv1          <= '0;
       lv2          <= '0;
       conv_req_q   <= 1'b0;
@@ -479,6 +488,12 @@ module batch_ctl
             lline[o_lane]       <= o_line;
             lcolor[o_lane]      <= o_color;
             lsram[o_lane]       <= o_sram;
+            for (int m = 0; m < 8; m++) begin
+              tile_sel[o_lane][m] <= o_color == m[2:1];
+            end
+            for (int s = 0; s < 4; s++) begin
+              state_sel[o_lane][s] <= o_sram == s[1:0];
+            end
             lv1[o_lane]         <= gv1;
             lv2[o_lane]         <= gv2;
           end
@@ -555,9 +570,12 @@ module batch_ctl
     end
   end
 
+  // The count is incremented as the header arrives, which keeps the adder off
+  // the path into the state SRAM's data pins.
   always_ff @(posedge clk) begin
     if (ost == O_FETCH && hdr_valid) begin
-      hdr_q <= hdr_data;
+      hdr_q     <= hdr_data[95:0];
+      hdr_count <= hdr_data[127:96] + 32'd1;
     end
   end
 
@@ -566,12 +584,13 @@ module batch_ctl
   assign bat_color  = lcolor;
   assign bat_v1     = lv1;
   assign bat_v2     = lv2;
-  assign lane_sram  = lsram;
+  assign lane_tile_sel  = tile_sel;
+  assign lane_state_sel = state_sel;
 
   assign gain_start = gain_start_q;
   assign gain_v1    = gv1;
   assign gain_v2    = gv2;
-  assign gain_p     = hdr_q[95:0];
+  assign gain_p     = hdr_q;
 
   assign bf_req     = bf_req_q;
   assign bf_line    = o_line;
@@ -579,7 +598,7 @@ module batch_ctl
   assign bf_sram    = o_sram;
   assign hw_req     = hw_req_q;
   assign hw_sram    = o_sram;
-  assign hw_data    = {hdr_q[127:96] + 32'd1, gain_p_new};
+  assign hw_data    = {hdr_count, gain_p_new};
 
   assign conv_req   = conv_req_q;
   assign conv_color = dcolor[conv_s];
@@ -616,6 +635,14 @@ module batch_ctl
           else $error("sample to idle lane %0d", l);
         assert (!(own[l] && fill[l]))
           else $error("lane %0d both owed and filled", l);
+        for (int m = 0; m < 8; m++) begin
+          assert (tile_sel[l][m] == (lcolor[l] == m[2:1]))
+            else $error("tile SRAM select %0d of lane %0d differs from its color", m, l);
+        end
+        for (int s = 0; s < 4; s++) begin
+          assert (state_sel[l][s] == (lsram[l] == s[1:0]))
+            else $error("state SRAM select %0d of lane %0d differs from its SRAM", s, l);
+        end
       end
       assert (!(gain_done && ost != O_GAIN))
         else $error("gain done outside a batch start");

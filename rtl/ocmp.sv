@@ -271,7 +271,8 @@ module ocmp
   logic [L-1:0]        bat_done;
   logic [L-1:0]        bat_skipped;
   logic [L-1:0]        upd_busy;
-  logic [L-1:0][1:0]   lane_sram;
+  logic [L-1:0][7:0]   lane_tile_sel;
+  logic [L-1:0][3:0]   lane_state_sel;
   logic [L-1:0]        tu_req;
   logic [L-1:0]        tu_we;
   logic [L-1:0]        tu_par;
@@ -556,8 +557,8 @@ module ocmp
     .sr_rdata   (sr_rdata),
     .wb_retire  (wb_retire),
     .wb_color   (wb_retire_color),
-    .bat_color  (bat_color),
-    .lane_sram  (lane_sram),
+    .lane_tile_sel  (lane_tile_sel),
+    .lane_state_sel (lane_state_sel),
     .tu_req     (tu_req),
     .tu_we      (tu_we),
     .tu_par     (tu_par),
@@ -826,7 +827,8 @@ module ocmp
     .bat_done      (bat_done),
     .bat_skipped   (bat_skipped),
     .upd_busy      (upd_busy),
-    .lane_sram     (lane_sram),
+    .lane_tile_sel (lane_tile_sel),
+    .lane_state_sel(lane_state_sel),
     .gain_start    (gain_start),
     .gain_v1       (gain_v1),
     .gain_v2       (gain_v2),

@@ -75,8 +75,8 @@ module slot_mgr
   input  logic [1:0]                          wb_color,
 
   // UPDATE LANES
-  input  logic [UPDATE_LANES-1:0][1:0]        bat_color,
-  input  logic [UPDATE_LANES-1:0][1:0]        lane_sram,
+  input  logic [UPDATE_LANES-1:0][7:0]        lane_tile_sel,
+  input  logic [UPDATE_LANES-1:0][3:0]        lane_state_sel,
   input  logic [UPDATE_LANES-1:0]             tu_req,
   input  logic [UPDATE_LANES-1:0]             tu_we,
   input  logic [UPDATE_LANES-1:0]             tu_par,
@@ -291,6 +291,9 @@ module slot_mgr
   logic [7:0]      g_wr;
   logic [7:0]      g_cr;
   logic [7:0][UPDATE_LANES-1:0] up_lane;
+  logic [7:0][63:0] up_data;
+  logic [7:0]      din_fill;
+  logic [7:0]      din_cw;
   logic [7:0][2:0] src1;
   logic [7:0][2:0] src2;
 
@@ -304,19 +307,21 @@ module slot_mgr
       logic       pick_wr;
       logic       pick_cr;
       logic [5:0] up_word;
-      logic [63:0] up_data;
+      logic [63:0] din_up;
       logic       up_we;
       c = m[2:1];
       p = m[0];
 
       req_disp[m] = rd_req[c] && rd_par[c] == p;
       up_word = '0;
-      up_data = '0;
+      up_data[m] = '0;
+      din_up  = '0;
       up_we   = 1'b0;
       for (int l = 0; l < UPDATE_LANES; l++) begin
-        up_lane[m][l] = tu_req[l] && bat_color[l] == c && tu_par[l] == p;
+        up_lane[m][l] = tu_req[l] && lane_tile_sel[l][m] && tu_par[l] == p;
         up_word = up_word | ({6{up_lane[m][l]}} & tu_word[l]);
-        up_data = up_data | ({64{up_lane[m][l]}} & tu_wdata[l]);
+        up_data[m] = up_data[m] | ({64{up_lane[m][l]}} & tu_wdata[l]);
+        din_up  = din_up | ({64{UPDATE_LANES == 1 || up_lane[m][l]}} & tu_wdata[l]);
         up_we   = up_we | (up_lane[m][l] & tu_we[l]);
       end
       req_up[m] = |up_lane[m];
@@ -365,9 +370,14 @@ module slot_mgr
                    | ({8{g_up[m]}}   & {slot_of[c][ROLE_UPD], up_word})
                    | ({8{g_wr[m]}}   & {slot_of[c][ROLE_WB], wr_word})
                    | ({8{g_cr[m]}}   & {slot_of[c][ROLE_WB], cr_word[p]});
-      tile_din[m]  = ({64{g_fill[m]}} & (p ? fl_data[127:64] : fl_data[63:0]))
-                   | ({64{g_cw[m]}}   & cw_data[p])
-                   | ({64{g_up[m]}}   & up_data);
+      // Write data counts only in a write, so its select leaves out the display
+      // read and the round robin, and a single lane's data needs no select. The
+      // pins may see other data in a cycle without a write.
+      din_fill[m]  = fl_req[m] && !up_first[m] && !wr_first[m];
+      din_cw[m]    = !fl_req[m] && cw_req[m] && !up_first[m] && !wr_first[m];
+      tile_din[m]  = din_fill[m] ? (p ? fl_data[127:64] : fl_data[63:0])
+                   : din_cw[m]   ? cw_data[p]
+                   : din_up;
       tile_wen[m]  = g_fill[m] | g_cw[m] | (g_up[m] & up_we);
       tile_ren[m]  = g_disp[m] | (g_up[m] & !up_we) | g_wr[m] | g_cr[m];
       tile_men[m]  = tile_wen[m] | tile_ren[m];
@@ -492,7 +502,7 @@ module slot_mgr
       ln_we   = 1'b0;
       ssrc_code[s] = 2'd0;
       for (int l = 0; l < UPDATE_LANES; l++) begin
-        req_ln[s][l] = st_req[l] && lane_sram[l] == s[1:0];
+        req_ln[s][l] = st_req[l] && lane_state_sel[l][s];
         g_ln[s][l]   = req_ln[s][l] && !taken;
         taken        = taken | req_ln[s][l];
         ln_addr = ln_addr | ({8{g_ln[s][l]}} & st_addr[l]);
@@ -584,6 +594,9 @@ module slot_mgr
           else $error("read of a free writing-back slot on tile SRAM %0d", m);
         assert (one_or_none(8'(up_lane[m])))
           else $error("two lanes update tile SRAM %0d", m);
+        assert (!tile_wen[m] || tile_din[m] == (({64{g_fill[m]}} & (m[0] ? fl_data[127:64] : fl_data[63:0]))
+                                              | ({64{g_cw[m]}} & cw_data[m[0]]) | ({64{g_up[m]}} & up_data[m])))
+          else $error("write data of tile SRAM %0d is not from the granted source", m);
       end
       for (int s = 0; s < 4; s++) begin
         assert (one_or_none(8'({req_sf[s], req_ln[s], req_sr[s]})))

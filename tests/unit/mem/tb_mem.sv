@@ -190,7 +190,8 @@ module tb_mem
   logic [L-1:0]        bat_done;
   logic [L-1:0]        bat_skipped;
   logic [L-1:0]        upd_busy;
-  logic [L-1:0][1:0]   lane_sram;
+  logic [L-1:0][7:0]   lane_tile_sel;
+  logic [L-1:0][3:0]   lane_state_sel;
   logic [L-1:0]        tu_req;
   logic [L-1:0]        tu_we;
   logic [L-1:0]        tu_par;
@@ -275,7 +276,7 @@ module tb_mem
     .wr_req, .wr_word, .wr_gnt, .wr_rvalid, .wr_rdata,
     .sr_req, .sr_sram, .sr_addr, .sr_rvalid, .sr_rdata,
     .wb_retire, .wb_color(wb_retire_color),
-    .bat_color, .lane_sram,
+    .lane_tile_sel, .lane_state_sel,
     .tu_req, .tu_we, .tu_par, .tu_word, .tu_wdata, .tu_gnt, .tu_rvalid, .tu_rdata,
     .st_req, .st_we, .st_addr, .st_wdata, .st_gnt, .st_rvalid, .st_rdata,
     .tile_men, .tile_wen, .tile_ren, .tile_addr, .tile_din, .tile_dout,
@@ -333,7 +334,7 @@ module tb_mem
     .drain, .drain_done, .bist_clear, .pix_idle, .axi_idle, .pf_idle, .wb_idle,
     .bat_start, .bat_color, .bat_v1, .bat_v2,
     .smp_valid, .smp_ready, .smp_i1, .smp_i2, .smp_skip, .smp_col,
-    .bat_done, .bat_skipped, .upd_busy, .lane_sram,
+    .bat_done, .bat_skipped, .upd_busy, .lane_tile_sel, .lane_state_sel,
     .gain_start, .gain_v1, .gain_v2, .gain_p, .gain_done, .gain_p_new,
     .bf_req, .bf_line, .bf_color, .bf_sram, .bf_done, .hdr_valid, .hdr_data,
     .hw_req, .hw_sram, .hw_data, .hw_done,
