@@ -321,6 +321,19 @@ module batch_ctl
               && (|lane_ok) && !u_held && !wb_same;
   end
 
+  // The busy flag of the opening lane is read in a loop too, since o_lane can
+  // index past the end of busy when there is one lane.
+  logic         o_lane_busy;
+
+  always_comb begin
+    o_lane_busy = 1'b0;
+    for (int l = 0; l < L; l++) begin
+      if (o_lane == 1'(l)) begin
+        o_lane_busy = busy[l];
+      end
+    end
+  end
+
   // LANE AND DESCRIPTOR STATE
   logic         conv_req_q;
   logic [1:0]   conv_s;
@@ -477,7 +490,7 @@ module batch_ctl
           if (drain) begin
             ost         <= O_IDLE;
             dph[o_sram] <= D_FREE;
-          end else if (!busy[o_lane]) begin
+          end else if (!o_lane_busy) begin
             ost                 <= O_IDLE;
             dph[o_sram]         <= D_RUN;
             bat_start_q[o_lane] <= 1'b1;

@@ -108,9 +108,14 @@ module upd_lane
   assign accept = smp_valid && smp_ready;
   assign state_pop = accept && taken[0];
 
-  // Stage 0 of the side arrays is the sample register.
-  logic                             side_valid [ROOT_STAGES+1];
-  logic                             side_skip [ROOT_STAGES+1];
+  // SIDE REGISTERS
+  // Stage 0 is the sample register and stage k follows root stage k. The
+  // one-bit stages are packed vectors. The sign-off's equivalence check reads
+  // a one-bit unpacked array as a vector with element 0 at the top, so its
+  // register names would pair stage k of the netlist with stage
+  // ROOT_STAGES - k of the RTL.
+  logic [ROOT_STAGES:0]             side_valid;
+  logic [ROOT_STAGES:0]             side_skip;
   logic [SLOPE_BITS-1:0]            side_slope [ROOT_STAGES+1];
   logic signed [INTERCEPT_BITS-1:0] side_intercept [ROOT_STAGES+1];
   logic [CURRENT_BITS-1:0]          current_0 [2];
@@ -118,17 +123,21 @@ module upd_lane
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      side_valid[0] <= 1'b0;
-      side_skip[0] <= 1'b0;
-      side_slope[0] <= '0;
-      side_intercept[0] <= '0;
+      side_valid <= '0;
+      side_skip <= '0;
+      side_slope <= '{default: '0};
+      side_intercept <= '{default: '0};
       current_0[0] <= '0;
       current_0[1] <= '0;
     end else if (advance) begin
-      side_valid[0] <= accept;
-      side_skip[0] <= smp_skip;
+      side_valid <= {side_valid[ROOT_STAGES-1:0], accept};
+      side_skip <= {side_skip[ROOT_STAGES-1:0], smp_skip};
       side_slope[0] <= state_half[15:0];
       side_intercept[0] <= state_half[31:16];
+      for (int k = 1; k <= ROOT_STAGES; k++) begin
+        side_slope[k] <= side_slope[k-1];
+        side_intercept[k] <= side_intercept[k-1];
+      end
       current_0[0] <= smp_i1;
       current_0[1] <= smp_i2;
     end
@@ -136,22 +145,6 @@ module upd_lane
 
   // SQUARE ROOTS
   // Restoring recurrence on I << 2*ROOT_FRAC, one result bit per iteration.
-  for (genvar k = 1; k <= ROOT_STAGES; k++) begin : g_side
-    always_ff @(posedge clk or negedge rst_n) begin
-      if (!rst_n) begin
-        side_valid[k] <= 1'b0;
-        side_skip[k] <= 1'b0;
-        side_slope[k] <= '0;
-        side_intercept[k] <= '0;
-      end else if (advance) begin
-        side_valid[k] <= side_valid[k-1];
-        side_skip[k] <= side_skip[k-1];
-        side_slope[k] <= side_slope[k-1];
-        side_intercept[k] <= side_intercept[k-1];
-      end
-    end
-  end
-
   for (genvar u = 0; u < 2; u++) begin : g_root
     for (genvar j = 0; j < ROOT_STEPS; j++) begin : g_step
       logic [ROOT_BITS+1:0]    rem_prev;       // remainder entering iteration j
