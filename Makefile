@@ -33,7 +33,7 @@ $(HASH_DIR)/%.sha256: % FORCE
 .PHONY: FORCE
 FORCE:
 
-.PHONY: unit synth floorplan place scan cts route layout timing ci-flow equivalence check-floorplan check-floorplan-cases ci \
+.PHONY: model unit synth floorplan place scan cts route layout timing ci-flow equivalence check-floorplan check-floorplan-cases ci \
         signoff own-checks check-feeds layout-picture clean
 
 # Every step runs even after a failure, so that one run reports them all.
@@ -51,6 +51,11 @@ ci: check-tools
 	done; \
 	echo "ci: $$passed passed, $$failed failed"; \
 	test $$failed -eq 0
+
+# PROTOCOL MODELS
+# The slot and batch protocol in Murphi (apt package rumur), outside CI, on four threads.
+model:
+	sh model/protocol/check.sh $(BUILD)/model 4
 
 # UNIT BENCHES
 # Each unit folder runs its bench in Verilator and in the four-state simulator.
