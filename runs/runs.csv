@@ -26,6 +26,6 @@ r07,global route,0.271,0.271,,,0.000,-0.020,,,,,r07_full_signoff.rst
 r07,detailed route,,,,,,,0,0,,,r07_full_signoff.rst
 r07,sign-off (whole run),-0.114,,-0.114,,-0.129,,,0,,,r07_full_signoff.rst
 r08,clock tree and repair at both corners,0.631,0.631,0.631,1.705,0.000,0.096,,,1218373,,r08_outline_and_scan_reset.rst
-r08,global route,0.680,0.680,0.680,1.671,0.000,-0.002,1365,,,,r08_outline_and_scan_reset.rst
+r08,global route,0.680,0.680,0.680,1.671,0.000,-0.002,2491,,,,r08_outline_and_scan_reset.rst
 r08,detailed route,,,,,,,0,0,,,r08_outline_and_scan_reset.rst
 r08,sign-off (whole run),0.110,0.547,3.218,5.578,0.000,0.054,,0,1265288,53.22,r08_outline_and_scan_reset.rst
