@@ -100,7 +100,7 @@ $(PLACED_DEF): $(LAYOUT_DIR)/3_1_global.odb $(LAYOUT_SETUP) $(TIMING_INPUTS) $(c
 # SCAN GROUPS AND CHAINS
 # Flops move to their scan group's copy of their root gate, by location and count, and are then
 # stitched into four chains a group. The chain and stagger description goes to the hand-off.
-scan: $(LAYOUT_DIR)/3_4_chains.odb
+scan: $(LAYOUT_DIR)/3_5_scan_enable.odb
 
 $(LAYOUT_DIR)/3_3_groups.odb: $(PLACED_DEF) $(LAYOUT_SETUP) $(call hashed,flow/scan_groups.tcl)
 	$(call layout,flow/scan_groups.tcl,$(LAYOUT_DIR)/3_3_groups.log)
@@ -110,10 +110,15 @@ $(LAYOUT_DIR)/3_4_chains.odb: $(LAYOUT_DIR)/3_3_groups.odb $(LAYOUT_SETUP) $(cal
 
 $(HANDOFF)/chains.txt: $(LAYOUT_DIR)/3_4_chains.odb
 
+# SCAN ENABLE TREE
+# scan_en is buffered anew once the chains are stitched, and its cells are kept from later repair.
+$(LAYOUT_DIR)/3_5_scan_enable.odb: $(LAYOUT_DIR)/3_4_chains.odb $(LAYOUT_SETUP) $(call hashed,flow/scan_enable.tcl)
+	$(call layout,flow/scan_enable.tcl,$(LAYOUT_DIR)/3_5_scan_enable.log)
+
 # CLOCK TREE AND REPAIR AT BOTH CORNERS
 cts: $(LAYOUT_DIR)/4_2_cts_repair.odb
 
-$(LAYOUT_DIR)/4_1_cts.odb: $(LAYOUT_DIR)/3_4_chains.odb $(LAYOUT_SETUP) $(TIMING_INPUTS) $(call hashed,flow/cts.tcl)
+$(LAYOUT_DIR)/4_1_cts.odb: $(LAYOUT_DIR)/3_5_scan_enable.odb $(LAYOUT_SETUP) $(TIMING_INPUTS) $(call hashed,flow/cts.tcl)
 	$(call layout,flow/cts.tcl,$(LAYOUT_DIR)/4_1_cts.log)
 
 $(LAYOUT_DIR)/4_2_cts_repair.odb: $(LAYOUT_DIR)/4_1_cts.odb $(LAYOUT_SETUP) $(TIMING_INPUTS) $(call hashed,flow/cts_repair.tcl)

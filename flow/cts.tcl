@@ -1,5 +1,5 @@
 source flow/setup.tcl
-read_stage 3_4_chains
+read_stage 3_5_scan_enable
 read_sdc $::env(SDC)
 set_wire_values
 set block [ord::get_db_block]

@@ -71,6 +71,16 @@ repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 global_route -end_incremental
 
+# REPAIR ON THE REROUTED NETS
+# The reroute stretches nets that leave the macro channels through their crowded mouths, the capture
+# registers' outputs most, so these are repaired once more on their new routes. Detailed routing and
+# extraction still add about 30% to such a net's load, hence the wider margin.
+estimate_parasitics -global_routing
+global_route -start_incremental
+repair_design -slew_margin $routed_limit_margin -cap_margin $rerouted_cap_margin
+detailed_placement
+global_route -end_incremental
+
 # ANTENNAS
 repair_antennas $antenna_diode -ratio_margin 30
 check_antennas -report_file $reports/antenna.txt

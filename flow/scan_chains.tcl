@@ -189,17 +189,6 @@ foreach net [lsort -unique $old_ties] {
 }
 puts "stitched 16 chains, removed $removed tie cells"
 
-# SCAN ENABLE TREE
-# The placement's repair buffered scan_en like any port under case analysis; its widest net is reported.
-set widest 0
-foreach net [$block getNets] {
-  set name [$net getName]
-  set fanout 0
-  foreach iterm [$net getITerms] { if {[[$iterm getMTerm] getName] eq "SCE"} { incr fanout } }
-  set widest [expr {max($widest, $fanout)}]
-}
-puts "scan_en: widest net drives $widest SCE pins"
-
 detailed_placement
 check_placement
 

@@ -41,6 +41,7 @@ set setup_margin 0.1
 set hold_margin 0.1
 set routed_setup_margin 0.4
 set routed_limit_margin 25       ;# percent of the slew and capacitance limits
+set rerouted_cap_margin 35       ;# percent, after the reroute of the repaired nets
 
 # ROUTING
 set signal_layers {Metal2 Metal5}
