@@ -155,7 +155,7 @@ $(LAYOUT_DIR)/layout.png: $(FINAL_GDS) $(call hashed,scripts/layout_picture.py)
 # Every result is rebuilt from the sources, then the sign-off command and the project's own checks
 # run. Each own check is a make target named in OWN_CHECKS; a failure of either fails the target.
 OWN_CHECKS ?=
-signoff: layout $(BUILD)/synth/$(TOP).v check-feeds
+signoff: layout handoff $(BUILD)/synth/$(TOP).v check-feeds
 	status=0; \
 	signoff run -j $(THREADS) signoff/ocmp.toml || status=1; \
 	$(MAKE) own-checks || status=1; \
@@ -219,6 +219,90 @@ check-floorplan-cases:
 
 clean:
 	rm -rf $(BUILD)
+
+# HAND-OFF VIEWS
+# The chip's views of the final layout. The LEF and the Liberty abstracts are also committed under
+# views/, and sign-off holds the committed ones equal to these. Each timing view is written in an
+# openroad session of its own, with one corner loaded.
+HANDOFF_WORK = $(BUILD)/handoff_work
+HANDOFF_CORNERS = slow typ fast
+HANDOFF_LIBERTY_MODES = func capture shift
+HANDOFF_LAYOUT = $(HANDOFF)/ocmp.lef $(HANDOFF)/ocmp.v $(HANDOFF)/ocmp_supplies.v \
+                 $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/ocmp_$(corner).spef)
+HANDOFF_SDC = $(foreach mode,$(MODES),$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/ocmp_$(mode)_$(corner).sdc))
+HANDOFF_LIBERTY = $(foreach mode,$(HANDOFF_LIBERTY_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/ocmp_$(mode)_$(corner).lib))
+HANDOFF_MBIST_SAME = $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_WORK)/mbist_$(corner).same)
+OPENROAD_HANDOFF = HANDOFF=$(HANDOFF) HANDOFF_SCRATCH=$(HANDOFF_WORK) THREADS=$(THREADS) \
+                   taskset -c $(PIN_CORES) openroad -exit -no_init -no_splash -threads $(THREADS)
+handoff_mode = MODE=$(word 1,$(subst _, ,$(1))) CORNER=$(word 2,$(subst _, ,$(1)))
+
+.PHONY: handoff
+handoff: $(HANDOFF_LAYOUT) $(HANDOFF)/ocmp.gds $(HANDOFF_SDC) $(HANDOFF_LIBERTY) $(HANDOFF_MBIST_SAME) \
+         $(HANDOFF)/scan_protocol.txt
+	@ls $(HANDOFF)
+
+$(HANDOFF_LAYOUT) &: $(FINAL_DEF) $(call hashed,flow/handoff_layout.tcl scripts/handoff_lef.py scripts/handoff_spef.py)
+	mkdir -p $(HANDOFF_WORK)
+	LAYOUT_DEF=$(FINAL_DEF) $(OPENROAD_HANDOFF) flow/handoff_layout.tcl > $(HANDOFF_WORK)/layout.log 2>&1 \
+	  || (tail -20 $(HANDOFF_WORK)/layout.log; false)
+	python3 scripts/handoff_lef.py $(HANDOFF_WORK)/ocmp_raw.lef signoff/ocmp.toml $(HANDOFF)/ocmp.lef \
+	  "flow/handoff_layout.tcl and scripts/handoff_lef.py"
+	python3 scripts/handoff_spef.py $(HANDOFF_WORK)/ocmp_nominal.spef $(HANDOFF)/ocmp
+
+$(HANDOFF)/ocmp.gds: $(FINAL_GDS) $(call hashed,scripts/handoff_gds.py)
+	$(PYTHON_EXE) scripts/handoff_gds.py $(FINAL_GDS) $@
+
+# The functional session also writes the slew of each input for the abstracts.
+$(HANDOFF)/ocmp_%.sdc: $(HANDOFF_LAYOUT) $(TIMING_INPUTS) $(call hashed,flow/handoff_timing.tcl)
+	$(call handoff_mode,$*) VIEW=sdc $(OPENROAD_HANDOFF) flow/handoff_timing.tcl > $(HANDOFF_WORK)/sdc_$*.log 2>&1 \
+	  || (tail -20 $(HANDOFF_WORK)/sdc_$*.log; false)
+
+$(HANDOFF_WORK)/ocmp_%.lib: $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/ocmp_func_$(corner).sdc)
+	$(call handoff_mode,$*) VIEW=liberty $(OPENROAD_HANDOFF) flow/handoff_timing.tcl > $(HANDOFF_WORK)/liberty_$*.log 2>&1 \
+	  || (tail -20 $(HANDOFF_WORK)/liberty_$*.log; false)
+
+$(HANDOFF)/ocmp_%.lib: $(HANDOFF_WORK)/ocmp_%.lib
+	cp $< $@
+
+.SECONDARY: $(foreach mode,$(MODES),$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_WORK)/ocmp_$(mode)_$(corner).lib))
+
+# Memory BIST differs from the functional mode only inside the block, so it gets no abstract of its
+# own while its ports time exactly as in the functional mode.
+$(HANDOFF_WORK)/mbist_%.same: $(HANDOFF_WORK)/ocmp_mbist_%.lib $(HANDOFF_WORK)/ocmp_func_%.lib
+	sed -e 1d -e 's/ocmp_mbist_$*/ocmp_func_$*/' $< > $@.lib
+	sed 1d $(word 2,$^) | cmp -s - $@.lib || { echo "the mbist abstract at $* differs from the func one: hand it off too"; false; }
+	touch $@
+
+$(HANDOFF)/scan_protocol.txt: $(HANDOFF)/chains.txt $(call hashed,scripts/handoff_scan_protocol.tcl)
+	CHAINS=$< PROTOCOL=$@ tclsh scripts/handoff_scan_protocol.tcl
+
+# AGREEMENT OF THE ABSTRACTS WITH THE BLOCK
+# A top that holds the block as the hand-off LEF and Liberty is timed port by port against the flat
+# block, in every mode with an abstract and at every corner. The flat block's slacks are made again
+# when they are older than the netlist or the port slews. A bad case is a sed script that edits the
+# functional abstract of the slow corner, which is then the only one compared.
+AGREEMENT = $(CHECKS)/agreement
+ABSTRACTS ?= $(HANDOFF)
+port_timing = FLOW_HOME=$(FLOW_HOME) DESIGN=$(1) MODE=$(2) CORNER=$(3) NETLIST=$(HANDOFF)/ocmp.v SPEF=$(HANDOFF)/ocmp_$(3).spef \
+  PORT_SLEWS=$(HANDOFF_WORK)/port_slews_$(3).tcl ABSTRACT_LEF=$(ABSTRACTS)/ocmp.lef ABSTRACT_LIB=$(4) SCRATCH=$(AGREEMENT) \
+  PORT_TIMING=$(AGREEMENT)/$(1)_$(2)_$(3)$(CASE_TAG).tsv $(OPENROAD_CHECK) scripts/handoff_ports.tcl \
+  > $(AGREEMENT)/$(1)_$(2)_$(3)$(CASE_TAG).log 2>&1 || { tail -3 $(AGREEMENT)/$(1)_$(2)_$(3)$(CASE_TAG).log; false; }
+agree = { $(call need,$(HANDOFF)/ocmp.v,handoff_agreement) && \
+  if $(call stale,$(AGREEMENT)/flat_$(1)_$(2).tsv,$(HANDOFF)/ocmp.v $(HANDOFF_WORK)/port_slews_$(2).tcl); then \
+    $(call port_timing,flat,$(1),$(2)); fi && \
+  $(call port_timing,top,$(1),$(2),$(3)) && \
+  python3 scripts/handoff_agreement.py $(1)_$(2) $(AGREEMENT)/flat_$(1)_$(2).tsv $(AGREEMENT)/top_$(1)_$(2)$(CASE_TAG).tsv; }
+
+.PHONY: handoff_agreement
+handoff_agreement:
+	@mkdir -p $(AGREEMENT); \
+	$(call judge,$@,$(if $(AGREEMENT_CASE), \
+	  sed -f $(AGREEMENT_CASE) $(ABSTRACTS)/ocmp_func_slow.lib > $(AGREEMENT)/case$(CASE_TAG).lib && \
+	  $(call agree,func,slow,$(AGREEMENT)/case$(CASE_TAG).lib), \
+	  status=0; \
+	  $(foreach mode,$(HANDOFF_LIBERTY_MODES),$(foreach corner,$(HANDOFF_CORNERS), \
+	    $(call agree,$(mode),$(corner),$(ABSTRACTS)/ocmp_$(mode)_$(corner).lib) || status=1;)) \
+	  exit $$status))
 
 # PROJECT CHECKS
 # Figures that the sign-off command does not measure. Each check prints FIGURE lines and PASS or
