@@ -33,7 +33,7 @@ $(HASH_DIR)/%.sha256: % FORCE
 .PHONY: FORCE
 FORCE:
 
-.PHONY: model unit synth floorplan place scan cts route layout timing ci-flow equivalence check-floorplan check-floorplan-cases ci \
+.PHONY: unit-picture model unit synth floorplan place scan cts route layout timing ci-flow equivalence check-floorplan check-floorplan-cases ci \
         signoff own-checks check-feeds layout-picture clean
 
 # Every step runs even after a failure, so that one run reports them all.
@@ -150,6 +150,13 @@ layout-picture: $(LAYOUT_DIR)/layout.png
 
 $(LAYOUT_DIR)/layout.png: $(FINAL_GDS) $(call hashed,scripts/layout_picture.py)
 	$(PYTHON_EXE) scripts/layout_picture.py $(FINAL_GDS) $@
+
+# Layout picture with the macros and the placed cells coloured by unit (the README's picture).
+unit-picture: $(LAYOUT_DIR)/units.png
+
+$(LAYOUT_DIR)/units.png: $(FINAL_DEF) $(call hashed,scripts/unit_picture.py)
+	$(PYTHON_EXE) scripts/unit_picture.py $(FINAL_DEF) $@ $(VIEWS)/lef/sg13g2_stdcell.lef \
+	  $(VIEWS)/lef/RM_IHPSG13_1P_256x64_c2_bm_bist.lef
 
 # SIGN-OFF
 # Every result is rebuilt from the sources, then the sign-off command and the project's own checks
