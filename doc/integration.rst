@@ -1,75 +1,271 @@
 Integration notes
 =================
 
-These notes are for the chip integrator who places eight ``ocmp`` slices.
-The ports and registers are described in "Interface of ocmp".
+``ocmp`` is one compensator slice, and the chip carries eight of them. Each is
+a hard block of one level with twelve 256x64 SRAMs and a supply grid of its
+own, which the chip feeds from TopMetal2. The ports and registers are described
+in "Interface of ocmp", the clocks and resets inside the block in "Clocking and
+resets" and the March in "Memory BIST".
 
-Views
------
+Outline and pins
+----------------
 
-``make handoff`` builds the views into ``build/handoff/``:
+The die is 2,652.96 x 1,787.94 um (4.743 mm2) with the long edges north and
+south. The core is 2,592.48 x 1,727.46 um and sits 30.24 um inside every edge,
+which leaves room for the pins and the supply ring. The outline is fixed in the
+flow settings, and run r08 is the first layout on it. Positions are in um from
+the lower left corner of the die.
 
-================================  ==================================================
-view                              contents
-================================  ==================================================
-``ocmp.gds``                      layout, top cell ``ocmp``
-``ocmp.lef``                      abstract with pins, obstructions and the six supply pins per net
-``ocmp_{slow,typ,fast}.lib``      timing abstract, one corner a file, each written in a session of its own
-``ocmp.v``                        final netlist
-``ocmp_{slow,fast}.spef``         parasitics of the final layout
-``ocmp_{func,mbist,capture,shift}.sdc``  constraints by mode
-``chains.txt``                    scan chain order, group and length, and the stagger
-``ir_{sustained,shift}.csv``      static IR maps for the two workloads
-================================  ==================================================
+Pixels enter on the west edge and codes leave on the east, across the band
+between the inner SRAM rows. AXI and APB use the south end of the central
+column between the SRAM stacks, and sense, test and TAP its north end. Every
+pin region keeps 20 um clear of the macros. The ranges below are those of the
+r08 outline, whose channels are 113.4 um high. The exact places are in the LEF.
 
-Clocks and resets
------------------
+==========================================================  =====  ==============  ==========================
+ports                                                       edge   layers          position (um)
+==========================================================  =====  ==============  ==========================
+``pix_*``                                                   west   Metal3          y from 527.54 to 1,260.40
+``code_*``                                                  east   Metal3          y from 527.54 to 1,260.40
+``axi_*``, ``apb_*``                                        south  Metal2, Metal4  x from 834.72 to 1,818.24
+``sns_*``, ``scan_*``, ``test_mode``, ``tap_*``, ``rst_n``  north  Metal2, Metal4  x from 834.72 to 1,818.24
+``clk``                                                     north  Metal4          x = 1,326.48
+==========================================================  =====  ==============  ==========================
 
-* ``clk`` is 137.5 MHz in function and memory BIST, and the 10 ns tester clock
-  in scan shift. ``apb_pclk`` (50 MHz) and ``tap_tck`` (20 MHz) are
-  asynchronous to it.
-* ``rst_n`` is also ARESETn of the AXI port. The fabric's port must be reset
-  together with it, as AXI4 requires of both ends of a link. A core reset
-  during a write-back loses that batch, and each beat in DRAM is then old or
-  new and whole.
-* The clock insertion delay is held under 3.0 ns to match the other seven
-  slices.
+The APB clock and reset are among ``apb_*`` and the TAP clock and reset among
+``tap_*``. ``clk`` enters on the centre line of the die.
 
-Port budgets
-------------
+Supplies
+--------
 
-The block meets these budgets at its ports, measured from the mean clock
-arrival at its port registers. The integrator's side must fit in the rest of
-the period.
+Each supply net is fed only at six TopMetal1 pins, three on each long edge, at
+one sixth, one half and five sixths of the die width. The chip's TopMetal2 taps
+must land on them. A pin is 16 um wide and reaches 10 um in from the die edge,
+and each VSS pin stands 20 um east of its VDD pin. The table gives the pin
+centres, which ``make check-feeds`` holds to the routed layout.
 
-=====================================  ==========================  ===================
-ports                                  budget inside the block     against
-=====================================  ==========================  ===================
-``pix_*``, ``sns_*``                   2.9 ns in and out           ``clk``
-``code_*``                             3.3 ns out                  ``clk``
-``axi_*``                              4.0 ns in and out           ``clk``
-``apb_*``                              half of 20 ns               ``apb_pclk``
-``tap_*``                              half of 50 ns               ``tap_tck``, TDO on the falling edge
-``scan_*``, ``test_mode``              half the port clock's period
-=====================================  ==========================  ===================
+=====  =========  ==============================  =================
+net    layer      x (um)                          y (um)
+=====  =========  ==============================  =================
+VDD    TopMetal1  432.16, 1,316.48, 2,200.80      5.00 and 1,782.94
+VSS    TopMetal1  452.16, 1,336.48, 2,220.80      5.00 and 1,782.94
+=====  =========  ==============================  =================
 
-Power
------
+Inside, the grid has Metal1 rails, horizontal Metal5 straps and vertical
+TopMetal1 straps. Metal1 to TopMetal1 are obstructed over the whole block except
+on the pin shapes, and the chip may route only TopMetal2 across it.
 
-Each supply net is fed at six TopMetal1 pins, at one sixth, one half and five
-sixths of the width on the north and south edges, where the chip's TopMetal2
-taps must land. The block's static drop stays within 1.6% at the sustained
-run's power, which is 2% at 1.25 times that power. The chip's own share of the
-drop comes on top of it.
+The block's own drop, from its TopMetal1 pins to its cells, adds to the drop of
+the chip's grid up to the taps. Sign-off holds it within 1.6% of the supply at
+the sustained run's power, which is 2% at 1.25 times that power. Run r08 drew
+89.3 mW on the sustained run at the typical corner, and its drop was 0.55% on
+the worse rail (sign-off figure ``ir_drop_pct``). The scan shift run is held to
+2% on each rail at 1.25 times its own power by ``make shift_ir``.
+
+Clocks and port budgets
+-----------------------
+
+The block is signed off in four modes. Function and memory BIST run with
+``test_mode`` and ``scan_en`` low, capture with ``test_mode`` high and
+``scan_en`` low, and shift with both high. ``apb_pclk`` and ``tap_tck`` are
+asynchronous to ``clk`` in every mode. In capture and shift the APB registers
+run on the group 3 root gate of ``clk`` instead of ``apb_pclk``.
+
+=============================  ========  ========  ========  ===========================
+clock, period in ns            func      mbist     capture   shift
+=============================  ========  ========  ========  ===========================
+``clk``                        7.272     7.272     7.272     10.0, the tester clock
+``shift_g0`` to ``shift_g3``                                 40.0, group g rises at 10g
+``apb_pclk``                   20.0      20.0      20.0      20.0
+``tap_tck``                    50.0      50.0      50.0      50.0
+=============================  ========  ========  ========  ===========================
+
+The constraints take 0.22 ns of uncertainty for setup and 0.05 ns for hold,
+5% early and late derates on cells and nets, a ``sg13g2_buf_4`` driving every
+input and 10 fF on every output. The insertion delay of ``clk`` at the slow
+corner must stay under 3.0 ns and the register skew under 0.6 ns, to match the
+other seven slices. Run r08 had 2.52 ns and 0.511 ns.
+
+A port budget is the chip's share of the period, the external delay set on the
+port. It counts from the mean clock arrival at the block's registers on that
+port, and the block meets timing in the rest of the period. The minimum is
+0 ns on every port. The figures below are maxima in ns.
+
+=============================  ==========================  ==========================  ====================================
+ports                          func, mbist                 capture                     shift
+=============================  ==========================  ==========================  ====================================
+``pix_*``, ``sns_*``           2.9 at ``clk``              2.9 at ``clk``              5.0 at ``clk``
+``code_*``                     3.3 at ``clk``              3.3 at ``clk``              5.0 at ``clk``
+``axi_*``                      4.0 at ``clk``              4.0 at ``clk``              5.0 at ``clk``
+``apb_*``                      10.0 at ``apb_pclk``        3.636 at ``clk``            20.0 at ``shift_g3``
+``apb_presetn``                asynchronous                3.636 at ``clk``            20.0 at ``shift_g3``
+``tap_tms``, ``tap_tdi``       25.0 at ``tap_tck``         25.0 at ``tap_tck``         25.0 at ``tap_tck``
+``tap_tdo``                    25.0 at ``tap_tck`` fall    25.0 at ``tap_tck`` fall    25.0 at ``tap_tck`` fall
+``scan_in``, ``scan_out``      3.636 at ``clk``            3.636 at ``clk``            20.0 at the group clock of the chain
+``scan_en``, ``test_mode``     3.636 at ``clk``            3.636 at ``clk``            5.0 at ``clk``
+``rst_n``, ``tap_trst_n``      asynchronous                asynchronous                asynchronous
+=============================  ==========================  ==========================  ====================================
+
+``tap_tdo`` changes on the falling edge of ``tap_tck``. An asynchronous
+reset is released through a synchronizer, and the block bounds its own path
+from the port to one period of the clock that it releases (``clk``, 20 ns for
+the APB reset, 50 ns for the TAP reset). The chip's side has no budget to
+meet. In capture and shift a mux after the synchronizer passes ``apb_presetn``
+straight to the APB registers, and there the chip must time it as an APB input
+(``constraints/resets.sdc``).
+
+Resets
+------
+
+Each reset clears its own domain and leaves the other two running.
+
+* ``rst_n`` resets the core. The registers return to their reset values, so
+  display and updates stop until the host writes CTRL again. Every open batch
+  is lost, and a batch that was writing back is lost part way, with each DRAM
+  beat that it addresses wholly old or wholly new. No AXI request is made while
+  ``rst_n`` is low. It is also ARESETn of the AXI port, and the fabric's end
+  of the link must be reset with it. An APB access ends at once with
+  ``apb_pslverr`` while the APB side still sees the core in reset.
+* ``apb_presetn`` resets the APB side of the register bridge. The core and the
+  register values are kept, and a write in flight lands whole or not at all.
+  ``apb_pready`` is low during the reset.
+* ``tap_trst_n`` resets the TAP. The instruction becomes IDCODE, and START and
+  CAPTURE_GROUP become 0. A running memory BIST stops early with DONE clear.
+
+The block needs no order among the three releases, because each passes a
+synchronizer of its own domain. The clock of a domain must run for its release.
+The core leaves reset on the second ``clk`` edge after ``rst_n`` rises, the APB
+side on the second ``apb_pclk`` edge and the TAP on the third ``tap_tck`` edge.
+At power-up we assert all three with the clocks running and go on in this
+order:
+
+1. ``tap_trst_n`` and ``apb_presetn``, at any time.
+2. ``rst_n`` together with the fabric's ARESETn, after at least three APB
+   cycles (60 ns) low. A shorter pulse can add two APB edges to the bounds
+   below.
+3. The first APB access, set up at the seventh ``apb_pclk`` edge after the
+   later of the ``rst_n`` and ``apb_presetn`` releases or after it, takes the
+   usual five wait states. One set up earlier is held and completes by edge 13,
+   or ends at once with ``apb_pslverr`` while the core still appears in reset.
+4. TILE_BASE, STATE_BASE, NUM_LINES and SENSE_V, which take writes only while
+   CTRL is 0, then CTRL.
+
+A chip simulation should start the resets high and drive them low after time
+zero, so that every asynchronous clear sees an edge.
 
 Test
 ----
 
-* Scan: hold ``test_mode`` high. With ``scan_en`` high, group g is clocked on
-  tester edges 4n+g after the first edge with ``scan_en`` high following
-  ``rst_n`` release, so each group shifts at 25 MHz, 10 ns after the previous
-  one. Hold ``rst_n`` inactive while shifting. A capture pulse clocks only the
-  group chosen by the TAP's CAPTURE_GROUP, which resets to group 0.
-* Memory BIST: load MBIST_CTRL with 1 through the TAP, poll MBIST_STATUS until
-  DONE, read PASS and the FAIL bits, then load MBIST_CTRL with 0. The display
-  restarts at line 0 afterwards, so the frame should restart with it.
+A chip test runs memory BIST at speed and then the scan test, both through
+the TAP described in "Interface of ocmp". Memory BIST needs ``test_mode`` and
+``scan_en`` low, the resets high and ``clk`` at 137.5 MHz:
+
+1. Load MBIST_CTRL (IR 0x8) with 1. The block drains its ports and AXI traffic
+   and then runs March C- on all twelve SRAMs. From the end of the drain the
+   core stays drained for 5,129 cycles (37.3 us).
+2. Poll MBIST_STATUS (IR 0x9) until DONE, then read PASS and the FAIL bits.
+3. Load MBIST_CTRL with 0. The display restarts at line 0, and the frame
+   should restart with it.
+
+In the scan test every flop but the TAP, the root gate enable registers and the
+stagger counter is on one of 16 chains, four in each of four scan groups.
+Chains 4g to 4g+3 form group g and are clocked only by that group's root gates.
+The tester clocks ``clk`` at 10 ns while shifting. A stagger counter, cleared by
+``rst_n`` and advanced by every ``clk`` rising edge with ``scan_en`` high, opens
+one group per edge. Tester edge k after the clear therefore clocks group k mod 4,
+and each group shifts at 25 MHz in a 40 ns cycle, 10 ns after the previous one.
+
+=========================  =====  =====  =====  =====
+group                      0      1      2      3
+=========================  =====  =====  =====  =====
+chains                     0-3    4-7    8-11   12-15
+tester edges               4n     4n+1   4n+2   4n+3
+first edge after clear     0 ns   10 ns  20 ns  30 ns
+flops in run r07           2,533  2,533  2,532  2,532
+=========================  =====  =====  =====  =====
+
+``scan_in[i]`` of group g is sampled on edges 4n+g, and ``scan_out[i]``
+changes after them. A load or an unload takes four tester edges for each flop
+of the longest chain, and shorter chains take leading filler bits. In run r07
+the chains held 633 or 634 flops and a load took 2,536 edges (25.36 us). The
+counter holds while ``scan_en`` is low, and a load of a multiple of four edges
+leaves it where it began. Edge k therefore counts from the clear throughout a
+test. Each load shifts in while the previous capture shifts out.
+
+A capture edge (``scan_en`` low) clocks only the group held in CAPTURE_GROUP,
+at the functional period. To choose group g, shift the instruction 0xA through
+Shift-IR and Update-IR, shift g (2 bits, bit 0 first) through Shift-DR and
+Update-DR, and return to Run-Test/Idle. The register is not synchronized to
+``clk``, so it must be loaded before the capture clock starts and held while it
+runs. A TAP reset clears it. Capturing all four groups takes four passes.
+
+==============  =========  =======  =========  ===========  ==========  ==========================  ===============
+phase           test_mode  scan_en  rst_n      apb_presetn  tap_trst_n  ``clk``                     ``tap_tck``
+==============  =========  =======  =========  ===========  ==========  ==========================  ===============
+memory BIST     0          0        1          1            1           7.272 ns                    IR and DR scans
+choose group    1          0        1          1            1           stopped                     IR and DR scans
+clear stagger   1          0        pulse low  1            1           stopped                     stopped
+load            1          1        1          1            1           4 x longest chain at 10 ns  stopped
+capture         1          0        1          1            1           capture pulses              stopped
+unload          1          1        1          1            1           4 x longest chain at 10 ns  stopped
+==============  =========  =======  =========  ===========  ==========  ==========================  ===============
+
+In test modes each reset port reaches its flops directly through the reset
+muxes, so a reset held low while shifting clears its domain in the middle of a
+load. The ``rst_n`` pulse that clears the counter also clears the core flops.
+
+Views
+-----
+
+``make handoff`` writes the chip's views of the final layout into
+``build/ocmp/handoff/``, beside ``chains.txt`` from the layout's scan stitching
+and the IR maps from ``make shift_ir``. The LEF and the Liberty abstracts are
+also committed under ``views/``, and sign-off holds them equal to the rebuilt
+ones.
+
+=======================================================  ==============================================================
+view                                                     contents
+=======================================================  ==============================================================
+``ocmp.gds``                                             layout with the kit's cell and SRAM layouts, top cell ``ocmp``
+``ocmp.v``                                               final netlist without fill and decap cells (antenna diodes kept)
+``ocmp_supplies.v``                                      final netlist of every cell, with ``VDD`` and ``VSS`` pins
+``ocmp.lef``                                             outline, pins and obstructions
+``ocmp_{func,capture,shift}_{slow,typ,fast}.lib``        timing abstracts
+``ocmp_{func,mbist,capture,shift}_{slow,typ,fast}.sdc``  constraints of each mode as signed off
+``ocmp_{slow,typ,fast}.spef``                            parasitics of the final layout
+``chains.txt``                                           scan chains with their ports, groups and flops in order
+``scan_protocol.txt``                                    tester edges, capture group and port states by phase
+``ir_{sustained,shift}.csv``                             static IR maps, with a picture of each rail
+=======================================================  ==============================================================
+
+The LEF has 655 signal pins on Metal2 to Metal4 at the die edges and the six
+TopMetal1 pins of each supply net.
+
+Each timing abstract is written with only its own corner loaded, without
+derates, port drivers or output loads, and with each input taking the slew
+that a ``sg13g2_buf_4`` gives it. It holds setup and hold of each input, clock
+to output over the load, pin capacitances and the clock insertion delay
+(``clk`` rising, min/max 1.585/2.571 ns slow, 1.034/1.629 ns typical,
+0.716/1.118 ns fast, run r07). Memory BIST times its ports exactly as the
+functional mode and has no abstract of its own. The shift abstract times the
+scan ports against ``clk``, and ``scan_protocol.txt`` gives the group that each
+edge clocks. The resets are given as recovery against ``clk``.
+
+We checked the abstracts with ``make handoff_agreement``. A top that holds
+``ocmp`` as its LEF and Liberty is timed against the flat block port by port,
+with the same edge at every port. In run r07 the setup and hold slacks of the
+621 timed ports agreed within 0.7 ps in all three modes at all three corners,
+against 5 ps allowed. A changed setup arc and a missing pin both fail the check
+(``tests/cases/handoff_agreement_*``).
+
+Known limits
+------------
+
+* The views under ``views/`` are those of run r07, whose die was
+  2,695.68 x 1,818.18 um. They must be rebuilt from the final layout on the r08
+  outline.
+* The LEF has no antenna areas.
+* Some ``pix_data`` inputs carry up to 0.26 pF of wire inside the block, and 28
+  inputs carry more than 0.05 pF (run r07). The chip's driver sees each as one
+  lumped capacitance.
+* The agreement check does not compare the resets.
