@@ -15,13 +15,13 @@ and "Update model and word lengths".
 Clocks and resets
 -----------------
 
-==============  ==================  ===========  ========================================
-clock           period              reset        what it serves
-==============  ==================  ===========  ========================================
-``clk``         7.272 ns            ``rst_n``    pixels, codes, sense, AXI, BIST
+==============  ==================  ===============  ========================================
+clock           period              reset            what it serves
+==============  ==================  ===============  ========================================
+``clk``         7.272 ns            ``rst_n``        pixels, codes, sense, AXI, BIST
 ``apb_pclk``    20 ns               ``apb_presetn``  APB
 ``tap_tck``     50 ns               ``tap_trst_n``   TAP
-==============  ==================  ===========  ========================================
+==============  ==================  ===============  ========================================
 
 The three clocks are asynchronous to each other. Each reset is asserted
 asynchronously and released through a synchronizer in its own domain, so the
@@ -66,7 +66,7 @@ port               dir  width  clock    meaning
 ``test_mode``      in   1               0 in functional use
 ``scan_en``        in   1               0 in functional use
 ``scan_in``        in   16              scan chain inputs
-``scan_out``       out  16             scan chain outputs
+``scan_out``       out  16              scan chain outputs
 =================  ===  =====  =======  ==================================================
 
 The AXI signals are ``axi_aw{id,addr,len,size,burst,valid,ready}``,

@@ -141,15 +141,18 @@ run             what it does and checks
                 came). Bursty pixels, two batches.
 ``hazards``     Three batches of line 2 color B each completing 1, 5 and 10 cycles after the prefetch read of
                 their line and color is accepted, with that read returning 300 cycles late. A batch whose
-                write-back is met by the prefetch of its line, with the next batch of the color waiting. The
-                DRAM model holds WREADY low from before the batch writes until that line is displayed, so
-                DRAM still has the old tiles and the line must show the new ones. The write responses are
-                then held until the next prefetch of the line reads the next color, so its copy has begun,
-                and are given at once. The slot is acknowledged during that copy while the next batch of the
-                color waits for it, and the line must again show the new tiles in every column. A first sample of a second
-                batch of one color while the first owes samples, then that batch queued behind it. A batch
-                of a line and color offered while the earlier one still writes back, which must wait for the
-                retirement.
+                write-back is met by the prefetch of its line (line 1 color G), with the next batch of the
+                color waiting. The DRAM model holds WREADY low from before the batch writes until that line
+                is displayed, so DRAM still has the old tiles and the line must show the new ones. The write
+                responses are then held until the next prefetch of the line reads the next color, so its
+                copy has begun, and are given at once. The slot is acknowledged during that copy while the
+                next batch of the color waits for it, and the line must again show the new tiles in every
+                column. The same meeting of a copy and the acknowledge of its slot is then set up for colors
+                W and R, with WREADY free: a batch of line 1 holds its write responses while the next batch
+                of the color, on another line, waits for the slot, and the responses are given when the
+                prefetch of line 1 reads the next color. A first sample of a second batch of one color while
+                the first owes samples, then that batch queued behind it. A batch of a line and color offered
+                while the earlier one still writes back, which must wait for the retirement.
 ``bist``        MBIST started through the TAP while a batch writes back and another owes samples. Ports close,
                 the write-back finishes and DRAM holds its results, the other batch is dropped and its later
                 samples are discarded and flagged, no read is issued until a fresh prefetch of line 0 and no
@@ -187,7 +190,8 @@ DR-3    ``bist`` (start during a write-back, no DRAM write of March data, fresh 
         ``reset_tap`` (TAP reset during the March).
 DR-4    ``reset_core`` (mid-burst and mid-prefetch, protocol checker, DRAM model reset with ``rst_n``).
 DR-11   ``hazards`` (late prefetch returns, batch completing 1 to 10 cycles after the prefetch read).
-R-1     ``hazards`` (prefetch copy from a writing-back slot while the next batch of the color waits).
+R-1     ``hazards`` (prefetch copy from a writing-back slot while the next batch of the color waits, on
+        colors W, R and G).
 R-3     ``sense`` and ``hazards`` (first samples while a batch of the color owes samples).
 R-4     ``sense`` (header after a batch with skips).
 R-5     ``idle`` (pixels after gaps of 0 to 4 cycles) and ``sense`` (samples after such gaps).
@@ -217,19 +221,51 @@ Not covered
   in silicon can add an edge to each crossing. The bound is checked tightly
   after ``apb_presetn`` alone (edge 13 is reached) and after ``rst_n`` alone,
   not after both resets released together.
-* The update lane never stalls in any run. Every ``else if (advance)`` arm of
-  ``upd_lane`` with ``advance`` low is unreached (coverage), because with one
-  lane no SRAM refuses the lane for long enough to fill its two-entry write
-  queues.
+* The meeting of a prefetch copy with the acknowledge of its slot is set up for
+  colors W, R and G, not B. The bench sees that a copy has begun only through
+  the prefetch read of the next color of the line, and B is the last color.
+  That sign also relies on the prefetch taking the colors of a line in order,
+  which is the block's own choice. A design that orders them otherwise fails
+  the run with the message that the meeting was not set up.
+* The update lane never stalls in any run, and every ``else if (advance)`` arm
+  of ``upd_lane`` with ``advance`` low is unreached (coverage). We found no
+  condition at the ports that stalls it with one lane. The lane stalls only
+  when one of its two-entry write queues would fill or the old tile is missing
+  at the merge, and:
+
+  * DRAM reaches a batch only before and after the lane runs it. The state,
+    header and old tiles are all read before the first sample is taken, and
+    the write-back starts after the last one, so read latency, gaps in read
+    data and back-pressure on the write channels move the batch as a whole.
+    A batch that has left the lane waits for the writing-back slot outside it.
+  * Gaps between sense samples leave bubbles in the lane and never fill its
+    queues.
+  * The lane's state SRAM has no other user while the batch runs.
+  * On the tile SRAMs of its color, an update access that has waited one cycle
+    goes ahead of the fill (meetings table of "Interface of ocmp"), and the
+    display reads one SRAM at most every other cycle. At one sample a cycle
+    the lane needs a tile write and a read ahead every four cycles, which a
+    grant every second cycle just serves. The display costs the lane a cycle
+    only when it reads on the lane's second try, and prefetch data for the
+    lane's color arrives for at most 60 beats a line, which the queues and
+    the two tiles read ahead absorb.
+
+  In simulations with a probe on the lane's stall register, outside this
+  bench, read data held back for 20 to 300 cycles and then released at full
+  rate during a batch of the prefetched color, with samples and pixels at full
+  rate, never raised it. The reasoning above is not a proof.
 
 Surviving mutants
 -----------------
 
 The sign-off mutant check, run on this bench together with the bench and
-coverage checks, catches 27 of 30 mutants over all modules and 14 of 20 in
-control logic. Coverage in the same run is 98.2% of lines and 94.0% of
-branches. The mutants below stay alive, and none is answered by a change to
-the design. The batch times quoted come from the workload run of each mutant.
+coverage checks, catches 28 of 30 mutants over all modules and 14 of 20 in
+control logic. Coverage in the same run is 98.7% of lines and 94.7% of
+branches, and the twelve runs take 2.1 s of simulation. Mutant 30 of the
+draw, which holds the copy select of color R at 0, is caught by the
+``hazards`` run since the copy meeting is set up for color R. The mutants
+below stay alive, and none is answered by a change to the design. The batch
+times quoted come from the workload run of each mutant.
 
 ==================  ============================================  ==============================================================
 mutant              change                                        why no run catches it
@@ -238,9 +274,6 @@ mutant              change                                        why no run cat
                     the test-mode branch of ``u_apb_rst``         ``test_mode`` at 0, since the netlist with its scan chains
                                                                   behaves differently there and the scan simulations are
                                                                   separate.
-30 (all)            ``slot_mgr``: the copy select of color R      The ``hazards`` run meets a copy with the acknowledge of its
-                    stuck at 0                                    slot only for color B. The same fault on color B fails that
-                                                                  run, but no run sets up the meeting for color R.
 29 (all)            ``prefetch``: ``pf_tail`` never set           Burst order is free (interface, "AXI manager"). The mutant
                                                                   issues batch state bursts later and keeps every result (codes,
                                                                   DRAM, no stall). In the workload run the batch time becomes
@@ -262,8 +295,9 @@ mutant              change                                        why no run cat
                                                                   starts. With one lane the next batch starts only after the
                                                                   last sample of the batch in the lane, which has drained long
                                                                   before.
-99, 108 (control)   ``upd_lane``: ``gather_index`` and            No run stalls the update lane (see "Not covered"), so the
-                    ``intercept_p`` advance through a stall       stall arm is never taken.
+99, 108 (control)   ``upd_lane``: ``gather_index`` and            No run stalls the update lane, and no condition at the ports
+                    ``intercept_p`` advance through a stall       was found that does (see "Not covered"), so the stall arm is
+                                                                  never taken.
 ==================  ============================================  ==============================================================
 
 Running

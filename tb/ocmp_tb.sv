@@ -1452,6 +1452,37 @@ module ocmp_tb;
     u_dram.slow_delay = 0;
   endtask
 
+  // The prefetch of a line copies a color from the slot of a batch still waiting for its
+  // write responses, which are given once the prefetch asks for the next color, so during
+  // the copy. The next batch of the color waits for that slot.
+  task automatic copy_meets_ack(int copy_b, int next_b);
+    int          line;
+    int          color;
+    int unsigned start;
+    logic [31:0] next_color_read;
+    bit          met;
+    line  = batch_line(copy_b);
+    color = batch_color(copy_b);
+    next_color_read = TILE_BASE + 32'(line * 4096 + (color + 1) * 1024);
+    u_dram.b_valid_percent = 0;
+    send_batch(copy_b);
+    send_batch(next_b);
+    start = cycle;
+    met   = 0;
+    while (!met && cycle - start < 4 * LINES * 509) begin
+      @(posedge clk);
+      met = axi_arvalid && axi_arready && axi_arid == 4'd0 && axi_araddr == next_color_read
+            && batch_state[copy_b] == WRITING && batch_state[next_b] == SAMPLED;
+    end
+    if (!met)
+      fail($sformatf("no prefetch of line %0d read color %0d while batch %0d waited for its write responses and batch %0d for its slot",
+                     line, color + 1, copy_b, next_b));
+    u_dram.b_valid_percent = 100;
+    wait_retired(copy_b, 4000);
+    wait_retired(next_b, 4000);
+    u_dram.b_valid_percent = 90;
+  endtask
+
   task automatic run_hazards();
     int unsigned start;
     int unsigned held_beats;
@@ -1527,6 +1558,10 @@ module ocmp_tb;
     wait_retired(B_COLOR_1, 8000);
     wait_shown(B_COPY, 2 * LINES * 509);
 
+    // the same meeting on colors W and R
+    copy_meets_ack(B_WORK_0, B_BIST);
+    copy_meets_ack(B_LOST, B_WORK_1);
+
     // a batch of a line and color still writing back waits for it to retire
     u_dram.w_ready_percent = 20;
     send_batch(B_CHAIN_0);
@@ -1539,8 +1574,12 @@ module ocmp_tb;
     if (batch_first_cycle[B_CHAIN_1] <= batch_retire_cycle[B_CHAIN_0])
       fail("the second batch of line 0 color R took its first sample before the first batch retired");
     wait_shown(B_CHAIN_1, 3 * LINES * 509);
+    wait_shown(B_WORK_0, LINES * 509);
+    wait_shown(B_BIST, LINES * 509);
+    wait_shown(B_LOST, LINES * 509);
+    wait_shown(B_WORK_1, LINES * 509);
     finish_lines(2000);
-    u_apb.expect_value(REG_RETIRED, 32'd8);
+    u_apb.expect_value(REG_RETIRED, 32'd12);
   endtask
 
   // BIST
