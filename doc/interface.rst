@@ -168,14 +168,14 @@ STATE_BASE + (line*4 + color)*2048 + 16*120              1        header: p11 (3
 A tile word holds the parameters of the four subpixels of one color in columns
 4t to 4t+3:
 
-==========  ===============================================================
-bits        field
-==========  ===============================================================
-11:0        Vth base, unsigned, quarter codes
-16+5i:12+5i Vth delta of subpixel i, signed, in steps of 4 base units
-43:32       gain base, unsigned, 8 fraction bits
-48+5i:44+5i gain delta of subpixel i, signed, in steps of 4 base units
-==========  ===============================================================
+===========  ===============================================================
+bits         field
+===========  ===============================================================
+11:0         Vth base, unsigned, quarter codes
+16+5i:12+5i  Vth delta of subpixel i, signed, in steps of 4 base units
+43:32        gain base, unsigned, 8 fraction bits
+48+5i:44+5i  gain delta of subpixel i, signed, in steps of 4 base units
+===========  ===============================================================
 
 Subpixel i decodes to ``clamp(base + 4*delta_i, 0, 4095)``. A state word
 holds two subpixels, the even column in bits 31:0 and the odd one in bits
@@ -309,22 +309,41 @@ made during or right after the TAP reset takes five wait states.
 Meetings on one address or resource
 -----------------------------------
 
-=====================================================  ==========================================================
-meeting                                                outcome
-=====================================================  ==========================================================
-Display, fill, update and write-back on one tile SRAM  All are served. The display read always wins the cycle. The fill write goes next, except that an update access that has waited one cycle, or a write-back read that has waited two, goes ahead of it. The order among update, write-back and copy reads that have not waited is not specified. Each touches its own slot, so no data changes hands.
-Line L displayed while a batch of (L, c) updates it    The displayed slot keeps the tiles that were prefetched. The batch works in its own updating slot.
-Prefetch of (L, c) while a batch of (L, c) updates     The prefetch reads DRAM and gets the old tiles.
-Prefetch of (L, c) while a batch of (L, c) writes back The prefetch copies the new tiles from the writing-back slot. That slot is released only when its writes are acknowledged and every copy that selected it has finished.
-Batch of (L, c) ends while a prefetch reads (L, c)     The batch's first write waits until every prefetch read of (L, c) that was selected from DRAM has returned. Every color of a displayed line is therefore wholly old or wholly new.
-Two batches of one color                               The second first sample is held at the port until the first batch has left the updating slot. With one update lane, a first sample that arrives while the first batch still owes samples is discarded and flagged.
-Batch of (L, c) while an earlier batch of (L, c) writes back  The new batch is held at the port until the earlier one has retired, and then starts from its results.
-Two batches of one line, different colors              Independent.
-BIST start during a write-back                         The write-back completes, then the March runs. DRAM holds that batch's results.
-BIST start during a prefetch                           Outstanding reads complete, the data is dropped, and display restarts at line 0 after the March.
-Core reset during a write-back burst                   The batch is lost. Each beat in DRAM is old or new and whole.
-TAP reset during the March                             The March stops early with the macros idle for a cycle on each side of the BIST enable edge.
-=====================================================  ==========================================================
+==============================================================  ==========================================================
+meeting                                                         outcome
+==============================================================  ==========================================================
+Display, fill, update and write-back on one tile SRAM           All are served. The display read always wins the cycle. The fill write goes next, except that an update access that has waited one cycle, or a write-back read that has waited two, goes ahead of it. The order among update, write-back and copy reads that have not waited is not specified. Each touches its own slot, so no data changes hands.
+Line L displayed while a batch of (L, c) updates it             The displayed slot keeps the tiles that were prefetched. The batch works in its own updating slot.
+Prefetch of (L, c) while a batch of (L, c) updates              The prefetch reads DRAM and gets the old tiles.
+Prefetch of (L, c) while a batch of (L, c) writes back          The prefetch copies the new tiles from the writing-back slot. That slot is released only when its writes are acknowledged and every copy that selected it has finished.
+Batch of (L, c) ends while a prefetch reads (L, c)              The batch's first write waits until every prefetch read of (L, c) that was selected from DRAM has returned. Every color of a displayed line is therefore wholly old or wholly new.
+Two batches of one color                                        The second first sample is held at the port until the first batch has left the updating slot. With one update lane, a first sample that arrives while the first batch still owes samples is discarded and flagged.
+Batch of (L, c) while an earlier batch of (L, c) writes back    The new batch is held at the port until the earlier one has retired, and then starts from its results.
+Two batches of one line, different colors                       Independent.
+BIST start during a write-back                                  The write-back completes, then the March runs. DRAM holds that batch's results.
+BIST start during a prefetch                                    Outstanding reads complete, the data is dropped, and display restarts at line 0 after the March.
+Core reset during a write-back burst                            The batch is lost. Each beat in DRAM is old or new and whole.
+TAP reset during the March                                      The March stops early with the macros idle for a cycle on each side of the BIST enable edge.
+==============================================================  ==========================================================
+
+The protocol models ("Protocol models") settle these points, which the
+table leaves open:
+
+* A line and color counts as writing back from the hand-over of its updating
+  slot, before the write-back engine takes it. A prefetch that starts in that
+  window copies.
+* A copy selected in the cycle in which the writing-back slot would be
+  released wins, and the release waits for it.
+* Read data comes from the slot that the role table named at the grant, even
+  if the roles change in the two cycles before the data returns.
+* A prefetch from DRAM that starts in the cycle of the hand-over reads the old
+  tiles, and the write-back holds its first write for it.
+* A batch held behind a write-back of its line and color may start in the cycle
+  after the retire, before the slot is released, because it fetches into the
+  updating slot.
+* With one update lane, batches take the state SRAMs in a fixed rotation and
+  wait for the next one to be free. Finished batches are handed over one at a
+  time, lowest state SRAM first, and write back in that order.
 
 Scan and test
 -------------
