@@ -57,27 +57,27 @@ size is corrected to the measured one. The lock's ceiling of 64,000 cells and
 sign-off's bar of 1.5 times that are met. Nothing was cut or added to reach a
 size.
 
-=====================  ========  ===============
-unit                   estimate  synthesized (r01)
-=====================  ========  ===============
-``upd_lane``           11,000    20,947
-``inv_lane`` x4        6,000     7,347
-``tile_dec`` x4        1,000     5,078
-``rls_gain``           1,500     3,060
-``axi_mst``            2,000     2,631
-``ram_port`` x12       2,400     4,651
-``prefetch``           600       2,065
-``writeback``          600       2,106
-``batch_ctl``          500       1,823
-``apb_regs``           1,200     814
-``slot_mgr``           2,000     693
-``pix_in``             300       341
-``tap_ctl``            600       251
-``mbist``              1,000     247
-``clk_rst``            200       105
-top-level glue                   1,533
+=====================  ============  ===============
+unit                   estimate      synthesized (r01)
+=====================  ============  ===============
+``upd_lane``           11,000        20,947
+``inv_lane`` x4        6,000         7,347
+``tile_dec`` x4        1,000         5,078
+``rls_gain``           1,500         3,060
+``axi_mst``            2,000         2,631
+``ram_port`` x12       2,400         4,651
+``prefetch``           600           2,065
+``writeback``          600           2,106
+``batch_ctl``          500           1,823
+``apb_regs``           1,200         814
+``slot_mgr``           2,000         693
+``pix_in``             300           341
+``tap_ctl``            600           251
+``mbist``              1,000         247
+``clk_rst``            200           105
+top-level glue                       1,533
 total                  about 31,000  53,692
-=====================  ========  ===============
+=====================  ============  ===============
 
 Pipeline and latency
 --------------------
@@ -185,7 +185,7 @@ ports                                    edge   layers             place
 ``pix_*``                                west   Metal3             band
 ``code_*``                               east   Metal3             band
 ``axi_*``, ``apb_*``                     south  Metal2, Metal4     central column
-``sns_*``, ``scan_*``, ``test_mode``,
+``sns_*``, ``scan_*``, ``test_mode``     north  Metal2, Metal4     central column
 ``tap_*``, ``clk``, ``rst_n``            north  Metal2, Metal4     central column
 =======================================  =====  =================  ========================
 

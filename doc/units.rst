@@ -12,16 +12,16 @@ Root gates and clocks
 
 We gate the core clock at the root, one gate per function, in ``clk_rst``:
 
-=================  ==============================================  ========================
-gated clock        units                                            enable (functional)
-=================  ==============================================  ========================
+=================  ====================================================  ========================
+gated clock        units                                                 enable (functional)
+=================  ====================================================  ========================
 ``gclk_aon``       ``pix_in``, ``batch_ctl``, core side of ``apb_regs``  always
-``gclk_pix``       ``tile_dec`` x4, ``inv_lane`` x4                 ``wake_pix``
-``gclk_mem``       ``slot_mgr``, ``ram_port`` x12 (and the macros),  ``wake_mem``
+``gclk_pix``       ``tile_dec`` x4, ``inv_lane`` x4                      ``wake_pix``
+``gclk_mem``       ``slot_mgr``, ``ram_port`` x12 (and the macros),      ``wake_mem``
                    ``prefetch``, ``writeback``, ``axi_mst``
-``gclk_upd``       ``upd_lane``, ``rls_gain``                       ``wake_upd``
-``gclk_bist``      ``mbist``                                        ``wake_bist``
-=================  ==============================================  ========================
+``gclk_upd``       ``upd_lane``, ``rls_gain``                            ``wake_upd``
+``gclk_bist``      ``mbist``                                             ``wake_bist``
+=================  ====================================================  ========================
 
 A ``wake_*`` signal is combinational and is high in the cycle before the one in
 which the gated logic needs an edge. ``clk_rst`` registers it on the ungated
@@ -154,8 +154,8 @@ signal              dir  width  meaning (seen from ``rls_gain``)
 ``gain_v2``         in   10     second drive code
 ``gain_p``          in   96     P from the header (p11, p12, p22 from bit 0 up)
 ``gain_done``       out  1      pulse: gains and new P valid, held until the next start
-``gain_k``          out  *     K1 and K2, widths in ``ocmp_pkg``
-``gain_p_new``      out  96    P after the batch
+``gain_k``          out  *      K1 and K2, widths in ``ocmp_pkg``
+``gain_p_new``      out  96     P after the batch
 ==================  ===  =====  ===============================================
 
 ``batch_ctl`` (``gclk_aon``) owns the sense port, opens and closes batches, asks
