@@ -315,9 +315,11 @@ handoff_agreement:
 # Figures that the sign-off command does not measure. Each check prints FIGURE lines and PASS or
 # FAIL against its limit, and fails when the limit is missed or an input is missing. The checks
 # read the final layout, netlist and chain description as they stand and never rebuild them, so
-# that they can run beside the flow. What they derive (extraction, simulator builds, activity) is
-# made again when it is older than its inputs.
-OWN_CHECKS = chain_balance utilization hold_buffers reset_x scan_shift bist_netlist clock_tree idle_power shift_ir
+# that they can run beside the flow. Parasitics come from the last sign-off run, which must be of
+# the same layout. What the checks derive (simulator builds, activity) is made again when it is
+# older than its inputs.
+OWN_CHECKS = chain_balance utilization hold_buffers reset_x scan_shift bist_netlist clock_tree idle_power shift_ir \
+             handoff_agreement
 CHECKS = $(BUILD)/checks
 CHAINS = $(HANDOFF)/chains.txt
 CHECK_THREADS = 4
@@ -385,19 +387,35 @@ bist_netlist: $(LIBERTY_CELLS)
 	  $(GATE_BENCH) $(GATE_SIM_RUN) +test=bist $(if $(BIST_CASE),$$(cat $(BIST_CASE))) > $(CHECKS)/bist_run$(CASE_TAG).log 2>&1; \
 	  tclsh scripts/bench_verdict.tcl $@ $(CHECKS)/bist_run$(CASE_TAG).log)
 
-# PARASITICS OF THE FINAL LAYOUT
-FINAL_SPEF = $(CHECKS)/final.spef
-parasitics = $(call need,$(FINAL_DEF),$(1)) && \
-  if $(call stale,$(FINAL_SPEF),$(FINAL_DEF)); then \
-    CHECK=$(1) SPEF=$(FINAL_SPEF) LAYOUT_DEF=$(FINAL_DEF) $(OPENROAD_CHECK) scripts/extract.tcl > $(CHECKS)/extract.log 2>&1 || \
-      { tail -5 $(CHECKS)/extract.log; exit 1; }; \
-  fi
+# PARASITICS FROM SIGN-OFF
+# The checks time and weigh the layout on the parasitics that sign-off extracted, one file a
+# corner, so a sign-off run of this very layout must come first. Its report names the layout by
+# checksum.
+SIGNOFF_OUT ?= build/signoff/$(TOP)
+SIGNOFF_RUN = signoff run signoff/$(TOP).toml
+CLOCK_CORNERS = slow_1p08V_125C fast_1p32V_m40C
+TYPICAL_CORNER = typ_1p20V_25C
+corner_spef = $(SIGNOFF_OUT)/parasitics/$(1).spef
+
+# $(call signoff_parasitics,CHECK,CORNERS) fails the check unless sign-off extracted every corner
+# from the final layout.
+signoff_parasitics = $(call need,$(FINAL_DEF),$(1)) && \
+  for corner in $(2); do \
+    test -r $(call corner_spef,$$corner) || \
+      { echo "FAIL $(1): no sign-off parasitics $(call corner_spef,$$corner); run '$(SIGNOFF_RUN)' on this layout first"; exit 1; }; \
+  done && \
+  { test -r $(SIGNOFF_OUT)/report.json || \
+      { echo "FAIL $(1): no sign-off report in $(SIGNOFF_OUT); run '$(SIGNOFF_RUN)' on this layout first"; exit 1; }; } && \
+  { grep -qF "\"$$(sha256sum < $(FINAL_DEF) | cut -c1-64)\"" $(SIGNOFF_OUT)/report.json || \
+      { echo "FAIL $(1): the sign-off run in $(SIGNOFF_OUT) is not of $(FINAL_DEF); run '$(SIGNOFF_RUN)' on this layout first"; exit 1; }; }
 
 clock_tree:
-	@$(call judge,$@,$(call parasitics,$@) && status=0 && \
-	  for mode in $(MODES); do \
-	    MODE=$$mode SPEF=$(FINAL_SPEF) LAYOUT_DEF=$(FINAL_DEF) CASE_TCL=$(CLOCK_TREE_CASE) \
-	      $(OPENROAD_CHECK) scripts/clock_tree.tcl || status=1; \
+	@$(call judge,$@,$(call signoff_parasitics,$@,$(CLOCK_CORNERS)) && status=0 && \
+	  for corner in $(CLOCK_CORNERS); do \
+	    for mode in $(MODES); do \
+	      CORNER=$$corner SPEF=$(call corner_spef,$$corner) MODE=$$mode LAYOUT_DEF=$(FINAL_DEF) CASE_TCL=$(CLOCK_TREE_CASE) \
+	        $(OPENROAD_CHECK) scripts/clock_tree.tcl || status=1; \
+	    done; \
 	  done; exit $$status)
 
 # ACTIVITY AND POWER
@@ -433,25 +451,34 @@ shift_activity = $(call need,$(FINAL_NETLIST),$(1)) && $(call need,$(CHAINS),$(1
   fi
 
 idle_power: $(LIBERTY_CELLS)
-	@$(call judge,$@,$(call parasitics,$@) && $(call idle_activity,$@) && $(call load_activity,$@) && \
-	  SPEF=$(FINAL_SPEF) LAYOUT_DEF=$(FINAL_DEF) IDLE_ACTIVITY=$(IDLE_ACTIVITY) LOAD_ACTIVITY=$(LOAD_ACTIVITY) \
-	  $(OPENROAD_CHECK) scripts/idle_power.tcl)
+	@$(call judge,$@,$(call signoff_parasitics,$@,$(TYPICAL_CORNER)) && $(call idle_activity,$@) && $(call load_activity,$@) && \
+	  CORNER=$(TYPICAL_CORNER) SPEF=$(call corner_spef,$(TYPICAL_CORNER)) LAYOUT_DEF=$(FINAL_DEF) \
+	  IDLE_ACTIVITY=$(IDLE_ACTIVITY) LOAD_ACTIVITY=$(LOAD_ACTIVITY) $(OPENROAD_CHECK) scripts/idle_power.tcl)
 
 # STATIC DROP OF THE SHIFT RUN, AND THE MAPS OF BOTH WORKLOADS
-ir_map = CHECK=$(1) SPEF=$(FINAL_SPEF) LAYOUT_DEF=$(FINAL_DEF) SCRATCH=$(CHECKS) $(OPENROAD_CHECK) scripts/ir_map.tcl
+# Sign-off judges the sustained run's drop at its own power, so here that run is only mapped. The
+# shift run must stay within 2% on each rail at 1.25 times its power. Each run leaves a map and a
+# picture of each rail at 1.25 times its power in the hand-off, or in CHECKS for a bad input.
+SHIFT_IR_LIMIT_PCT = 2.0
+
+# $(call ir_map,CHECK,WORKLOAD,MODE,SCOPE,ACTIVITY,OUTPUT) writes OUTPUT.csv, OUTPUT_VDD.png and OUTPUT_VSS.png.
+ir_map = CHECK=$(1) WORKLOAD=$(2) MODE=$(3) SCOPE=$(4) ACTIVITY=$(5) MAP=$(6).csv PICTURE=$(6) \
+  CORNER=$(TYPICAL_CORNER) SPEF=$(call corner_spef,$(TYPICAL_CORNER)) LAYOUT_DEF=$(FINAL_DEF) SCRATCH=$(CHECKS) \
+  PYTHON_EXE=$(PYTHON_EXE) $(OPENROAD_CHECK) scripts/ir_map.tcl
 
 shift_ir: $(LIBERTY_CELLS)
-	@$(call judge,$@,$(call parasitics,$@) && $(if $(CASE_TAG),,$(call load_activity,$@) &&) $(call shift_activity,$@) && \
-	  mkdir -p $(HANDOFF) && \
-	  $(if $(CASE_TAG),,WORKLOAD=sustained MODE=func SCOPE=ocmp_tb/dut ACTIVITY=$(LOAD_ACTIVITY) MAP=$(HANDOFF)/ir_sustained.csv \
-	    $(call ir_map,$@) > $(CHECKS)/ir_sustained.log 2>&1 || { tail -5 $(CHECKS)/ir_sustained.log; exit 1; }; \
-	  grep -E '^(FIGURE|wrote)' $(CHECKS)/ir_sustained.log;) \
-	  WORKLOAD=shift MODE=shift SCOPE=scan_shift_tb/dut ACTIVITY=$(SHIFT_ACTIVITY) LIMIT_PCT=1.6 CASE_TCL=$(IR_CASE) \
-	    MAP=$(if $(CASE_TAG),$(CHECKS)/ir_shift$(CASE_TAG).csv,$(HANDOFF)/ir_shift.csv) $(call ir_map,$@))
+	@$(call judge,$@,$(call signoff_parasitics,$@,$(TYPICAL_CORNER)) && $(call shift_activity,$@) && mkdir -p $(HANDOFF) && \
+	  $(if $(CASE_TAG),,$(call load_activity,$@) && \
+	    { $(call ir_map,$@,sustained,func,ocmp_tb/dut,$(LOAD_ACTIVITY),$(HANDOFF)/ir_sustained) > $(CHECKS)/ir_sustained.log 2>&1; \
+	      status=$$?; grep -E '^(FIGURE|ERROR|FAIL|picture|wrote) ' $(CHECKS)/ir_sustained.log; \
+	      test $$status -eq 0 || { tail -3 $(CHECKS)/ir_sustained.log; exit 1; }; } &&) \
+	  LIMIT_PCT=$(SHIFT_IR_LIMIT_PCT) CASE_TCL=$(IR_CASE) \
+	  $(call ir_map,$@,shift,shift,scan_shift_tb/dut,$(SHIFT_ACTIVITY),$(if $(CASE_TAG),$(CHECKS)/ir_shift$(CASE_TAG),$(HANDOFF)/ir_shift)))
 
 # BAD INPUTS
 # Each file in tests/cases whose name starts with a check's name is a bad input of that check, which
 # must fail with the text in the .expect file beside it. The variable below names what it replaces.
+# A case ending in .make holds make arguments instead, one a line, with comment lines.
 CASE_chain_balance = CHAINS
 CASE_utilization = FINAL_DEF
 CASE_hold_buffers = FINAL_DEF
@@ -461,14 +488,16 @@ CASE_bist_netlist = BIST_CASE
 CASE_clock_tree = CLOCK_TREE_CASE
 CASE_idle_power = IDLE_CASE
 CASE_shift_ir = IR_CASE
+CASE_handoff_agreement = AGREEMENT_CASE
 OWN_CASES = $(filter-out %.expect,$(wildcard $(foreach check,$(OWN_CHECKS),tests/cases/$(check)_*)))
 case_check = $(firstword $(foreach check,$(OWN_CHECKS),$(if $(filter $(check)_%,$(notdir $(1))),$(check))))
+case_arguments = $(if $(filter %.make,$(1)),$(shell grep -v '^\#' $(1)),$(CASE_$(call case_check,$(1)))=$(1))
 
 check-own-cases:
 	@failed=0; \
 	$(foreach case,$(OWN_CASES), \
 	  tag=.$(basename $(notdir $(case))); \
-	  if $(MAKE) --no-print-directory $(call case_check,$(case)) $(CASE_$(call case_check,$(case)))=$(case) \
+	  if $(MAKE) --no-print-directory $(call case_check,$(case)) $(call case_arguments,$(case)) \
 	       CASE_TAG=$$tag > /dev/null 2>&1; then \
 	    echo "$(case) passed $(call case_check,$(case))"; failed=$$((failed + 1)); \
 	  elif grep -qF -f $(basename $(case)).expect $(CHECKS)/$(call case_check,$(case))$$tag.log; then \

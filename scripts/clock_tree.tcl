@@ -1,19 +1,16 @@
 set check clock_tree
 source scripts/read_layout.tcl
-set spef [need_file SPEF]
+source scripts/extract.tcl
 set mode $::env(MODE)
+set corner_name [lindex [split $corner _] 0]
 
-# The specification's limits at the slow corner. A latency runs from the clock's port to a
-# register's clock pin, less the time of the clock edge, and is taken midway between the early and
-# late arrival, so that the constraints' 5% derates, which model variation between paths, do not
-# widen the tree itself. Each mode runs in a session of its own, because the port budgets of two
-# modes cannot stand in one session.
-set insertion_limit 3.0
+# The specification's limits, insertion delay at the slow corner and register skew at both. A
+# latency runs from the clock's port to a register's clock pin, less the time of the clock edge,
+# and is taken midway between the early and late arrival, so that the constraints' 5% derates,
+# which model variation between paths, do not widen the tree itself. Each mode and corner runs in a
+# session of its own, because the port budgets of two modes cannot stand in one session.
+set insertion_limit [expr {$corner_name eq "slow" ? 3.0 : ""}]
 set skew_limit 0.6
-
-read_liberty $views/lib/sg13g2_stdcell_slow_1p08V_125C.lib
-read_liberty $views/lib/RM_IHPSG13_1P_256x64_c2_bm_bist_slow_1p08V_125C.lib
-if {[catch {read_spef $spef} message]} { give_up "cannot read $spef: $message" }
 
 # A bad input of the check's own tests can change the layout here.
 if {[info exists ::env(CASE_TCL)] && $::env(CASE_TCL) ne ""} { source $::env(CASE_TCL) }
@@ -70,15 +67,17 @@ foreach tree [lsort [array names by_tree]] {
   lassign [lindex $sorted 0] earliest earliest_late earliest_pin
   lassign [lindex $sorted end] latest latest_late latest_pin
   set skew [expr {$latest - $earliest}]
-  puts [format "%-8s %-9s %5d registers, latency %.3f to %.3f ns (latest %.3f ns late), skew %.3f ns" \
-    $mode $tree [llength $sorted] $earliest $latest $latest_late $skew]
+  puts [format "%-8s %-5s %-9s %5d registers, latency %.3f to %.3f ns (latest %.3f ns late), skew %.3f ns" \
+    $mode $corner_name $tree [llength $sorted] $earliest $latest $latest_late $skew]
   puts "         earliest $earliest_pin, latest $latest_pin"
-  puts [format "FIGURE clock_insertion_%s_%s_ns %.3f" $mode $tree $latest]
-  puts [format "FIGURE clock_skew_%s_%s_ns %.3f" $mode $tree $skew]
-  if {$latest > $insertion_limit} { lappend faults [format "%s %s insertion delay %.3f ns over %.1f ns" $mode $tree $latest $insertion_limit] }
-  if {$skew > $skew_limit} { lappend faults [format "%s %s register skew %.3f ns over %.1f ns" $mode $tree $skew $skew_limit] }
+  puts [format "FIGURE clock_insertion_%s_%s_%s_ns %.3f" $mode $corner_name $tree $latest]
+  puts [format "FIGURE clock_skew_%s_%s_%s_ns %.3f" $mode $corner_name $tree $skew]
+  if {$insertion_limit ne "" && $latest > $insertion_limit} {
+    lappend faults [format "%s %s %s insertion delay %.3f ns over %.1f ns" $mode $corner_name $tree $latest $insertion_limit]
+  }
+  if {$skew > $skew_limit} { lappend faults [format "%s %s %s register skew %.3f ns over %.1f ns" $mode $corner_name $tree $skew $skew_limit] }
 }
-if {$unclocked} { puts "$mode: $unclocked registers see no clock in this mode" }
+if {$unclocked} { puts "$mode $corner_name: $unclocked registers see no clock in this mode" }
 if {![info exists by_tree(clk)]} { lappend faults "no register sees clk in $mode" }
 
 # SRAM CLOCK OFFSET
@@ -91,16 +90,17 @@ foreach pin $sram_pins {
 if {[llength $sram] && [info exists by_tree(clk)]} {
   set register_mean [mean [lmap entry $by_tree(clk) { lindex $entry 0 }]]
   set offset [expr {$register_mean - [mean $sram]}]
-  puts [format "%-8s SRAM clock pins %d, mean %.3f ns (%.3f to %.3f ns), registers mean %.3f ns, SRAM clock ahead by %.3f ns" \
-    $mode [llength $sram] [mean $sram] [tcl::mathfunc::min {*}$sram] [tcl::mathfunc::max {*}$sram] $register_mean $offset]
-  puts [format "FIGURE sram_clock_offset_%s_ns %.3f" $mode $offset]
+  puts [format "%-8s %-5s SRAM clock pins %d, mean %.3f ns (%.3f to %.3f ns), registers mean %.3f ns, SRAM clock ahead by %.3f ns" \
+    $mode $corner_name [llength $sram] [mean $sram] [tcl::mathfunc::min {*}$sram] [tcl::mathfunc::max {*}$sram] $register_mean $offset]
+  puts [format "FIGURE sram_clock_offset_%s_%s_ns %.3f" $mode $corner_name $offset]
 }
 
 # VERDICT
+set limits [expr {$insertion_limit ne "" ? "insertion delay $insertion_limit ns, register skew $skew_limit ns" : "register skew $skew_limit ns"}]
 foreach fault $faults { puts "ERROR $fault" }
 if {[llength $faults]} {
-  puts "FAIL clock_tree: $mode misses [llength $faults] limits (insertion delay $insertion_limit ns, register skew $skew_limit ns)"
+  puts "FAIL clock_tree: $mode at the $corner_name corner misses [llength $faults] limits ($limits)"
   exit 1
 }
-puts "PASS clock_tree: $mode within $insertion_limit ns of insertion delay and $skew_limit ns of register skew"
+puts "PASS clock_tree: $mode at the $corner_name corner within $limits"
 exit 0

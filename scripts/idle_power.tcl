@@ -1,6 +1,5 @@
 set check idle_power
 source scripts/read_layout.tcl
-set spef [need_file SPEF]
 set idle [need_file IDLE_ACTIVITY]
 set load [need_file LOAD_ACTIVITY]
 
@@ -14,13 +13,11 @@ if {![string match "*PASS workload_netlist*" $verdict]} {
 }
 
 # Standard cells only: the macros' power is left out of both runs. Power is taken at the typical
-# corner with the functional constraints and the routed parasitics.
+# corner with the functional constraints and sign-off's parasitics.
 set limit_pct 15.0
 set least_annotated 0.95
 
-read_liberty $views/lib/sg13g2_stdcell_typ_1p20V_25C.lib
-read_liberty $views/lib/RM_IHPSG13_1P_256x64_c2_bm_bist_typ_1p20V_25C.lib
-if {[catch {read_spef $spef} message]} { give_up "cannot read $spef: $message" }
+source scripts/extract.tcl
 if {[catch {read_sdc constraints/ocmp_func.sdc} message]} { give_up "cannot read the functional constraints: $message" }
 set_propagated_clock [all_clocks]
 

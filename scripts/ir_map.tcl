@@ -1,21 +1,20 @@
 set check $::env(CHECK)
 source scripts/read_layout.tcl
-set spef [need_file SPEF]
+source scripts/extract.tcl
 set activity [need_file ACTIVITY]
 set workload $::env(WORKLOAD)
 set map $::env(MAP)
+set picture $::env(PICTURE)
 set scratch $::env(SCRATCH)
 
 # Power and drop at the typical corner, as the sign-off command's own IR check takes them. Static
 # drop is linear in the current, so the drop at 1.25 times the run's power is 1.25 times its drop.
+# The limit, where one is given, holds at 1.25 times the power.
 set supply 1.2
+set scale 1.25
 set limit_pct [expr {[info exists ::env(LIMIT_PCT)] ? $::env(LIMIT_PCT) : ""}]
-set scaled_limit_pct 2.0
 set least_annotated 0.95
 
-read_liberty $views/lib/sg13g2_stdcell_typ_1p20V_25C.lib
-read_liberty $views/lib/RM_IHPSG13_1P_256x64_c2_bm_bist_typ_1p20V_25C.lib
-if {[catch {read_spef $spef} message]} { give_up "cannot read $spef: $message" }
 if {[catch {read_sdc constraints/ocmp_$::env(MODE).sdc} message]} { give_up "cannot read the $::env(MODE) constraints: $message" }
 set_propagated_clock [all_clocks]
 
@@ -77,8 +76,10 @@ foreach net_name {VDD VSS} {
       if {$best eq "" || $best_distance > $tolerance} {
         give_up [format "%s has no TopMetal1 pin near (%.1f, %.1f) um" $net_name [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
       }
-      lappend sources [format "%.3f, %.3f, %.3f, %.3f" [expr {0.5 * ([$best xMin] + [$best xMax]) / $dbu}] \
-        [expr {0.5 * ([$best yMin] + [$best yMax]) / $dbu}] [expr {double(min([$best getDX], [$best getDY])) / $dbu}] \
+      set feed_x [expr {0.5 * ([$best xMin] + [$best xMax]) / $dbu}]
+      set feed_y [expr {0.5 * ([$best yMin] + [$best yMax]) / $dbu}]
+      lappend feed_points($net_name) --feed $feed_x $feed_y
+      lappend sources [format "%.3f, %.3f, %.3f, %.3f" $feed_x $feed_y [expr {double(min([$best getDX], [$best getDY])) / $dbu}] \
         [expr {$net_name eq "VDD" ? $supply : 0.0}]]
     }
   }
@@ -101,28 +102,30 @@ foreach net_name {VDD VSS} {
     give_up "no drop in the power grid report of $net_name"
   }
   set drop_pct [expr {100.0 * $drop / $supply}]
-  set scaled_pct [expr {1.25 * $drop_pct}]
-  puts [format "%s %s: worst drop %.2f mV (%.3f%%), average %.2f mV, at 1.25 times the power %.3f%%" \
-    $workload $net_name [expr {1e3 * $drop}] $drop_pct [expr {1e3 * $average}] $scaled_pct]
+  set scaled_pct [expr {$scale * $drop_pct}]
+  puts [format "%s %s: worst drop %.2f mV (%.3f%%), average %.2f mV, at %.2f times the power %.2f mV (%.3f%%)" \
+    $workload $net_name [expr {1e3 * $drop}] $drop_pct [expr {1e3 * $average}] $scale [expr {1e3 * $scale * $drop}] $scaled_pct]
   puts [format "FIGURE ir_%s_%s_pct %.3f" $workload $net_name $drop_pct]
-  if {$limit_pct ne ""} {
-    if {$drop_pct > $limit_pct} { lappend faults [format "%s drops %.3f%% at the %s run's power, limit %.1f%%" $net_name $drop_pct $workload $limit_pct] }
-    if {$scaled_pct > $scaled_limit_pct} { lappend faults [format "%s drops %.3f%% at 1.25 times that power, limit %.1f%%" $net_name $scaled_pct $scaled_limit_pct] }
+  puts [format "FIGURE ir_%s_%s_scaled_pct %.3f" $workload $net_name $scaled_pct]
+  if {$limit_pct ne "" && $scaled_pct > $limit_pct} {
+    lappend faults [format "%s drops %.3f%% at %.2f times the %s run's power, limit %.1f%%" $net_name $scaled_pct $scale $workload $limit_pct]
   }
   set node_voltages($net_name) $voltages
 }
 
 # MAP
-# One row per supply pin of every instance, with its drop from the supply (or rise over ground).
+# One row per supply pin of every instance, with its drop from the supply (or rise over ground) at
+# the run's power and at 1.25 times that power.
 set output [open $map.new w]
-puts $output "net,instance,pin,layer,x_um,y_um,voltage_v,drop_mv"
+puts $output "net,instance,pin,layer,x_um,y_um,voltage_v,drop_mv,scaled_drop_mv"
 foreach net_name {VDD VSS} {
   set channel [open $node_voltages($net_name)]
   gets $channel
   while {[gets $channel line] >= 0} {
     lassign [split $line ,] instance pin layer x y voltage
     set drop [expr {$net_name eq "VDD" ? $supply - $voltage : $voltage}]
-    puts $output [format "%s,%s,%s,%s,%s,%s,%s,%.4f" $net_name $instance $pin $layer $x $y $voltage [expr {1e3 * $drop}]]
+    puts $output [format "%s,%s,%s,%s,%s,%s,%s,%.4f,%.4f" $net_name $instance $pin $layer $x $y $voltage \
+      [expr {1e3 * $drop}] [expr {1e3 * $scale * $drop}]]
   }
   close $channel
 }
@@ -130,14 +133,46 @@ close $output
 file rename -force $map.new $map
 puts "wrote $map"
 
-if {$limit_pct eq ""} {
-  puts "PASS $check: $workload map written"
-  exit 0
+# PICTURES
+# One picture a net, at 1.25 times the power, with the die, the macros and the feeds outlined.
+proc microns {args} { lmap value $args { expr {double($value) / $::dbu} } }
+set outline [list --die {*}[microns [$die xMin] [$die yMin] [$die xMax] [$die yMax]]]
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  set box [$inst getBBox]
+  lappend outline --macro {*}[microns [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
 }
+if {$limit_pct ne ""} { lappend outline --limit-mv [expr {10.0 * $limit_pct * $supply}] }
+set title_power [format "%.2f mW" [expr {1e3 * $scale * $power}]]
+foreach net_name {VDD VSS} {
+  set file ${picture}_$net_name.png
+  file delete $file
+  set title "$net_name, $workload run at $scale times its power ($title_power)"
+  if {[catch {exec $::env(PYTHON_EXE) scripts/ir_picture.py --map $map --net $net_name {*}$outline {*}$feed_points($net_name) \
+      --title $title --out $file 2>@1} message]} {
+    puts $message
+    lappend faults "no picture of $net_name for the $workload run, the drawing failed"
+    continue
+  }
+  puts $message
+  if {![file exists $file]} {
+    lappend faults "no picture of $net_name for the $workload run at $file"
+    continue
+  }
+  set channel [open $file rb]
+  set signature [read $channel 8]
+  close $channel
+  if {$signature ne "\x89PNG\r\n\x1a\n"} { lappend faults "the picture $file is no PNG" }
+}
+
 foreach fault $faults { puts "ERROR $fault" }
 if {[llength $faults]} {
-  puts "FAIL $check: [llength $faults] limits missed at the $workload run's power"
+  puts "FAIL $check: [llength $faults] faults in the $workload run's map"
   exit 1
 }
-puts "PASS $check: every net within $limit_pct% at the $workload run's power and $scaled_limit_pct% at 1.25 times"
+if {$limit_pct eq ""} {
+  puts "PASS $check: $workload map and pictures written"
+} else {
+  puts "PASS $check: every net within $limit_pct% at $scale times the $workload run's power, map and pictures written"
+}
 exit 0
