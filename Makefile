@@ -133,7 +133,12 @@ $(LAYOUT_DIR)/5_1_global_route.odb: $(LAYOUT_DIR)/4_2_cts_repair.odb $(LAYOUT_SE
 $(LAYOUT_DIR)/5_2_detail_route.odb: $(LAYOUT_DIR)/5_1_global_route.odb $(LAYOUT_SETUP) $(call hashed,flow/detail_route.tcl)
 	$(call layout,flow/detail_route.tcl,$(LAYOUT_DIR)/5_2_detail_route.log)
 
-$(FINAL_DEF): $(LAYOUT_DIR)/5_2_detail_route.odb $(LAYOUT_SETUP) $(call hashed,flow/finish.tcl)
+# The last few misses on the extracted wires are mended by an ECO on the routed database.
+$(LAYOUT_DIR)/5_3_eco.odb: $(LAYOUT_DIR)/5_2_detail_route.odb $(LAYOUT_SETUP) $(TIMING_INPUTS) \
+                           $(call hashed,flow/eco.tcl scripts/handoff_spef.py)
+	$(call layout,flow/eco.tcl,$(LAYOUT_DIR)/5_3_eco.log)
+
+$(FINAL_DEF): $(LAYOUT_DIR)/5_3_eco.odb $(LAYOUT_SETUP) $(call hashed,flow/finish.tcl)
 	$(call layout,flow/finish.tcl,$(LAYOUT_DIR)/6_1_finish.log)
 
 $(FINAL_NETLIST): $(FINAL_DEF)

@@ -1,5 +1,5 @@
 source flow/setup.tcl
-read_stage 5_2_detail_route
+read_stage 5_3_eco
 set reports $build/reports/6_1_finish
 file mkdir $reports
 global_connect

@@ -66,6 +66,15 @@ foreach port {test_mode scan_en} {
   insert_buffer -net [[[[ord::get_db_block] findBTerm $port] getNet] getName] -buffer_cell $port_buffer \
     -buffer_name ${port}_buffer -net_name ${port}_buffered
 }
+# Later repair can take a port buffer out as redundant (pix_data[33] in run r09), so each buffer on a
+# port's net is kept from it.
+foreach bterm [[ord::get_db_block] getBTerms] {
+  set net [$bterm getNet]
+  if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [$bterm getName] in {clk apb_pclk tap_tck}} continue
+  foreach iterm [$net getITerms] {
+    if {[string match sg13g2_buf_* [[[$iterm getInst] getMaster] getName]]} { [$iterm getInst] setDoNotTouch 1 }
+  }
+}
 estimate_parasitics -placement
 repair_design -case_ports
 detailed_placement

@@ -43,6 +43,10 @@ set routed_setup_margin 0.4
 set routed_limit_margin 25       ;# percent of the slew and capacitance limits
 set rerouted_cap_margin 35       ;# percent, after the reroute of the repaired nets
 
+# ECO ON THE ROUTED LAYOUT
+set eco_setup_margin 0.1
+set eco_hold_margin 0.05
+
 # ROUTING
 set signal_layers {Metal2 Metal5}
 set routing_adjustments {Metal2 0.65 Metal3 0.35 Metal4-Metal5 0.15}
