@@ -166,10 +166,12 @@ $(LAYOUT_DIR)/units.png: $(FINAL_DEF) $(call hashed,scripts/unit_picture.py)
 # SIGN-OFF
 # Every result is rebuilt from the sources, then the sign-off command and the project's own checks
 # run. Each own check is a make target named in OWN_CHECKS; a failure of either fails the target.
+# SIGNOFF_ARGS passes more options to the command, such as --record or --release.
 OWN_CHECKS ?=
+SIGNOFF_ARGS ?=
 signoff: layout handoff $(BUILD)/synth/$(TOP).v check-feeds
 	status=0; \
-	signoff run -j $(THREADS) signoff/ocmp.toml || status=1; \
+	signoff run -j $(THREADS) signoff/ocmp.toml $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) own-checks || status=1; \
 	exit $$status
 
