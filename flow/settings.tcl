@@ -46,6 +46,7 @@ set rerouted_cap_margin 35       ;# percent, after the reroute of the repaired n
 # ECO ON THE ROUTED LAYOUT
 set eco_setup_margin 0.1
 set eco_hold_margin 0.05
+set eco_clock_buffer sg13g2_buf_4
 
 # ROUTING
 set signal_layers {Metal2 Metal5}
