@@ -39,6 +39,16 @@ sdc = ["constraints/ocmp_capture.sdc"]
 name = "shift"
 sdc = ["constraints/ocmp_shift.sdc"]
 
+# HAND-OFF VIEWS
+# make handoff rebuilds them from the final layout.
+[[rebuilt]]
+committed = "views/ocmp.lef"
+built = "build/ocmp/handoff/ocmp.lef"
+
+[[rebuilt]]
+committed = "views/ocmp_*.lib"
+built = "build/ocmp/handoff/ocmp_*.lib"
+
 # MACROS
 [[macro]]
 name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
