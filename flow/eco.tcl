@@ -85,6 +85,9 @@ foreach inst [$block getInsts] {
 }
 remove_fillers
 global_route -start_incremental
+# The capture registers' outputs leave the channel through its crowded mouth, and their routes
+# can come out longer than the global routes that repair judged (340.7 fF in run r10).
+repair_design -slew_margin $routed_limit_margin -cap_margin $routed_limit_margin
 repair_timing -setup -setup_margin $eco_setup_margin
 repair_timing -hold -hold_margin $eco_hold_margin
 foreach inst [$block getInsts] {
