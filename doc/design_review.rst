@@ -41,12 +41,12 @@ and the item is listed in signoff/pending.
      - A 0 shifted into the last stage of the core reset synchronizer resets the domain in the middle of a load.
      - serious
      - A ``test_mode`` mux after every reset synchronizer selects the reset port.
-     - Own scan flush on the r06 netlist: 0011 flushed through all 16 chains, no reset fell while shifting, the reset synchronizer flops carried the flush.
+     - Own scan flush on the r11 netlist: 0011 flushed through all 16 chains, no reset fell while shifting, the reset synchronizer flops carried the flush.
    * - DR-6
      - Scan groups allowed 2.5 points off a quarter switch more flops than the tester supply allows, and unbalance the chains by 22%.
      - serious
      - Flops are moved to per-group copies of the root gates in the layout, by location and count.
-     - Chain balance on r07 (groups of 2,533 or 2,532, chains of 633 or 634). The own scan flush on r06 found the first shift edge after reset clocking every flop, because the gate enables come out of reset open. Open (signoff/pending, scan_shift).
+     - Chain balance on r11 (groups of 2,536 or 2,535, chains of 633 or 634). The own scan flush on r07's netlist found the first shift edge after reset clocking 10,130 flops, because the gate enables came out of reset open; with the enables masked by ``test_mode`` every shift edge of r11, the first included, clocks 2,535 or 2,536.
    * - DR-7
      - In capture the APB registers run on ``clk`` against APB budgets (-2.95 ns), and a free-running stagger counter leaves the tester blind.
      - serious
@@ -56,17 +56,17 @@ and the item is listed in signoff/pending.
      - About 488 nets cross a 100 um channel mouth that has 476 tracks before straps.
      - serious
      - Selection before the mouth (about 310 nets for two macros) and channels of 130 um.
-     - Net count at each mouth by the floorplan script (325 nets, run r02), global-route overflow (runs r03 to r07, no edge short of real tracks).
+     - Net count at each mouth by the floorplan script (325 nets, runs r02 to r11), global-route overflow (runs r03 to r11, no edge short of real tracks).
    * - DR-9
      - 0.65 mm2 of cells in a 3.34 mm2 core is 59% after routing once scan and repair are added.
      - serious
      - Core sized from the expected routed cell area.
-     - Floorplan check in CI on the scan-swapped placement, own utilization script on the routed layout (51.04% on r06).
+     - Floorplan check in CI on the scan-swapped placement, own utilization script on the routed layout (53.45% on r11).
    * - DR-10
      - Capture with every gate open clocks all flops on one edge, twice what the supply tolerates.
      - serious
      - The capture group select in the TAP, reset to group 0 (see R-6).
-     - Own scan flush with each one-hot capture group on r06: at most 2,601 flops on a capture edge.
+     - Own scan flush with each one-hot capture group on r11: at most 2,536 flops on a capture edge.
    * - DR-11
      - A prefetch read of line L in flight when batch L/W starts writing can give the display a mix of old and new tiles.
      - minor
@@ -76,7 +76,7 @@ and the item is listed in signoff/pending.
      - SRAM hold was understated, and a 0.5 ns tree offset at slow is only 0.22 ns at fast, so every SRAM input needs delay cells.
      - minor
      - Offset chosen at both corners (about 0.8 ns slow), BIST data and mask from three registers per macro with the delay ahead of the fanout, functional mask tied.
-     - Sign-off hold in every mode at both corners (met in r07), own hold-buffer script (1.16% of cell area on r06).
+     - Sign-off hold in every mode at the slow, typical and fast corners (met in r11), own hold-buffer script (1.73% of cell area on r11).
    * - R-1
      - A writing-back slot is refilled by a waiting batch's fetch while a prefetch still copies from it, so a line is shown with another line's tiles.
      - serious
@@ -106,4 +106,4 @@ and the item is listed in signoff/pending.
      - The capture mask resets to all ones, so a default capture clocks every flop on one edge.
      - serious
      - A 2-bit capture group select that resets to group 0.
-     - Bench ``test=regs`` (reset value), own capture count on the r06 netlist.
+     - Bench ``test=regs`` (reset value), own capture count on the r11 netlist.

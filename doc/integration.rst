@@ -57,8 +57,8 @@ on the pin shapes, and the chip may route only TopMetal2 across it.
 
 The block's own drop, from its TopMetal1 pins to its cells, adds to the drop of
 the chip's grid up to the taps. Sign-off holds it within 1.6% of the supply at
-the sustained run's power, which is 2% at 1.25 times that power. Run r08 drew
-89.3 mW on the sustained run at the typical corner, and its drop was 0.55% on
+the sustained run's power, which is 2% at 1.25 times that power. Run r11 drew
+90.1 mW on the sustained run at the typical corner, and its drop was 0.479% on
 the worse rail (sign-off figure ``ir_drop_pct``). The scan shift run is held to
 2% on each rail at 1.25 times its own power by ``make shift_ir``.
 
@@ -84,7 +84,7 @@ The constraints take 0.22 ns of uncertainty for setup and 0.05 ns for hold,
 5% early and late derates on cells and nets, a ``sg13g2_buf_4`` driving every
 input and 10 fF on every output. The insertion delay of ``clk`` at the slow
 corner must stay under 3.0 ns and the register skew under 0.6 ns, to match the
-other seven slices. Run r08 had 2.52 ns and 0.511 ns.
+other seven slices. Run r11 had 2.67 ns and 0.321 ns (sign-off figures).
 
 A port budget is the chip's share of the period, the external delay set on the
 port. It counts from the mean clock arrival at the block's registers on that
@@ -181,12 +181,12 @@ group                      0      1      2      3
 chains                     0-3    4-7    8-11   12-15
 tester edges               4n     4n+1   4n+2   4n+3
 first edge after clear     0 ns   10 ns  20 ns  30 ns
-flops in run r07           2,533  2,533  2,532  2,532
+flops in run r11           2,536  2,536  2,535  2,535
 =========================  =====  =====  =====  =====
 
 ``scan_in[i]`` of group g is sampled on edges 4n+g, and ``scan_out[i]``
 changes after them. A load or an unload takes four tester edges for each flop
-of the longest chain, and shorter chains take leading filler bits. In run r07
+of the longest chain, and shorter chains take leading filler bits. In run r11
 the chains held 633 or 634 flops and a load took 2,536 edges (25.36 us). The
 counter holds while ``scan_en`` is low, and a load of a multiple of four edges
 leaves it where it began. Edge k therefore counts from the clear throughout a
@@ -245,25 +245,24 @@ Each timing abstract is written with only its own corner loaded, without
 derates, port drivers or output loads, and with each input taking the slew
 that a ``sg13g2_buf_4`` gives it. It holds setup and hold of each input, clock
 to output over the load, pin capacitances and the clock insertion delay
-(``clk`` rising, min/max 1.585/2.571 ns slow, 1.034/1.629 ns typical,
-0.716/1.118 ns fast, run r07). Memory BIST times its ports exactly as the
+(given in each abstract; in run r07 ``clk`` rising, min/max 1.585/2.571 ns slow,
+1.034/1.629 ns typical, 0.716/1.118 ns fast). Memory BIST times its ports exactly as the
 functional mode and has no abstract of its own. The shift abstract times the
 scan ports against ``clk``, and ``scan_protocol.txt`` gives the group that each
 edge clocks. The resets are given as recovery against ``clk``.
 
 We checked the abstracts with ``make handoff_agreement``. A top that holds
 ``ocmp`` as its LEF and Liberty is timed against the flat block port by port,
-with the same edge at every port. In run r07 the setup and hold slacks of the
-621 timed ports agreed within 0.7 ps in all three modes at all three corners,
-against 5 ps allowed. A changed setup arc and a missing pin both fail the check
+with the same edge at every port. In run r11 the setup and hold slacks of the
+621 timed ports agreed within 4.6 ps in all three modes at all three corners,
+against 5 ps allowed (run r07: 0.7 ps). A changed setup arc and a missing pin both fail the check
 (``tests/cases/handoff_agreement_*``).
 
 Known limits
 ------------
 
-* The views under ``views/`` are those of run r07, whose die was
-  2,695.68 x 1,818.18 um. They must be rebuilt from the final layout on the r08
-  outline.
+* The views under ``views/`` are those of run r11. Sign-off holds them equal to
+  the views that ``make handoff`` rebuilds from the layout.
 * The LEF has no antenna areas.
 * Some ``pix_data`` inputs carry up to 0.26 pF of wire inside the block, and 28
   inputs carry more than 0.05 pF (run r07). The chip's driver sees each as one

@@ -241,3 +241,33 @@ flop of each other. In shift mode group g's gates open on tester edge 4n+g, so
 each group shifts at 25 MHz, 10 ns after the previous one. Chains never cross
 groups, so the quarter-period offset appears only on functional paths between
 groups, which the shift constraints time with the generated group clocks.
+
+The scan enable is held by case analysis in every mode, so the layout's timer
+never sees its nets. The flow builds its tree itself once the chains are
+stitched: one subtree for each corner and channel, clusters of at most eight
+flops by location, buffers sized for 0.35 ns of slew, kept from later repair.
+
+Closing figures
+---------------
+
+These are the figures of run r11, the layout that signed off.
+
+==========================================  ====================================================
+quantity                                    run r11
+==========================================  ====================================================
+synthesized cells                           60,415, of which 10,227 registers
+largest units (cells)                       update lane 21,611, write-back 4,714, prefetch
+                                            4,025, AXI 3,224, gains 3,059, each inversion
+                                            lane about 1,830, each tile decoder about 1,280
+placed cells                                78,930 (1,275,663 um2, fill excluded)
+die, core                                   2,652.96 x 1,787.94 um, 2,592.48 x 1,727.46 um
+utilization, routed                         53.45%
+channels                                    113.4 um each, 325 nets at each mouth
+band, central column                        773 um, 1,024 um
+scan enable tree                            1,470 cells, 7 levels, fanout 8 at most
+clock insertion, register skew (sign-off)   2.67 ns, 0.321 ns at the slow corner
+scan groups, chains                         2,536, 2,536, 2,535, 2,535 flops; 16 chains
+                                            1 flop apart
+power, IR drop (sign-off, sustained run)    90.1 mW, 0.479%
+worst setup, hold (sign-off)                +0.208 ns, +0.105 ns
+==========================================  ====================================================

@@ -54,15 +54,15 @@ mixed flops inside a macro channel with flops outside it, and the sizer shrank i
 flow now removes that tree after the chains are stitched and builds one for each corner and
 channel, clusters of at most eight by location with buffers sized for 0.35 ns, kept from repair.
 
-=============================================  ======================  ======================
-figure                                         r08                     r09
-=============================================  ======================  ======================
-scan enable tree                               23 levels, size 1       7 levels, 1,470 cells
-worst SCE slew, sign-off, slow                 2.876 ns (32 pins over)  within the limit
-worst capture register output load             338.2 fF                within the limit
-setup / hold after the tree, func              +0.631 / +0.100 ns      +0.508 / +0.100 ns
-utilization, routed                            53.22%                  53.23%
-=============================================  ======================  ======================
+=============================================  ========================  ======================
+figure                                         r08                       r09
+=============================================  ========================  ======================
+scan enable tree                               23 levels, size 1         7 levels, 1,470 cells
+worst SCE slew, sign-off, slow                 2.876 ns (32 pins over)   within the limit
+worst capture register output load             338.2 fF                  within the limit
+setup / hold after the tree, func              +0.631 / +0.100 ns        +0.508 / +0.100 ns
+utilization, routed                            53.22%                    53.23%
+=============================================  ========================  ======================
 
 The only electrical item left is a port without a buffer::
 

@@ -29,3 +29,13 @@ r08,clock tree and repair at both corners,0.631,0.631,0.631,1.705,0.000,0.096,,,
 r08,global route,0.680,0.680,0.680,1.671,0.000,-0.002,2491,,,,r08_outline_and_scan_reset.rst
 r08,detailed route,,,,,,,0,0,,,r08_outline_and_scan_reset.rst
 r08,sign-off (whole run),0.110,0.547,3.218,5.578,0.000,0.054,,0,1265288,53.22,r08_outline_and_scan_reset.rst
+r09,clock tree and repair at both corners,0.508,0.508,0.503,1.766,0.000,0.100,,,1230388,,r09_sram_paths_and_scan_enable.rst
+r09,global route,0.398,0.398,0.394,1.862,0.000,0.100,,,,,r09_sram_paths_and_scan_enable.rst
+r09,detailed route,,,,,,,,0,,53.23,r09_sram_paths_and_scan_enable.rst
+r09,sign-off (whole run),-0.144,-0.027,,,-0.339,0.076,,0,1265500,,r09_sram_paths_and_scan_enable.rst
+r10,clock tree and repair at both corners,0.644,,,,0.000,0.100,,,1227873,,r10_r11_eco_closure.rst
+r10,global route,0.459,,,,0.000,0.034,3102,,,,r10_r11_eco_closure.rst
+r10,ECO on the extracted routed layout,0.164,0.164,0.164,1.608,0.000,0.089,,0,,53.43,r10_r11_eco_closure.rst
+r10,sign-off (whole run),0.191,0.210,2.966,4.508,0.000,0.105,,0,1274750,53.43,r10_r11_eco_closure.rst
+r11,ECO on the extracted routed layout,0.164,0.164,0.164,1.718,0.000,0.089,,0,,53.45,r10_r11_eco_closure.rst
+r11,sign-off (whole run),0.208,0.208,3.405,4.512,0.000,0.105,,0,1275663,53.45,r10_r11_eco_closure.rst
