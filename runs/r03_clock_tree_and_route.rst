@@ -35,12 +35,12 @@ corner covers the fast hold. We kept 0.8 ns.
 The tree builder put the root gates about 0.4 ns after the clock port and built 9 to 11 levels
 behind them. Two ways of tapping the macros failed to come early enough:
 
-=====================================================  ==================================
-tap                                                    macro clock against registers
-=====================================================  ==================================
+======================================================  ==================================
+tap                                                     macro clock against registers
+======================================================  ==================================
 one buffer at the macro, fed from the nearest tree net  0.2 to 1.3 ns late
 chain of buffers from the memory root gate's output     0.1 ns early to 0.5 ns late
-=====================================================  ==================================
+======================================================  ==================================
 
 The root gate's own output arrives at 1.0 ns and the registers at a mean of 1.62 ns, so no tap
 behind the gate can lead the registers by 0.8 ns. We therefore put a delay chain
