@@ -375,7 +375,7 @@ scan_shift:
 # The testbench runs on the final netlist, with a bound module that can dump its activity.
 LIBERTY_CELLS = $(CHECKS)/liberty_cells.v
 GATE_BENCH = $(CHECKS)/gate_bench/Vocmp_tb
-GATE_SOURCES = scripts/gate_bench.vlt $(LIBERTY_CELLS) scripts/clock_gate_cells.v $(SRAM_MODELS) $(FINAL_NETLIST) $(BENCH_FILES) \
+GATE_SOURCES = $(LIBERTY_CELLS) scripts/clock_gate_cells.v $(SRAM_MODELS) $(FINAL_NETLIST) $(BENCH_FILES) \
                scripts/bench_hooks.sv
 
 $(LIBERTY_CELLS): $(VIEWS)/lib/sg13g2_stdcell_slow_1p08V_125C.lib

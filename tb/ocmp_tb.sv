@@ -1850,9 +1850,11 @@ module ocmp_tb;
     #7.0 tap_trst_n = 1'b1;
     fork
       u_apb.expect_value(REG_ID, BLOCK_ID);
-    join_none
-    repeat (3) u_tap.step(0, 0, tdo);
-    u_tap.dr_scan(32, 32'h0, dout);
+      begin
+        repeat (3) u_tap.step(0, 0, tdo);
+        u_tap.dr_scan(32, 32'h0, dout);
+      end
+    join
     if (dout !== IDCODE) fail($sformatf("IDCODE %h right after a TAP reset, expected %h", dout, IDCODE));
   endtask
 
