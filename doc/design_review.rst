@@ -21,7 +21,7 @@ and the item is listed in signoff/pending.
      - Gate enable registers on the ungated branch, fed by leaf registers, give 2.0 ns of register skew against 0.6 ns, and the gating check keeps the 5 ns budget of a leaf-driven enable.
      - serious
      - Enables computed a cycle ahead and launched from balanced leaf registers placed beside the gates.
-     - Sign-off clocks and gating slack (run r07: register latency spread 0.244 ns, worst gating setup +3.28 ns in r06), own skew script (0.297 ns on r06).
+     - Sign-off clocks and gating slack (run r11: insertion 2.67 ns, register skew 0.321 ns), own clock script on sign-off's parasitics (r11: insertion 2.758 ns, skew 0.321 ns at the slow corner, SRAM clock 0.691 ns ahead).
    * - DR-2
      - The count rule picks two lanes with no function, since one lane already takes a sample a cycle.
      - serious

@@ -235,7 +235,8 @@ view                                                     contents
 ``ocmp_{slow,typ,fast}.spef``                            parasitics of the final layout
 ``chains.txt``                                           scan chains with their ports, groups and flops in order
 ``scan_protocol.txt``                                    tester edges, capture group and port states by phase
-``ir_{sustained,shift}.csv``                             static IR maps, with a picture of each rail
+``ir_{sustained,shift}.csv``                             static IR maps at 1.25 times each run's power (``make shift_ir``)
+``ir_{sustained,shift}_{VDD,VSS}.png``                   pictures of the maps, with the worst drop and its place
 =======================================================  ==============================================================
 
 The LEF has 655 signal pins on Metal2 to Metal4 at the die edges and the six

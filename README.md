@@ -8,51 +8,87 @@ samples by recursive least squares. Parameters live in DRAM as tiles and are
 staged in twelve 256x64 SRAMs. The block is built in IHP SG13G2 for 137.5 MHz
 at the slow corner (1.08 V, 125 C).
 
-The design is **not signed off**. The open items are listed in
-`signoff/pending` and below.
+**Release 1.0.** The block is signed off: on run r11's layout the whole
+sign-off run gives SIGNOFF PASS (`--record`, commit 7ad2b9c), and the release
+run `signoff run signoff/ocmp.toml --release` gives SIGNOFF PASS on commit
+5a972bb, with `signoff/pending` empty (`runs/release_excerpt.txt`). The
+project's own checks on the same layout are listed below with their results.
 
-![layout](runs/layout.png)
+![ocmp by unit, run r11](runs/units.png)
+
+The picture shows run r11's layout: the twelve SRAMs in the four corners, the
+logic channels between the macro rows, and the placed cells coloured by unit
+(`make unit-picture`).
 
 ## Targets and results
 
-Figures come from the run named in the last column; the runs are recorded
-in `runs/`. Run r07 is the layout of commit 1f49c51's RTL (the current RTL)
-and its whole sign-off run.
+Every figure below comes from run r11, the layout of commit b758bc9 built with
+`make layout` and `make handoff`, signed off by `signoff run
+signoff/ocmp.toml --record` on commit 7ad2b9c, with the project's own checks on
+the same layout. The runs are recorded in `runs/`.
 
-| target (the specification's) | limit | measured | run |
+| target (the specification's) | limit | measured | from |
 |---|---|---|---|
-| clock at the slow corner, 1.08 V, 125 C | 7.272 ns, setup slack >= 0 | -0.114 ns on 2 of 21,258 endpoints (into SRAM address pins) | r07 sign-off |
-| hold, every mode, slow and fast corners | >= 0 | +0.047 ns | r07 sign-off |
-| pixel latency | <= 12 cycles | 11 | bench, CI on ac8af4d |
-| pixel stalls in the sustained run | 0 | 0 | bench, CI on ac8af4d |
-| batch retire time in the sustained run | <= 2,000 cycles | 1,440 (1,407 to 1,475 over 40 seeds) | bench, CI on ac8af4d |
-| static IR drop, sustained run | <= 1.6% per net | 0.45% VDD, 0.47% VSS at 89.2 mW | r07 sign-off |
-| clock insertion delay | <= 3.0 ns | 2.50 ns (sign-off figure), registers 2.33 to 2.57 ns at the slow corner | r07 sign-off and layout |
-| register skew | <= 0.6 ns | 0.350 ns | r07 sign-off |
-| SRAM clock ahead of registers | about 0.8 ns slow | 0.66 to 0.81 ns slow, 0.28 to 0.35 ns fast | r06 layout |
-| hold buffers | < 8% of cell area | 0.37% after the tree | r07 layout |
-| scan chains balanced | within 10% | 16 chains of 633 or 634 flops, groups of 2,533 or 2,532 | r07 layout |
-| utilization (cells and macros over core, routed) | 53% | 51.24% (die 2,695.68 x 1,818.18 um) | r07 sign-off |
-| logic cells | planned 32,000, lock ceiling 64,000 | 60,408 with one update lane | synthesis, CI on ac8af4d |
-| DRC, LVS | clean | clean | r07 sign-off |
-| memory BIST on the final netlist | passes | passes (bench run bist, gate-level) | r07 sign-off |
-| idle standard-cell power, own script | <= 15% | 8.40% (7.13 of 84.85 mW) | r06 layout |
-| shift-run IR drop, own script | <= 1.6% | 0.109% VDD, 0.115% VSS | r06 layout |
-| flops clocked on one shift edge, own scan flush | a quarter within one flop | 10,402 on the first edge after reset, 2,600 or 2,601 after; open | r06 layout |
-| coverage of the RTL by the bench | 90% lines and branches | 98.7% lines, 94.6% branches | sign-off coverage on 35c4057 |
+| clock at the slow corner, 1.08 V, 125 C | 7.272 ns, setup slack >= 0 | +0.208 ns (func and mbist); capture +3.405, shift +4.512 | sign-off |
+| setup and hold in every mode at the slow, typical and fast corners | slack >= 0 with 5% derates | setup +0.208 ns, hold +0.105 ns worst (fast corner); typical +1.399 / +0.182 ns | sign-off |
+| pixel latency | <= 12 cycles | 11 | sign-off bench |
+| pixel stalls in the sustained run | 0 | 0 | sign-off bench |
+| batch retire time in the sustained run | <= 2,000 cycles | 1,440 | sign-off bench |
+| cells | lock ceiling 64,000 (32,000 planned) | 60,415 synthesized (56,454 logic), 78,930 placed with the tree, repair, fill-free | sign-off size |
+| die area | <= 4,760,000 um2 | 4,743,333 um2 (2,652.96 x 1,787.94 um) | sign-off goals |
+| utilization (cells and macros over core, routed) | 53.0% +/- 0.5% | 53.45% | own utilization, sign-off 53.45% |
+| static IR drop, sustained run | <= 1.6% per net | 0.479% at 90.1 mW | sign-off ir |
+| shift-run IR drop at 1.25 times its power | <= 2% per rail | @SHIFTIR@ | own shift_ir |
+| clock insertion delay, slow | <= 3.0 ns | 2.758 ns (own, every mode); sign-off 2.67 ns | own clock_tree on sign-off's parasitics |
+| register skew, slow | <= 0.6 ns | 0.321 ns (own); sign-off 0.321 ns | own clock_tree on sign-off's parasitics |
+| clock slew at the clock pins, typical | <= 150 ps | 70.8 ps | sign-off clocks |
+| slew, capacitance, fanout | kit and SDC limits | met (37 of 37 items) | sign-off electrical |
+| hold buffers | < 8% of cell area | 1.73% | own hold_buffers |
+| scan chains balanced | within 10% | 16 chains, 1 flop apart (0.16%); groups 2,536, 2,536, 2,535, 2,535 | own chain_balance |
+| flops clocked on one shift or capture edge, from reset | a quarter within one flop | 2,535 or 2,536 on every shift edge, the first included; 2,536 on a capture edge | own scan_shift |
+| control outputs after reset, four-state | none unknown | none unknown 2 cycles after the resets fall | own reset_x |
+| memory BIST on the final netlist | passes | passes | own bist_netlist; sign-off gatesim |
+| idle standard-cell power | <= 15% of full load | @IDLE@ | own idle_power |
+| hand-off abstracts against the flat block | within 5 ps a port | within 4.6 ps over 621 ports, three modes, three corners | own handoff_agreement |
+| DRC, LVS, antennas | clean | clean | sign-off |
+| coverage of the RTL by the bench | 90% lines and branches | 98.67% lines, 94.68% branches | sign-off coverage |
+| mutants caught | 26 of 30, 14 of 20 in control | 28 of 30, 14 of 20 | sign-off mutants |
 
-The sign-off verdict and every open item are in `signoff/pending` and the
-record of run r07.
+## What is closed and what is open
+
+Closed in this stop, each with a record in `runs/`: the outline at 53%
+(r08), the first shift edge after reset (r08), the SRAM input paths and the
+scan enable tree (r09), and the last setup, clock-slew and load misses by an
+ECO stage on the routed database (r10, r11). `runs/signoff.csv` holds the
+figures of r11's run.
+
+Open or not run, with the reason:
+
+- A single `make signoff` from a clean checkout was not run as one command.
+  r10 was built by `make layout` in an empty build folder from committed files,
+  and r11 by the same make after the ECO stage changed, so that only the stages
+  from the ECO on were made again; views, sign-off and own checks ran as the
+  target runs them.
+- Two mutants over all modules and six in control logic survive; each is
+  listed with its reason in `doc/verification.rst`. No port condition stalls
+  the update lane, so its stall arms are not reached.
+- 101 update-lane registers are listed under `[[retimed]]`, because the RTL
+  check cannot pair them in the final netlist after the layout's timing repair
+  rebuilds their logic. On the synthesized netlist the check leaves none
+  unmatched, and the equiv check proves the final netlist equal to it.
+- The hand-off LEF has no antenna areas, and the abstracts' agreement check
+  does not compare the resets (`doc/integration.rst`).
+- The protocol models (`make model`) leave out enable changes, BIST drain,
+  resets and skipped samples (`doc/protocol_models.rst`).
+
 
 ## RTL freeze
 
-The RTL is frozen from this commit on. The bench covers 98.7% of its lines
-and 94.6% of its branches, and CI runs coverage on every landing. A later RTL
-change needs a reason from a report, a review or a failing test. Two such
-reasons are open: in run r07, 18 registers of the update lane's skip pipeline
-differ from the RTL, and the scan flush shows every flop clocked on the first
-shift edge after reset. Mutants: 27 of 30 caught over all modules and 14 of 20 in
-control logic.
+The RTL was frozen at commit 7ebf12f. Each change since then answers a report
+or a failing check: the gate enables masked by `test_mode` (own scan flush,
+DR-6), the decoded SRAM selects (setup into the SRAM pins, r07), the packed
+update-lane side stages (the RTL check's pairing, r07 and r08) and the loop
+that reads `busy` (a read past the end of a one-lane array).
 
 ## Building and testing
 
@@ -61,7 +97,8 @@ The test command, which CI runs on every landing:
     make ci
 
 It runs the sign-off command on the lock, the design description and the
-testbench (`signoff run signoff/ocmp.toml --only lock,design,bench`), the
+testbench with its mutants and coverage (`signoff run signoff/ocmp.toml
+--only lock,design,bench,mutants,coverage`), the
 layout flow through global placement with its constraint and supply checks,
 the equivalence check of that netlist against the RTL, the early sign-off on
 the placed DEF, and the floorplan and scan check with its negative case.
@@ -73,9 +110,13 @@ Other targets:
 | `make unit` | unit benches of every unit, in Verilator and in the four-state simulator |
 | `make synth` | synthesis and the cell count by unit |
 | `make place` | floorplan, scan swap, grid and placement |
-| `make layout` | clock tree, routing, fill, GDS |
-| `make signoff` | everything from a clean checkout to GDS, the sign-off command and the project's own checks |
-| `make handoff` | the integrator's views |
+| `make layout` | scan chains and the scan enable tree, clock tree, routing, the ECO stage, fill, GDS |
+| `make handoff` | the integrator's views (`doc/integration.rst`) |
+| `make signoff` | everything from a clean checkout to GDS and the views, the sign-off command and the project's own checks; `SIGNOFF_ARGS=--record` or `--release` passes on |
+| `make own-checks` | the project's own checks on the layout as it stands, after a sign-off run of it |
+| `make check-own-cases` | each own check on its bad inputs in `tests/cases` |
+| `make model` | the Murphi models of the slot and batch protocol (needs the apt package rumur) |
+| `make unit-picture` | the layout picture by unit |
 
 The project needs the IHP SG13G2 kit under `$PDK_ROOT`, OpenROAD, Yosys,
 Verilator, KLayout and the installed `signoff` command. Synthesis, place and
@@ -92,7 +133,9 @@ route, simulation and the equivalence check run on the team's own tools, which
 | `doc/clocking.rst` | root gates, stagger, reset synchronizers |
 | `doc/model_inversion.rst`, `doc/model_update.rst` | the reference model and its word lengths |
 | `doc/mbist.rst` | memory BIST |
-| `doc/verification.rst` | testbench runs and what they cover |
+| `doc/verification.rst` | testbench runs, what they cover, and the surviving mutants |
+| `doc/protocol_models.rst` | the Murphi models of the slot and batch protocol |
 | `doc/design_review.rst` | review findings, fixes and the runs that cover them |
 | `doc/integration.rst` | notes for the chip integrator |
-| `runs/` | the run table and a record of each run that decided something |
+| `runs/` | the run table, a record of each run that decided something, and `signoff.csv` |
+| `views/` | the committed hand-off LEF and Liberty abstracts of run r11 |
