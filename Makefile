@@ -275,16 +275,18 @@ $(HANDOFF_WORK)/ocmp_%.lib: $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/ocmp_
 	$(call handoff_mode,$*) VIEW=liberty $(OPENROAD_HANDOFF) flow/handoff_timing.tcl > $(HANDOFF_WORK)/liberty_$*.log 2>&1 \
 	  || (tail -20 $(HANDOFF_WORK)/liberty_$*.log; false)
 
-$(HANDOFF)/ocmp_%.lib: $(HANDOFF_WORK)/ocmp_%.lib
-	cp $< $@
+$(HANDOFF)/ocmp_%.lib: $(HANDOFF_WORK)/ocmp_%.lib $(call hashed,scripts/handoff_liberty_order.py)
+	python3 scripts/handoff_liberty_order.py $< $@
 
 .SECONDARY: $(foreach mode,$(MODES),$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_WORK)/ocmp_$(mode)_$(corner).lib))
 
 # Memory BIST differs from the functional mode only inside the block, so it gets no abstract of its
 # own while its ports time exactly as in the functional mode.
 $(HANDOFF_WORK)/mbist_%.same: $(HANDOFF_WORK)/ocmp_mbist_%.lib $(HANDOFF_WORK)/ocmp_func_%.lib
-	sed -e 1d -e 's/ocmp_mbist_$*/ocmp_func_$*/' $< > $@.lib
-	sed 1d $(word 2,$^) | cmp -s - $@.lib || { echo "the mbist abstract at $* differs from the func one: hand it off too"; false; }
+	python3 scripts/handoff_liberty_order.py $< $@.mbist
+	python3 scripts/handoff_liberty_order.py $(word 2,$^) $@.func
+	sed -e 1d -e 's/ocmp_mbist_$*/ocmp_func_$*/' $@.mbist > $@.lib
+	sed 1d $@.func | cmp -s - $@.lib || { echo "the mbist abstract at $* differs from the func one: hand it off too"; false; }
 	touch $@
 
 $(HANDOFF)/scan_protocol.txt: $(HANDOFF)/chains.txt $(call hashed,scripts/handoff_scan_protocol.tcl)
