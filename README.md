@@ -38,7 +38,7 @@ the same layout. The runs are recorded in `runs/`.
 | die area | <= 4,760,000 um2 | 4,743,333 um2 (2,652.96 x 1,787.94 um) | sign-off goals |
 | utilization (cells and macros over core, routed) | 53.0% +/- 0.5% | 53.45% | own utilization, sign-off 53.45% |
 | static IR drop, sustained run | <= 1.6% per net | 0.479% at 90.1 mW | sign-off ir |
-| shift-run IR drop at 1.25 times its power | <= 2% per rail | @SHIFTIR@ | own shift_ir |
+| shift-run IR drop at 1.25 times its power | <= 2% per rail | 0.126% VDD, 0.130% VSS at 1.25 x 17.8 mW; maps and pictures of both workloads in the hand-off | own shift_ir on sign-off's parasitics |
 | clock insertion delay, slow | <= 3.0 ns | 2.758 ns (own, every mode); sign-off 2.67 ns | own clock_tree on sign-off's parasitics |
 | register skew, slow | <= 0.6 ns | 0.321 ns (own); sign-off 0.321 ns | own clock_tree on sign-off's parasitics |
 | clock slew at the clock pins, typical | <= 150 ps | 70.8 ps | sign-off clocks |
@@ -48,7 +48,7 @@ the same layout. The runs are recorded in `runs/`.
 | flops clocked on one shift or capture edge, from reset | a quarter within one flop | 2,535 or 2,536 on every shift edge, the first included; 2,536 on a capture edge | own scan_shift |
 | control outputs after reset, four-state | none unknown | none unknown 2 cycles after the resets fall | own reset_x |
 | memory BIST on the final netlist | passes | passes | own bist_netlist; sign-off gatesim |
-| idle standard-cell power | <= 15% of full load | @IDLE@ | own idle_power |
+| idle standard-cell power | <= 15% of full load | 8.33% (7.00 of 84.04 mW, typical corner) | own idle_power on sign-off's parasitics |
 | hand-off abstracts against the flat block | within 5 ps a port | within 4.6 ps over 621 ports, three modes, three corners | own handoff_agreement |
 | DRC, LVS, antennas | clean | clean | sign-off |
 | coverage of the RTL by the bench | 90% lines and branches | 98.67% lines, 94.68% branches | sign-off coverage |
@@ -64,11 +64,14 @@ figures of r11's run.
 
 Open or not run, with the reason:
 
-- A single `make signoff` from a clean checkout was not run as one command.
-  r10 was built by `make layout` in an empty build folder from committed files,
-  and r11 by the same make after the ECO stage changed, so that only the stages
-  from the ECO on were made again; views, sign-off and own checks ran as the
-  target runs them.
+- `make signoff` from a clean checkout of commit b4e06b4, with an empty build
+  folder, rebuilt the layout and every other check passed as far as it had run
+  when this release was made, but `rebuilt` failed on four abstracts: the
+  timing model writer had listed the two setup arcs of `tap_trst_n` in the
+  other order, with the same values. The hand-off now sorts each pin's arcs
+  (commit 1f20c2a), which makes the clean rebuild and r11 byte-identical; the
+  committed views were re-sorted from r11's, and the clean run was not
+  repeated. r11's sign-off and release runs read the views before that sort.
 - Two mutants over all modules and six in control logic survive; each is
   listed with its reason in `doc/verification.rst`. No port condition stalls
   the update lane, so its stall arms are not reached.
