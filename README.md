@@ -65,13 +65,16 @@ figures of r11's run.
 Open or not run, with the reason:
 
 - `make signoff` from a clean checkout of commit b4e06b4, with an empty build
-  folder, rebuilt the layout and every other check passed as far as it had run
-  when this release was made, but `rebuilt` failed on four abstracts: the
-  timing model writer had listed the two setup arcs of `tap_trst_n` in the
-  other order, with the same values. The hand-off now sorts each pin's arcs
-  (commit 1f20c2a), which makes the clean rebuild and r11 byte-identical; the
-  committed views were re-sorted from r11's, and the clean run was not
-  repeated. r11's sign-off and release runs read the views before that sort.
+  folder, rebuilt the layout and views, and its sign-off run passed 30 checks,
+  `record` among them (every figure within 2% of r11's), but failed `rebuilt` on
+  four abstracts: the timing model writer had listed the two setup arcs of
+  `tap_trst_n` in the other order, with the same values. The hand-off now
+  sorts each pin's arcs (commit 1f20c2a), which makes the clean rebuild and
+  r11 byte-identical; the committed views were re-sorted from r11's, and the
+  clean run was not repeated. r11's sign-off and release runs read the views
+  before that sort. That run's own checks were stopped after chain balance,
+  utilization, hold buffers and the four-state reset had passed, because its
+  testbench predates commit d175ff9; the own checks were run on r11 instead.
 - Two mutants over all modules and six in control logic survive; each is
   listed with its reason in `doc/verification.rst`. No port condition stalls
   the update lane, so its stall arms are not reached.
