@@ -23,7 +23,10 @@ include tools/tools.mk
 HASH_DIR = $(BUILD)/hash
 hashed = $(addprefix $(HASH_DIR)/,$(addsuffix .sha256,$(1)))
 LAYOUT_SETUP = $(call hashed,flow/setup.tcl flow/settings.tcl)
-TIMING_INPUTS = $(call hashed,flow/scenes.tcl $(wildcard constraints/*.sdc))
+# The test-mode root gate constraints are read by sign-off, the hand-off and the own checks only.
+TEST_GATES_SDC = constraints/test_root_gates.sdc
+FLOW_CONSTRAINTS = $(filter-out $(TEST_GATES_SDC),$(wildcard constraints/*.sdc))
+TIMING_INPUTS = $(call hashed,flow/scenes.tcl $(FLOW_CONSTRAINTS))
 
 $(HASH_DIR)/%.sha256: % FORCE
 	@mkdir -p $(@D)
@@ -69,7 +72,7 @@ unit:
 # SYNTHESIS
 synth: $(BUILD)/synth/$(TOP).v
 
-$(BUILD)/synth/$(TOP).v: $(call hashed,$(RTL_FILES) $(wildcard constraints/*.sdc) tools/synth.tcl)
+$(BUILD)/synth/$(TOP).v: $(call hashed,$(RTL_FILES) $(FLOW_CONSTRAINTS) tools/synth.tcl)
 	mkdir -p $(@D)
 	$(call synthesize,$(@D),$(FLOW_SDC),$(RTL_FILES))
 	tclsh scripts/unit_cells.tcl $@ > $(BUILD)/unit_cells.txt

@@ -17,6 +17,9 @@ if {[info exists ::env(CASE_TCL)] && $::env(CASE_TCL) ne ""} { source $::env(CAS
 
 set ::clock_tree_built 1
 if {[catch {read_sdc constraints/ocmp_$mode.sdc} message]} { give_up "cannot read the $mode constraints: $message" }
+if {$mode in {capture shift} && [catch {read_sdc constraints/test_root_gates.sdc} message]} {
+  give_up "cannot read the test-mode root gate constraints: $message"
+}
 set_propagated_clock [all_clocks]
 
 # SINKS

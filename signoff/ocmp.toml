@@ -33,11 +33,11 @@ sdc = ["constraints/ocmp_mbist.sdc"]
 
 [[mode]]
 name = "capture"
-sdc = ["constraints/ocmp_capture.sdc"]
+sdc = ["constraints/ocmp_capture.sdc", "constraints/test_root_gates.sdc"]
 
 [[mode]]
 name = "shift"
-sdc = ["constraints/ocmp_shift.sdc"]
+sdc = ["constraints/ocmp_shift.sdc", "constraints/test_root_gates.sdc"]
 
 # HAND-OFF VIEWS
 # make handoff rebuilds them from the final layout.

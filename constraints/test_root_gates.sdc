@@ -1,0 +1,8 @@
+# ROOT GATES IN TEST MODES
+# The functional enable of every root gate is masked by test_mode, so it is constant low in capture
+# and shift. The timer then takes each gate's output as constant and leaves every register behind it
+# unclocked, because it does not read the test enable that opens the gate for the group being
+# captured or shifted. The functional enables are held high here instead, which times the clock
+# through the gates exactly as an open test enable passes it. Synthesis and the layout flow do not
+# read this file: run r11's layout was repaired without the test-mode paths that it brings in.
+set_case_analysis 1 [get_pins -of_objects [get_cells -hierarchical -filter "ref_name == sg13g2_slgcp_1"] -filter "lib_pin_name == GATE"]
