@@ -60,17 +60,6 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "plain flops become scan flops after the floorplan, move to their scan group's copy of their root gate after placement, and are stitched into chains there; the gate copies differ only in their test enable, so they are compared with test_mode low"
 
-# REGISTERS THAT THE RTL CHECK CANNOT PAIR
-# The layout's timing repair rebuilds the logic around these update-lane registers, and the RTL
-# check then finds no partner for 101 of them in the final netlist (run r09). On the synthesized
-# netlist the check passes with no register unmatched, and the equiv check proves the final netlist
-# equal to the synthesized one register by register. What they feed rests on the random runs here.
-[[retimed]]
-registers = ["g_lane[0].u_upd_lane.g_root[*].g_step[3].*", "g_lane[0].u_upd_lane.sum_slope*",
-             "g_lane[0].u_upd_lane.sum_intercept*", "g_lane[0].u_upd_lane.slope_e*",
-             "g_lane[0].u_upd_lane.intercept_e*"]
-reason = "the layout's timing repair rebuilds the logic around these registers, which the RTL check then cannot pair in the final netlist; it passes on the synthesized netlist, and the equiv check proves the final netlist equal to that one"
-
 # CROSSINGS
 [[crossing]]
 scheme = "other"
