@@ -307,7 +307,8 @@ port_timing = FLOW_HOME=$(FLOW_HOME) DESIGN=$(1) MODE=$(2) CORNER=$(3) NETLIST=$
   PORT_TIMING=$(AGREEMENT)/$(1)_$(2)_$(3)$(CASE_TAG).tsv $(OPENROAD_CHECK) scripts/handoff_ports.tcl \
   > $(AGREEMENT)/$(1)_$(2)_$(3)$(CASE_TAG).log 2>&1 || { tail -3 $(AGREEMENT)/$(1)_$(2)_$(3)$(CASE_TAG).log; false; }
 agree = { $(call need,$(HANDOFF)/ocmp.v,handoff_agreement) && \
-  if $(call stale,$(AGREEMENT)/flat_$(1)_$(2).tsv,$(HANDOFF)/ocmp.v $(HANDOFF_WORK)/port_slews_$(2).tcl); then \
+  if $(call stale,$(AGREEMENT)/flat_$(1)_$(2).tsv,$(HANDOFF)/ocmp.v $(HANDOFF_WORK)/port_slews_$(2).tcl \
+       $(wildcard constraints/*.sdc) scripts/handoff_ports.tcl); then \
     $(call port_timing,flat,$(1),$(2)); fi && \
   $(call port_timing,top,$(1),$(2),$(3)) && \
   python3 scripts/handoff_agreement.py $(1)_$(2) $(AGREEMENT)/flat_$(1)_$(2).tsv $(AGREEMENT)/top_$(1)_$(2)$(CASE_TAG).tsv; }
@@ -315,9 +316,10 @@ agree = { $(call need,$(HANDOFF)/ocmp.v,handoff_agreement) && \
 .PHONY: handoff_agreement
 handoff_agreement:
 	@mkdir -p $(AGREEMENT); \
-	$(call judge,$@,$(if $(AGREEMENT_CASE), \
-	  sed -f $(AGREEMENT_CASE) $(ABSTRACTS)/ocmp_func_slow.lib > $(AGREEMENT)/case$(CASE_TAG).lib && \
-	  $(call agree,func,slow,$(AGREEMENT)/case$(CASE_TAG).lib), \
+	$(call judge,$@,$(if $(AGREEMENT_CASE)$(AGREEMENT_LIB), \
+	  $(if $(AGREEMENT_CASE),sed -f $(AGREEMENT_CASE) $(ABSTRACTS)/ocmp_$(AGREEMENT_VIEW).lib,cat $(AGREEMENT_LIB)) \
+	    > $(AGREEMENT)/case$(CASE_TAG).lib && \
+	  $(call agree,$(word 1,$(subst _, ,$(AGREEMENT_VIEW))),$(word 2,$(subst _, ,$(AGREEMENT_VIEW))),$(AGREEMENT)/case$(CASE_TAG).lib), \
 	  status=0; \
 	  $(foreach mode,$(HANDOFF_LIBERTY_MODES),$(foreach corner,$(HANDOFF_CORNERS), \
 	    $(call agree,$(mode),$(corner),$(ABSTRACTS)/ocmp_$(mode)_$(corner).lib) || status=1;)) \
@@ -326,12 +328,41 @@ handoff_agreement:
 # PROJECT CHECKS
 # Figures that the sign-off command does not measure. Each check prints FIGURE lines and PASS or
 # FAIL against its limit, and fails when the limit is missed or an input is missing. The checks
+# ANTENNA FIGURES OF THE HAND-OFF LEF
+# Each signal pin's gate and diffusion areas are summed again from the final netlist and the kit's
+# cell views, apart from the code that wrote them. A bad case is a sed script that edits the LEF.
+ANTENNA_LEF ?= $(HANDOFF)/ocmp.lef
+
+.PHONY: lef_antenna
+lef_antenna:
+	@$(call judge,$@,$(call need,$(ANTENNA_LEF),$@) && $(call need,$(FINAL_NETLIST),$@) && \
+	  $(if $(ANTENNA_CASE),sed -f $(ANTENNA_CASE) $(ANTENNA_LEF) > $(CHECKS)/lef_antenna$(CASE_TAG).lef &&) \
+	  python3 scripts/lef_antenna.py $(if $(ANTENNA_CASE),$(CHECKS)/lef_antenna$(CASE_TAG).lef,$(ANTENNA_LEF)) \
+	    $(FINAL_NETLIST) $(CELL_VIEWS))
+
+# WORST PATHS OF THE SIGNED-OFF LAYOUT
+# The ten worst setup paths at the slow corner and hold paths at the fast one over every mode, with
+# the stages that dominate each, from the database and parasitics of the last sign-off run.
+WORST_PATHS = $(CHECKS)/worst_paths
+worst_side = $(foreach mode,$(MODES), \
+  MODE=$(mode) CORNER=$(2) CHECK=$(1) SIGNOFF_OUT=$(SIGNOFF_OUT) REPORT=$(WORST_PATHS)/$(1)_$(mode)_$(2).rpt \
+    FLOW_HOME=$(FLOW_HOME) $(OPENROAD_CHECK) scripts/worst_paths.tcl > $(WORST_PATHS)/$(1)_$(mode).log 2>&1 \
+    || { tail -3 $(WORST_PATHS)/$(1)_$(mode).log; exit 1; };) \
+  python3 scripts/worst_paths.py $(1) $(2) $(foreach mode,$(MODES),$(WORST_PATHS)/$(1)_$(mode)_$(2).rpt)
+
+.PHONY: worst-paths
+worst-paths:
+	@mkdir -p $(WORST_PATHS)
+	@test -r $(SIGNOFF_OUT)/layout/final.odb || { echo "no sign-off run in $(SIGNOFF_OUT)"; exit 1; }
+	{ $(call worst_side,setup,slow_1p08V_125C) && echo && $(call worst_side,hold,fast_1p32V_m40C); } > $(WORST_PATHS)/worst_paths.txt
+	cat $(WORST_PATHS)/worst_paths.txt
+
 # read the final layout, netlist and chain description as they stand and never rebuild them, so
 # that they can run beside the flow. Parasitics come from the last sign-off run, which must be of
 # the same layout. What the checks derive (simulator builds, activity) is made again when it is
 # older than its inputs.
 OWN_CHECKS = chain_balance utilization hold_buffers reset_x scan_shift bist_netlist clock_tree idle_power shift_ir \
-             handoff_agreement
+             handoff_agreement lef_antenna
 CHECKS = $(BUILD)/checks
 CHAINS = $(HANDOFF)/chains.txt
 CHECK_THREADS = 4

@@ -30,6 +30,7 @@ set port_slews $scratch/port_slews_$corner.tcl
 if {$view eq "sdc"} {
   set ::clock_tree_built 1
   read_sdc constraints/ocmp_$mode.sdc
+  if {$mode in {capture shift}} { read_sdc constraints/test_root_gates.sdc }
   write_sdc -no_timestamp $handoff/ocmp_${mode}_$corner.sdc
   if {$mode eq "func"} {
     set channel [open $port_slews.new w]
@@ -68,10 +69,20 @@ if {![file readable $port_slews]} { error "no port slews at $port_slews: write t
 set fold_group_clocks [expr {$mode eq "shift"}]
 set ::clock_tree_built [expr {!$fold_group_clocks}]
 read_sdc constraints/ocmp_$mode.sdc
+if {$mode in {capture shift}} { read_sdc constraints/test_root_gates.sdc }
 source $port_slews
 if {$fold_group_clocks} {
   delete_generated_clock [get_clocks shift_g*]
   set_propagated_clock [all_clocks]
+}
+
+# RESETS
+# Sign-off bounds each reset by a maximum delay without the clock's latency, and takes no hold
+# check from it. The model is written without those bounds, so that it carries every reset's
+# recovery and removal against its clock pin.
+foreach reset {rst_n apb_presetn tap_trst_n} {
+  unset_path_exceptions -setup -from [get_ports $reset]
+  unset_path_exceptions -hold -from [get_ports $reset]
 }
 
 # TIMING MODEL

@@ -9,10 +9,9 @@ import sys
 # arc or pin capacitance shows as more.
 ALLOWED_NS = 0.005
 
-# The resets are bounded by a maximum delay that leaves out the clock's latency, which no Liberty
-# check can carry. The abstract gives their recovery against the clock pin, latency included, so
-# they are listed and not compared.
-NOT_COMPARED = {"rst_n", "apb_presetn", "tap_trst_n"}
+# What the flat block says of each port in the mode: a budget of the mode's constraints, a constant
+# of its case analysis, an input that reaches no cell, or none of these.
+BUDGETS = {"budget", "constant", "unread", "none", "-"}
 
 
 def read(path):
@@ -22,10 +21,10 @@ def read(path):
             if line.startswith("#") or not line.strip():
                 continue
             fields = line.rstrip("\n").split("\t")
-            if len(fields) != 4:
+            if len(fields) != 5 or fields[4] not in BUDGETS:
                 raise ValueError(f"{path}: not understood: {line.strip()}")
-            name, direction, setup, hold = fields
-            ports[name] = (direction, number(setup), number(hold))
+            name, direction, setup, hold, budget = fields
+            ports[name] = (direction, number(setup), number(hold), budget)
     if not ports:
         raise ValueError(f"{path}: no port")
     return ports
@@ -51,8 +50,12 @@ def main(label, flat_path, top_path):
         if name not in flat:
             faults.append(f"{name} is a port of the abstract but not of the block")
             continue
-        if name in NOT_COMPARED:
-            continue
+        if flat[name][3] == "-":
+            raise ValueError(f"{flat_path}: {name} has no budget column: is this the flat block's?")
+        if flat[name][3] == "budget":
+            for side, entry in (("block", flat[name]), ("abstract", top[name])):
+                if math.isinf(entry[1]) and math.isinf(entry[2]):
+                    faults.append(f"{name} has a budget in this mode but is untimed in the {side}")
         if flat[name][0] != top[name][0]:
             faults.append(f"{name} is {flat[name][0]} in the block and {top[name][0]} in the abstract")
         for index, check in ((1, "setup"), (2, "hold")):
@@ -69,6 +72,12 @@ def main(label, flat_path, top_path):
                 faults.append(f"{name} {check}: block {block:.4f} ns, abstract {abstract:.4f} ns, "
                               f"{difference * 1000:+.1f} ps")
     timed = sum(1 for entry in flat.values() if not (math.isinf(entry[1]) and math.isinf(entry[2])))
+    kinds = {kind: sum(1 for entry in flat.values() if entry[3] == kind) for kind in ("budget", "constant", "unread", "none")}
+    both = sum(1 for name, entry in flat.items() if entry[3] == "budget" and name in top
+               and not (math.isinf(entry[1]) and math.isinf(entry[2]))
+               and not (math.isinf(top[name][1]) and math.isinf(top[name][2])))
+    print(f"FIGURE handoff_{label}_budgeted_ports {kinds['budget']} ({both} timed in the block and the abstract; "
+          f"{kinds['constant']} constant, {kinds['unread']} unread, {kinds['none']} without a budget)")
     for check, (difference, name) in worst.items():
         print(f"FIGURE handoff_{label}_{check}_difference_ps {difference * 1000:+.1f} ({name or 'none'})")
     for fault in faults[:40]:

@@ -10,6 +10,11 @@ proc give_up {text} {
   puts "FAIL $::check: $text"
   exit 1
 }
+# The clock of the registers that each reset releases: in test modes the reset muxes pass the
+# APB reset to registers on the group 3 root gate.
+proc reset_clocks {mode} {
+  list rst_n clk tap_trst_n tap_tck apb_presetn [expr {$mode in {func mbist} ? "apb_pclk" : "clk"}]
+}
 proc need_file {variable} {
   if {![info exists ::env($variable)] || ![file readable $::env($variable)]} {
     give_up "cannot read $variable [expr {[info exists ::env($variable)] ? $::env($variable) : {(unset)}}]"
@@ -80,6 +85,7 @@ set port_sdc $::env(SCRATCH)/ports_${mode}_$corner.sdc
 if {$design eq "flat"} {
   proc set_driving_cell {args} {}
   read_sdc constraints/ocmp_$mode.sdc
+  if {$mode in {capture shift}} { read_sdc constraints/test_root_gates.sdc }
   source [need_file PORT_SLEWS]
   # The shift abstract times the scan and APB ports against clk, with the group clocks folded into
   # it, so the block is timed the same way here, with the half tester period of the other ports.
@@ -92,6 +98,15 @@ if {$design eq "flat"} {
       set_output_delay -clock clk -$side $budget $outputs
     }
   }
+  # Sign-off bounds each reset by a maximum delay that leaves out the clock's latency, which no
+  # Liberty check can carry. Both sides time the resets here from an input delay of zero against
+  # the clock of the registers that they release, so that the abstract's recovery and removal
+  # arcs are compared with the block.
+  foreach {reset clock} [reset_clocks $mode] {
+    unset_path_exceptions -setup -from [get_ports $reset]
+    unset_path_exceptions -hold -from [get_ports $reset]
+    foreach side {min max} { set_input_delay -clock $clock -$side 0.0 [get_ports $reset] }
+  }
   set_propagated_clock [all_clocks]
   unset_timing_derate
   write_sdc -no_timestamp $port_sdc.all
@@ -99,9 +114,13 @@ if {$design eq "flat"} {
   set commands [split [string map [list "\\\n" ""] [read $channel]] \n]
   close $channel
   set channel [open $port_sdc w]
+  set budgets {}
   foreach command $commands {
     if {[regexp {get_(pins|cells|nets)|^current_design} $command]} continue
     puts $channel $command
+    if {[regexp {^set_(input|output)_delay .*\[get_ports \{([^\}]*)\}\]} $command -> direction names]} {
+      foreach port [get_ports $names] { dict set budgets [get_full_name $port] 1 }
+    }
   }
   close $channel
 } else {
@@ -111,20 +130,30 @@ if {$design eq "flat"} {
 
 # SLACK AT EACH PORT
 # Setup and hold slack of the worst path through each port, and the clock's latency to the block's
-# registers as the top sees it at the clock port.
+# registers as the top sees it at the clock port. The flat block also says whether the mode gives
+# the port a budget, holds it constant, or leaves it unread.
 set channel [open $out w]
 puts $channel "# design $design mode $mode corner $corner"
 foreach port [lsort -dictionary [lmap port [get_ports *] { get_full_name $port }]] {
   set object [get_ports $port]
-  if {[sta::is_clock_src [sta::get_port_pin_error port $object]]} continue
+  set pin [sta::get_port_pin_error port $object]
+  if {[sta::is_clock_src $pin]} continue
   set setup [get_property $object slack_max]
   set hold [get_property $object slack_min]
-  # An unread input reaches no pin of the block.
-  if {$design eq "flat" && ![llength [get_pins -quiet -of_objects [get_nets -quiet $port]]]} {
-    set setup INF
-    set hold INF
+  set budget -
+  if {$design eq "flat"} {
+    set budget [expr {[dict exists $budgets $port] ? "budget" : "none"}]
+    if {[sta::pin_sim_logic_value $pin] in {0 1}} {
+      set budget constant
+    }
+    # An unread input reaches no pin of the block.
+    if {![llength [get_pins -quiet -of_objects [get_nets -quiet $port]]]} {
+      set setup INF
+      set hold INF
+      set budget unread
+    }
   }
-  puts $channel "$port\t[get_property $object direction]\t$setup\t$hold"
+  puts $channel "$port\t[get_property $object direction]\t$setup\t$hold\t$budget"
 }
 close $channel
 puts "wrote $out"
