@@ -249,6 +249,7 @@ HANDOFF_LAYOUT = $(HANDOFF)/ocmp.lef $(HANDOFF)/ocmp.v $(HANDOFF)/ocmp_supplies.
 HANDOFF_SDC = $(foreach mode,$(MODES),$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/ocmp_$(mode)_$(corner).sdc))
 HANDOFF_LIBERTY = $(foreach mode,$(HANDOFF_LIBERTY_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/ocmp_$(mode)_$(corner).lib))
 HANDOFF_MBIST_SAME = $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_WORK)/mbist_$(corner).same)
+CELL_VIEWS = $(VIEWS)/lef/sg13g2_stdcell.lef $(VIEWS)/lef/RM_IHPSG13_1P_256x64_c2_bm_bist.lef
 OPENROAD_HANDOFF = HANDOFF=$(HANDOFF) HANDOFF_SCRATCH=$(HANDOFF_WORK) THREADS=$(THREADS) \
                    taskset -c $(PIN_CORES) openroad -exit -no_init -no_splash -threads $(THREADS)
 handoff_mode = MODE=$(word 1,$(subst _, ,$(1))) CORNER=$(word 2,$(subst _, ,$(1)))
@@ -263,7 +264,7 @@ $(HANDOFF_LAYOUT) &: $(FINAL_DEF) $(call hashed,flow/handoff_layout.tcl scripts/
 	LAYOUT_DEF=$(FINAL_DEF) $(OPENROAD_HANDOFF) flow/handoff_layout.tcl > $(HANDOFF_WORK)/layout.log 2>&1 \
 	  || (tail -20 $(HANDOFF_WORK)/layout.log; false)
 	python3 scripts/handoff_lef.py $(HANDOFF_WORK)/ocmp_raw.lef signoff/ocmp.toml $(HANDOFF)/ocmp.lef \
-	  "flow/handoff_layout.tcl and scripts/handoff_lef.py"
+	  "flow/handoff_layout.tcl and scripts/handoff_lef.py" $(HANDOFF_WORK)/port_loads.txt $(CELL_VIEWS)
 	python3 scripts/handoff_spef.py $(HANDOFF_WORK)/ocmp_nominal.spef $(HANDOFF)/ocmp
 
 $(HANDOFF)/ocmp.gds: $(FINAL_GDS) $(call hashed,scripts/handoff_gds.py)
@@ -298,9 +299,11 @@ $(HANDOFF)/scan_protocol.txt: $(HANDOFF)/chains.txt $(call hashed,scripts/handof
 # AGREEMENT OF THE ABSTRACTS WITH THE BLOCK
 # A top that holds the block as the hand-off LEF and Liberty is timed port by port against the flat
 # block, in every mode with an abstract and at every corner. The flat block's slacks are made again
-# when they are older than the netlist or the port slews. A bad case is a sed script that edits the
-# functional abstract of the slow corner, which is then the only one compared.
+# when they are older than the netlist, the port slews, the constraints or the script. A bad case is
+# a sed script that edits one abstract (AGREEMENT_VIEW, by default the functional one of the slow
+# corner), or a whole abstract in AGREEMENT_LIB, which is then the only one compared.
 AGREEMENT = $(CHECKS)/agreement
+AGREEMENT_VIEW ?= func_slow
 ABSTRACTS ?= $(HANDOFF)
 port_timing = FLOW_HOME=$(FLOW_HOME) DESIGN=$(1) MODE=$(2) CORNER=$(3) NETLIST=$(HANDOFF)/ocmp.v SPEF=$(HANDOFF)/ocmp_$(3).spef \
   PORT_SLEWS=$(HANDOFF_WORK)/port_slews_$(3).tcl ABSTRACT_LEF=$(ABSTRACTS)/ocmp.lef ABSTRACT_LIB=$(4) SCRATCH=$(AGREEMENT) \
@@ -325,9 +328,6 @@ handoff_agreement:
 	    $(call agree,$(mode),$(corner),$(ABSTRACTS)/ocmp_$(mode)_$(corner).lib) || status=1;)) \
 	  exit $$status))
 
-# PROJECT CHECKS
-# Figures that the sign-off command does not measure. Each check prints FIGURE lines and PASS or
-# FAIL against its limit, and fails when the limit is missed or an input is missing. The checks
 # ANTENNA FIGURES OF THE HAND-OFF LEF
 # Each signal pin's gate and diffusion areas are summed again from the final netlist and the kit's
 # cell views, apart from the code that wrote them. A bad case is a sed script that edits the LEF.
@@ -357,6 +357,9 @@ worst-paths:
 	{ $(call worst_side,setup,slow_1p08V_125C) && echo && $(call worst_side,hold,fast_1p32V_m40C); } > $(WORST_PATHS)/worst_paths.txt
 	cat $(WORST_PATHS)/worst_paths.txt
 
+# PROJECT CHECKS
+# Figures that the sign-off command does not measure. Each check prints FIGURE lines and PASS or
+# FAIL against its limit, and fails when the limit is missed or an input is missing. The checks
 # read the final layout, netlist and chain description as they stand and never rebuild them, so
 # that they can run beside the flow. Parasitics come from the last sign-off run, which must be of
 # the same layout. What the checks derive (simulator builds, activity) is made again when it is
@@ -532,6 +535,7 @@ CASE_clock_tree = CLOCK_TREE_CASE
 CASE_idle_power = IDLE_CASE
 CASE_shift_ir = IR_CASE
 CASE_handoff_agreement = AGREEMENT_CASE
+CASE_lef_antenna = ANTENNA_CASE
 OWN_CASES = $(filter-out %.expect,$(wildcard $(foreach check,$(OWN_CHECKS),tests/cases/$(check)_*)))
 case_check = $(firstword $(foreach check,$(OWN_CHECKS),$(if $(filter $(check)_%,$(notdir $(1))),$(check))))
 case_arguments = $(if $(filter %.make,$(1)),$(shell grep -v '^\#' $(1)),$(CASE_$(call case_check,$(1)))=$(1))

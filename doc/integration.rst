@@ -229,7 +229,7 @@ view                                                     contents
 ``ocmp.gds``                                             layout with the kit's cell and SRAM layouts, top cell ``ocmp``
 ``ocmp.v``                                               final netlist without fill and decap cells (antenna diodes kept)
 ``ocmp_supplies.v``                                      final netlist of every cell, with ``VDD`` and ``VSS`` pins
-``ocmp.lef``                                             outline, pins and obstructions
+``ocmp.lef``                                             outline, pins with antenna areas, obstructions
 ``ocmp_{func,capture,shift}_{slow,typ,fast}.lib``        timing abstracts
 ``ocmp_{func,mbist,capture,shift}_{slow,typ,fast}.sdc``  constraints of each mode as signed off
 ``ocmp_{slow,typ,fast}.spef``                            parasitics of the final layout
@@ -259,12 +259,57 @@ with the same edge at every port. In run r11 the setup and hold slacks of the
 against 5 ps allowed (run r07: 0.7 ps). A changed setup arc and a missing pin both fail the check
 (``tests/cases/handoff_agreement_*``).
 
+Antenna areas
+-------------
+
+Every signal pin of the LEF carries the antenna areas of the block's side of
+its net, so that the chip's router can judge the wire it brings to the pin. The
+areas are in um2 and stand on the layer of the pin's shape. We sum them from
+the kit's cell views over the cell pins on the port's net in the final netlist:
+
+* ``ANTENNAGATEAREA`` is the gate area of the cell inputs that the pin reaches
+  before the first driver, which for an input is its buffer or delay cell.
+* ``ANTENNADIFFAREA`` is the diffusion of the driver of an output, and of the
+  antenna diodes (``sg13g2_antennanp``) and any other diffusion on the net.
+
+An area that would be zero is left out, as in the cell views, and each is
+written to the four decimals of the cell views. Run r11's layout gives:
+
+=============================  =====  ================  ================
+pins                           count  gate area (um2)   diffusion (um2)
+=============================  =====  ================  ================
+inputs                         270    0.1092 to 1.4508
+inputs with a diode            36     0.1092, 0.1807    2.0154
+unused inputs                  5
+outputs                        318                      0.7086 to 1.4136
+outputs tied off in the block  26                       0.2992, 0.3927
+=============================  =====  ================  ================
+
+The smallest input gate area is 0.1092 um2, on the 59 inputs whose first cell
+is a hold delay cell (``apb_paddr[7]`` among them). The largest is 1.4508 um2,
+on ``clk``, ``apb_pclk``, ``tap_tck`` and ``scan_en``, which enter a
+``sg13g2_buf_16``. The diodes sit on ``pix_data``, ``pix_eol`` and some
+``axi_rdata`` inputs, where the block's router found the wire inside the block
+too long for its gate. The unused inputs are ``apb_penable`` and
+``axi_bid[3:0]``. No port reaches an SRAM pin.
+
+The chip must take these areas into the antenna check of every net that ends
+at the block. A long top-level wire into an input with only a small gate area
+needs a diode near the pin or a jump to a higher layer before the pin. Note that
+the LEF gives no metal areas of the wires inside the block, so the chip's check
+sees only its own wire.
+
+We hold the areas to the final netlist with ``make lef_antenna``, which sums
+them again with code of its own and allows 0.001 um2 per area.
+A pin with an area missing, extra or different fails it, and so does a cell pin
+on a port's net that has no area in the cell views
+(``tests/cases/lef_antenna_*``).
+
 Known limits
 ------------
 
 * The views under ``views/`` are those of run r11. Sign-off holds them equal to
   the views that ``make handoff`` rebuilds from the layout.
-* The LEF has no antenna areas.
 * Some ``pix_data`` inputs carry up to 0.26 pF of wire inside the block, and 28
   inputs carry more than 0.05 pF (run r07). The chip's driver sees each as one
   lumped capacitance.

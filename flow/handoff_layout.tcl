@@ -30,6 +30,31 @@ write_verilog -remove_cells $physical_only $handoff/ocmp.v
 # supply pins and cuts the obstructions down to what the chip may use.
 write_abstract_lef -bloat_occupied_layers $scratch/ocmp_raw.lef
 
+# PORT LOADS
+# Each signal port with the cell pins and other ports on its net, from which
+# scripts/handoff_lef.py sums the pin's antenna areas. The areas are read from the cell views
+# there, because the database's antenna queries take a C++ vector that Tcl cannot pass.
+set loads [open $scratch/port_loads.txt w]
+foreach port [[ord::get_db_block] getBTerms] {
+  if {[$port getSigType] in {POWER GROUND}} {
+    continue
+  }
+  set reached {}
+  set net [$port getNet]
+  if {$net ne "NULL"} {
+    foreach iterm [$net getITerms] {
+      lappend reached [[[$iterm getInst] getMaster] getName]/[[$iterm getMTerm] getName]
+    }
+    foreach other [$net getBTerms] {
+      if {$other ne $port} {
+        lappend reached port/[$other getName]
+      }
+    }
+  }
+  puts $loads "[$port getName] [$port getIoType] [join $reached]"
+}
+close $loads
+
 # PARASITICS
 # The kit's rules hold one nominal model. The corner files are made from this one by
 # scripts/handoff_spef.py.

@@ -1,0 +1,3 @@
+/^  PIN tap_tck$/,/^  END tap_tck$/{
+  /ANTENNAGATEAREA/d
+}
