@@ -3,6 +3,7 @@
 # and shift. The timer then takes each gate's output as constant and leaves every register behind it
 # unclocked, because it does not read the test enable that opens the gate for the group being
 # captured or shifted. The functional enables are held high here instead, which times the clock
-# through the gates exactly as an open test enable passes it. Synthesis and the layout flow do not
-# read this file: run r11's layout was repaired without the test-mode paths that it brings in.
+# through the gates exactly as an open test enable passes it. The file is read ahead of the mode's
+# constraints, so that their port budgets count from the registers behind the gates. Synthesis and
+# the layout flow do not read it: run r11's layout was repaired without the paths that it brings in.
 set_case_analysis 1 [get_pins -of_objects [get_cells -hierarchical -filter "ref_name == sg13g2_slgcp_1"] -filter "lib_pin_name == GATE"]

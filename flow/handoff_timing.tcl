@@ -29,8 +29,8 @@ set port_slews $scratch/port_slews_$corner.tcl
 # drivers give at each input, for the abstracts.
 if {$view eq "sdc"} {
   set ::clock_tree_built 1
-  read_sdc constraints/ocmp_$mode.sdc
   if {$mode in {capture shift}} { read_sdc constraints/test_root_gates.sdc }
+  read_sdc constraints/ocmp_$mode.sdc
   write_sdc -no_timestamp $handoff/ocmp_${mode}_$corner.sdc
   if {$mode eq "func"} {
     set channel [open $port_slews.new w]
@@ -68,8 +68,8 @@ if {![file readable $port_slews]} { error "no port slews at $port_slews: write t
 # delays with reference pins along, which the timer does not survive.
 set fold_group_clocks [expr {$mode eq "shift"}]
 set ::clock_tree_built [expr {!$fold_group_clocks}]
-read_sdc constraints/ocmp_$mode.sdc
 if {$mode in {capture shift}} { read_sdc constraints/test_root_gates.sdc }
+read_sdc constraints/ocmp_$mode.sdc
 source $port_slews
 if {$fold_group_clocks} {
   delete_generated_clock [get_clocks shift_g*]

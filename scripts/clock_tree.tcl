@@ -16,10 +16,10 @@ set skew_limit 0.6
 if {[info exists ::env(CASE_TCL)] && $::env(CASE_TCL) ne ""} { source $::env(CASE_TCL) }
 
 set ::clock_tree_built 1
-if {[catch {read_sdc constraints/ocmp_$mode.sdc} message]} { give_up "cannot read the $mode constraints: $message" }
 if {$mode in {capture shift} && [catch {read_sdc constraints/test_root_gates.sdc} message]} {
   give_up "cannot read the test-mode root gate constraints: $message"
 }
+if {[catch {read_sdc constraints/ocmp_$mode.sdc} message]} { give_up "cannot read the $mode constraints: $message" }
 set_propagated_clock [all_clocks]
 
 # SINKS

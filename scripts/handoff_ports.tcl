@@ -84,8 +84,8 @@ if {$design eq "flat"} {
 set port_sdc $::env(SCRATCH)/ports_${mode}_$corner.sdc
 if {$design eq "flat"} {
   proc set_driving_cell {args} {}
-  read_sdc constraints/ocmp_$mode.sdc
   if {$mode in {capture shift}} { read_sdc constraints/test_root_gates.sdc }
+  read_sdc constraints/ocmp_$mode.sdc
   source [need_file PORT_SLEWS]
   # The shift abstract times the scan and APB ports against clk, with the group clocks folded into
   # it, so the block is timed the same way here, with the half tester period of the other ports.

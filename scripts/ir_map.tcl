@@ -15,10 +15,10 @@ set scale 1.25
 set limit_pct [expr {[info exists ::env(LIMIT_PCT)] ? $::env(LIMIT_PCT) : ""}]
 set least_annotated 0.95
 
-if {[catch {read_sdc constraints/ocmp_$::env(MODE).sdc} message]} { give_up "cannot read the $::env(MODE) constraints: $message" }
 if {$::env(MODE) in {capture shift} && [catch {read_sdc constraints/test_root_gates.sdc} message]} {
   give_up "cannot read the test-mode root gate constraints: $message"
 }
+if {[catch {read_sdc constraints/ocmp_$::env(MODE).sdc} message]} { give_up "cannot read the $::env(MODE) constraints: $message" }
 set_propagated_clock [all_clocks]
 
 # ACTIVITY

@@ -18,8 +18,8 @@ read_spef $signoff/parasitics/$corner.spef
 
 source /opt/signoff/sdc.tcl
 set ::clock_tree_built 1
-read_sdc constraints/ocmp_$mode.sdc
 if {$mode in {capture shift}} { read_sdc constraints/test_root_gates.sdc }
+read_sdc constraints/ocmp_$mode.sdc
 
 # WORST PATHS
 # Ten paths of each group, one an endpoint, so that the ten worst of the mode are among them.

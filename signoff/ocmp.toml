@@ -33,11 +33,11 @@ sdc = ["constraints/ocmp_mbist.sdc"]
 
 [[mode]]
 name = "capture"
-sdc = ["constraints/ocmp_capture.sdc", "constraints/test_root_gates.sdc"]
+sdc = ["constraints/test_root_gates.sdc", "constraints/ocmp_capture.sdc"]
 
 [[mode]]
 name = "shift"
-sdc = ["constraints/ocmp_shift.sdc", "constraints/test_root_gates.sdc"]
+sdc = ["constraints/test_root_gates.sdc", "constraints/ocmp_shift.sdc"]
 
 # HAND-OFF VIEWS
 # make handoff rebuilds them from the final layout.
