@@ -5,13 +5,13 @@ ocmp,bench_pixel_stall_cycles,0
 ocmp,cell_area_um2,1.27566e+06
 ocmp,core_area_um2,4.47841e+06
 ocmp,die_area_um2,4.74333e+06
-ocmp,excepted_endpoints,1092
-ocmp,exceptions,24
+ocmp,excepted_endpoints,22184
+ocmp,exceptions,25
 ocmp,hold_slack_ns,0.104635
 ocmp,max_delays_ns,87.272
 ocmp,period_ns,7.272
 ocmp,power_mw,90.0751
 ocmp,setup_slack_ns,0.207584
 ocmp,synth_cells,60415
-ocmp,timed_endpoints,55090
+ocmp,timed_endpoints,112050
 ocmp,wire_length_um,6.58105e+06
