@@ -45,7 +45,9 @@ CI_STEPS = "signoff run -j $(THREADS) signoff/ocmp.toml --only lock,design,bench
            "$(MAKE) equivalence" \
            "signoff run -j $(THREADS) signoff/ocmp.toml --early $(GLOBAL_DEF)" \
            "$(MAKE) check-floorplan FLOORPLAN_DEF=$(GLOBAL_DEF)" \
-           "$(MAKE) check-floorplan-cases"
+           "$(MAKE) check-floorplan-cases" \
+           "$(MAKE) eco-ceiling" \
+           "signoff run -j $(THREADS) signoff/ocmp_code_ceiling.toml --only lock,design,bench,mutants,coverage"
 ci: check-tools
 	@failed=0; passed=0; \
 	for step in $(CI_STEPS); do \
@@ -339,6 +341,28 @@ lef_antenna:
 	  $(if $(ANTENNA_CASE),sed -f $(ANTENNA_CASE) $(ANTENNA_LEF) > $(CHECKS)/lef_antenna$(CASE_TAG).lef &&) \
 	  python3 scripts/lef_antenna.py $(if $(ANTENNA_CASE),$(CHECKS)/lef_antenna$(CASE_TAG).lef,$(ANTENNA_LEF)) \
 	    $(FINAL_NETLIST) $(CELL_VIEWS))
+
+# CODE CEILING ECO
+# Release 1.1's change is a patch set in eco/code_ceiling, applied to a copy of the sources in the
+# build folder, so that the frozen sources still build release 1.0. The copy's synthesized netlist is
+# the change's reference.
+ECO_CEILING = $(BUILD)/eco/code_ceiling
+ECO_CEILING_PATCHES = $(sort $(wildcard eco/code_ceiling/*.patch))
+ECO_CEILING_RTL = $(addprefix $(ECO_CEILING)/,$(RTL_FILES))
+
+.PHONY: eco-ceiling eco-ceiling-synth
+eco-ceiling: $(ECO_CEILING)/design.json
+
+$(ECO_CEILING)/design.json: $(call hashed,$(ECO_CEILING_PATCHES) scripts/eco_copy.py design.json $(RTL_FILES) $(wildcard tb/*.sv))
+	python3 scripts/eco_copy.py $(ECO_CEILING) $(ECO_CEILING_PATCHES)
+
+eco-ceiling-synth: $(ECO_CEILING)/synth/$(TOP).v
+
+$(ECO_CEILING)/synth/$(TOP).v: $(ECO_CEILING)/design.json $(call hashed,$(FLOW_CONSTRAINTS) tools/synth.tcl)
+	mkdir -p $(@D)
+	$(call synthesize,$(@D),$(FLOW_SDC),$(ECO_CEILING_RTL))
+	tclsh scripts/unit_cells.tcl $@ > $(ECO_CEILING)/unit_cells.txt
+	tail -1 $(ECO_CEILING)/unit_cells.txt
 
 # WORST PATHS OF THE SIGNED-OFF LAYOUT
 # The ten worst setup paths at the slow corner and hold paths at the fast one over every mode, with
