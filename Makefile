@@ -365,8 +365,9 @@ $(ECO_CEILING)/synth/$(TOP).v: $(ECO_CEILING)/design.json $(call hashed,$(FLOW_C
 	tail -1 $(ECO_CEILING)/unit_cells.txt
 
 # WORST PATHS OF THE SIGNED-OFF LAYOUT
-# The ten worst setup paths at the slow corner and hold paths at the fast one over every mode, with
-# the stages that dominate each, from the database and parasitics of the last sign-off run.
+# The ten worst setup paths at the slow corner and hold paths at the fast one over every mode, and
+# the ten worst hold paths of the shift mode, with the stages that dominate each, from the database
+# and parasitics of the last sign-off run.
 WORST_PATHS = $(CHECKS)/worst_paths
 worst_side = $(foreach mode,$(MODES), \
   MODE=$(mode) CORNER=$(2) CHECK=$(1) SIGNOFF_OUT=$(SIGNOFF_OUT) REPORT=$(WORST_PATHS)/$(1)_$(mode)_$(2).rpt \
@@ -378,7 +379,9 @@ worst_side = $(foreach mode,$(MODES), \
 worst-paths:
 	@mkdir -p $(WORST_PATHS)
 	@test -r $(SIGNOFF_OUT)/layout/final.odb || { echo "no sign-off run in $(SIGNOFF_OUT)"; exit 1; }
-	{ $(call worst_side,setup,slow_1p08V_125C) && echo && $(call worst_side,hold,fast_1p32V_m40C); } > $(WORST_PATHS)/worst_paths.txt
+	{ $(call worst_side,setup,slow_1p08V_125C) && echo && $(call worst_side,hold,fast_1p32V_m40C) && echo && \
+	  python3 scripts/worst_paths.py hold fast_1p32V_m40C $(WORST_PATHS)/hold_shift_fast_1p32V_m40C.rpt; } \
+	  > $(WORST_PATHS)/worst_paths.txt
 	cat $(WORST_PATHS)/worst_paths.txt
 
 # PROJECT CHECKS

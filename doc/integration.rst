@@ -245,19 +245,81 @@ TopMetal1 pins of each supply net.
 Each timing abstract is written with only its own corner loaded, without
 derates, port drivers or output loads, and with each input taking the slew
 that a ``sg13g2_buf_4`` gives it. It holds setup and hold of each input, clock
-to output over the load, pin capacitances and the clock insertion delay
-(given in each abstract; in run r07 ``clk`` rising, min/max 1.585/2.571 ns slow,
-1.034/1.629 ns typical, 0.716/1.118 ns fast). Memory BIST times its ports exactly as the
-functional mode and has no abstract of its own. The shift abstract times the
-scan ports against ``clk``, and ``scan_protocol.txt`` gives the group that each
-edge clocks. The resets are given as recovery against ``clk``.
+to output over the load, pin capacitances and the insertion delay of each
+clock. The functional abstract times 622 of the 655 signal ports, and the
+capture and shift abstracts time the same ports but ``apb_pclk``, which no
+register uses in the test modes. The others are ``scan_en`` and ``test_mode``
+(held by the mode), the 26 tied AXI outputs and the unread ``apb_penable`` and
+``axi_bid``. Memory BIST times its ports exactly as the functional mode and
+has no abstract of its own.
 
-We checked the abstracts with ``make handoff_agreement``. A top that holds
+==========================  ==============================================================
+abstract                    what it times
+==========================  ==============================================================
+functional                  every port against the clock that the mode's constraints give it
+capture                     as functional, with the APB ports and ``apb_presetn`` against ``clk``
+shift                       every port against ``clk``, the scan ports included
+==========================  ==============================================================
+
+The shift abstract folds the four group clocks into ``clk``, so a scan port's
+arcs are against the ``clk`` edge that clocks its group, and
+``scan_protocol.txt`` gives which tester edge that is. The insertion delay of
+``clk`` is the same in every abstract. On run r11's layout it is 1.783 to
+2.714 ns at the slow corner, 1.150 to 1.766 ns at the typical corner and
+0.778 to 1.216 ns at the fast corner, the earliest being the SRAM clock pins.
+
+The capture and shift abstracts are written with the root gates' functional
+enables held high (``constraints/test_root_gates.sdc``). The enables are masked
+by ``test_mode``, and the timer takes a gate with a constant-low enable as a
+constant output without reading its test enable. Without that file every
+register behind the gates is unclocked in those modes, as it was in the
+abstracts of release 1.0. A chip that times the block flat in a test mode must
+read the file with the mode's constraints.
+
+We check the abstracts with ``make handoff_agreement``. A top that holds
 ``ocmp`` as its LEF and Liberty is timed against the flat block port by port,
-with the same edge at every port. In run r11 the setup and hold slacks of the
-621 timed ports agreed within 4.6 ps in all three modes at all three corners,
-against 5 ps allowed (run r07: 0.7 ps). A changed setup arc and a missing pin both fail the check
+with the same edge at every port, in the three modes at the three corners. A
+port that the mode's constraints give a budget must be timed on both sides, and
+the check prints their count. On run r11's layout all 619 budgeted ports were
+timed on both sides in every mode, and the setup and hold slacks of the 621
+timed ports agreed within 4.6 ps, against 5 ps allowed. A changed setup arc, a
+missing pin and the capture abstract of release 1.0 each fail the check
 (``tests/cases/handoff_agreement_*``).
+
+Resets in the abstracts
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Each abstract gives every reset a recovery and a removal arc against the clock
+of the registers that it releases: ``rst_n`` against ``clk``, ``tap_trst_n``
+against ``tap_tck``, and ``apb_presetn`` against ``apb_pclk`` in the functional
+abstract and against ``clk`` in the test-mode ones. The agreement check times
+each reset on both sides from an input delay of zero against that clock and
+compares them like the other ports. The table gives the block's figures from
+that check on run r11's layout: the release must reach the pin at least the
+removal figure after a clock edge at the clock pin and at most the recovery
+figure after it.
+
+=================  ==========  =================  =================
+reset              mode        slow, ns           fast, ns
+=================  ==========  =================  =================
+``rst_n``          func        2.039 to 8.533     0.903 to 7.716
+``rst_n``          capture     2.039 to 3.808     0.903 to 5.872
+``rst_n``          shift       2.039 to 6.536     0.903 to 8.600
+``apb_presetn``    func        0.026 to 19.716    0.061 to 19.776
+``apb_presetn``    capture     1.405 to 7.751     0.662 to 7.401
+``apb_presetn``    shift       1.405 to 10.479    0.662 to 10.129
+``tap_trst_n``     every mode  0.116 to 23.283    0.105 to 24.231
+=================  ==========  =================  =================
+
+In the functional mode every reset is released through a synchronizer of its
+own domain, so the chip takes the three resets as asynchronous and need not
+meet these windows. A release outside the window only moves the block's own
+release by one clock. Sign-off bounds the block's part of each path to one
+period of its clock (``constraints/resets.sdc``). In capture and shift the
+reset muxes pass each reset straight to every register of its domain, so a
+release with the domain's clock running must fall in the window. The scan
+protocol releases ``rst_n`` with ``clk`` stopped and holds the other two high,
+which needs no window.
 
 Antenna areas
 -------------
@@ -313,4 +375,3 @@ Known limits
 * Some ``pix_data`` inputs carry up to 0.26 pF of wire inside the block, and 28
   inputs carry more than 0.05 pF (run r07). The chip's driver sees each as one
   lumped capacitance.
-* The agreement check does not compare the resets.

@@ -250,7 +250,8 @@ flops by location, buffers sized for 0.35 ns of slew, kept from later repair.
 Closing figures
 ---------------
 
-These are the figures of run r11, the layout that signed off.
+These are the figures of run r11, the layout that signed off. Run r12 rebuilt
+it from a clean checkout for release 1.0.1 and signed it off in every mode.
 
 ==========================================  ====================================================
 quantity                                    run r11
@@ -270,4 +271,30 @@ scan groups, chains                         2,536, 2,536, 2,535, 2,535 flops; 16
                                             1 flop apart
 power, IR drop (sign-off, sustained run)    90.1 mW, 0.479%
 worst setup, hold (sign-off)                +0.208 ns, +0.105 ns
+capture, shift setup (sign-off, r12)        +0.208 ns, +1.698 ns, with every register clocked
 ==========================================  ====================================================
+
+Known weaknesses of the layout
+------------------------------
+
+Release 1.0.1 keeps run r11's layout. These are for the next job that lays the
+block out anew:
+
+* The core reset reaches the SRAM capture registers through 28 buffers and
+  inverters in series that repair built, 5.18 ns at the slow corner from the
+  synchronizer to ``u_state_3.dout[40]``, with a recovery slack of +1.130 ns
+  (sign-off, r11). A planned reset tree would be shorter and balanced.
+* Each register tree starts with a delay cell (``sg13g2_dlygate4sd3_1``) that
+  puts the SRAM clocks ahead of the registers. It takes 0.64 ns of the 2.67 ns
+  insertion delay at the slow corner (r11, worst setup path), and 27 such
+  cells sit on the clock nets. Tapping the SRAMs earlier on a shorter tree
+  would give the same offset with less insertion.
+* Global routing ends at an overflow of 3,102 tracks on 1,031 edges before
+  detailed routing (r11), which the detailed router clears. The channels and
+  mouths have little slack.
+* Clock leaves that serve registers across a macro are mended after routing,
+  by the ECO stage, instead of being clustered by side when the tree is built.
+* Synthesis and the layout flow do not read the test-mode root gate
+  constraints, so the layout's repair never saw the capture and shift paths.
+  Sign-off times them and they pass (+0.208 ns capture and +1.698 ns shift
+  setup, +0.105 ns hold), but the next layout should repair them as well.

@@ -54,6 +54,9 @@ The ``rtl`` check passes on r10 once the 101 update-lane registers that it could
 final netlist are listed under ``[[retimed]]``. On the synthesized netlist the same check leaves no
 register unmatched, and the ``equiv`` check proves the final netlist equal to the synthesized one.
 
+Release 1.0.1 drops that entry: on r11's layout the check pairs every register without it, and
+the claim about the synthesized netlist above was not run again as stated (``r12_release_1_0_1.rst``).
+
 The ECO's hold repair aims at 0.05 ns and added 812 hold buffers in r11. The hold-buffer figure of
 the own script stays at 1.73% of the cell area.
 

@@ -24,13 +24,15 @@ def paths(path, mode):
 
 def main(check, corner, *reports):
     found = []
+    modes = []
     for report in reports:
         mode = re.search(r"_(func|mbist|capture|shift)_", report).group(1)
+        modes.append(mode)
         found.extend(paths(report, mode))
     if not found:
         raise ValueError("no path in the reports")
     found.sort(key=lambda entry: entry[0])
-    print(f"Ten worst {check} paths at {corner}, one an endpoint, over the modes "
+    print(f"Ten worst {check} paths at {corner}, one an endpoint, in {', '.join(modes)} "
           f"(written by scripts/worst_paths.tcl and scripts/worst_paths.py)")
     print()
     seen = set()

@@ -8,11 +8,16 @@ samples by recursive least squares. Parameters live in DRAM as tiles and are
 staged in twelve 256x64 SRAMs. The block is built in IHP SG13G2 for 137.5 MHz
 at the slow corner (1.08 V, 125 C).
 
-**Release 1.0.** The block is signed off: on run r11's layout the whole
-sign-off run gives SIGNOFF PASS (`--record`, commit 7ad2b9c), and the release
-run `signoff run signoff/ocmp.toml --release` gives SIGNOFF PASS on commit
-5a972bb, with `signoff/pending` empty (`runs/release_excerpt.txt`). The
-project's own checks on the same layout are listed below with their results.
+**Release 1.0.1.** Release 1.0.1 keeps release 1.0's layout and corrects the
+exceptions, views and records around it. Run r12, `make signoff
+SIGNOFF_ARGS=--record` from a clean checkout of commit d3c6b65 with an empty
+build folder, rebuilt run r11's layout byte for byte (GDS time stamps aside).
+Its sign-off run gave SIGNOFF PASS with 30 checks (`runs/signoff_excerpt.txt`),
+and every own check passed. The release run `signoff run signoff/ocmp.toml
+--release` on the same build, with the configuration, views and record of
+commit 9beedfb, gave SIGNOFF PASS with 31 checks, the record 18 of 18
+(`runs/release_excerpt.txt`). `signoff/pending` is empty. The block is signed
+off.
 
 ![ocmp by unit, run r11](runs/units.png)
 
@@ -22,15 +27,14 @@ logic channels between the macro rows, and the placed cells coloured by unit
 
 ## Targets and results
 
-Every figure below comes from run r11, the layout of commit b758bc9 built with
-`make layout` and `make handoff`, signed off by `signoff run
-signoff/ocmp.toml --record` on commit 7ad2b9c, with the project's own checks on
-the same layout. The runs are recorded in `runs/`.
+Every figure below comes from run r12 (`runs/r12_release_1_0_1.rst`), unless
+it names another run. Its layout is run r11's.
 
 | target (the specification's) | limit | measured | from |
 |---|---|---|---|
-| clock at the slow corner, 1.08 V, 125 C | 7.272 ns, setup slack >= 0 | +0.208 ns (func and mbist); capture +3.405, shift +4.512 | sign-off |
+| clock at the slow corner, 1.08 V, 125 C | 7.272 ns, setup slack >= 0 | +0.208 ns (func, mbist, capture); shift +1.698 | sign-off |
 | setup and hold in every mode at the slow, typical and fast corners | slack >= 0 with 5% derates | setup +0.208 ns, hold +0.105 ns worst (fast corner); typical +1.399 / +0.182 ns | sign-off |
+| shift-mode hold | slack >= 0 | +0.105 ns worst, every corner | sign-off |
 | pixel latency | <= 12 cycles | 11 | sign-off bench |
 | pixel stalls in the sustained run | 0 | 0 | sign-off bench |
 | batch retire time in the sustained run | <= 2,000 cycles | 1,440 | sign-off bench |
@@ -49,44 +53,73 @@ the same layout. The runs are recorded in `runs/`.
 | control outputs after reset, four-state | none unknown | none unknown 2 cycles after the resets fall | own reset_x |
 | memory BIST on the final netlist | passes | passes | own bist_netlist; sign-off gatesim |
 | idle standard-cell power | <= 15% of full load | 8.33% (7.00 of 84.04 mW, typical corner) | own idle_power on sign-off's parasitics |
-| hand-off abstracts against the flat block | within 5 ps a port | within 4.6 ps over 621 ports, three modes, three corners | own handoff_agreement |
+| hand-off abstracts against the flat block | within 5 ps a port | within 4.6 ps over 621 ports, every budgeted port timed, three modes, three corners | own handoff_agreement |
+| LEF antenna areas against the final netlist | within 0.001 um2 | 655 pins agree | own lef_antenna |
 | DRC, LVS, antennas | clean | clean | sign-off |
 | coverage of the RTL by the bench | 90% lines and branches | 98.67% lines, 94.68% branches | sign-off coverage |
 | mutants caught | 26 of 30, 14 of 20 in control | 28 of 30, 14 of 20 | sign-off mutants |
 
+The ten worst setup paths at the slow corner and hold paths at the fast corner
+are in `runs/worst_paths.txt` (`make worst-paths`).
+
 ## What is closed and what is open
 
-Closed in this stop, each with a record in `runs/`: the outline at 53%
-(r08), the first shift edge after reset (r08), the SRAM input paths and the
-scan enable tree (r09), and the last setup, clock-slew and load misses by an
-ECO stage on the routed database (r10, r11). `runs/signoff.csv` holds the
-figures of r11's run.
+Closed in release 1.0.1, each in `runs/r12_release_1_0_1.rst`:
+
+- Capture and shift were timed on the TAP and clock-control flops alone,
+  because the timer takes a root gate with its functional enable held low as a
+  constant output. `constraints/test_root_gates.sdc` opens the gates for
+  sign-off, the hand-off and the own checks, and both modes now time every
+  register (28,651 endpoints each at the slow corner, against 171) and pass.
+- The capture and shift abstracts time every port that the mode gives a
+  budget, and every reset carries recovery and removal. The agreement check
+  fails when a budgeted port is untimed on either side, and compares the
+  resets.
+- The hand-off LEF gives every signal pin its antenna areas, held to the final
+  netlist by `make lef_antenna`.
+- The `[[retimed]]` entry is gone: the RTL check pairs every register of the
+  final netlist.
+- The clean-checkout run, open in release 1.0, is run r12.
 
 Open or not run, with the reason:
 
-- `make signoff` from a clean checkout of commit b4e06b4, with an empty build
-  folder, rebuilt the layout and views, and its sign-off run passed 30 checks,
-  `record` among them (every figure within 2% of r11's), but failed `rebuilt` on
-  four abstracts: the timing model writer had listed the two setup arcs of
-  `tap_trst_n` in the other order, with the same values. The hand-off now
-  sorts each pin's arcs (commit 1f20c2a), which makes the clean rebuild and
-  r11 byte-identical; the committed views were re-sorted from r11's, and the
-  clean run was not repeated. r11's sign-off and release runs read the views
-  before that sort. That run's own checks were stopped after chain balance,
-  utilization, hold buffers and the four-state reset had passed, because its
-  testbench predates commit d175ff9; the own checks were run on r11 instead.
 - Two mutants over all modules and six in control logic survive; each is
   listed with its reason in `doc/verification.rst`. No port condition stalls
   the update lane, so its stall arms are not reached.
-- 101 update-lane registers are listed under `[[retimed]]`, because the RTL
-  check cannot pair them in the final netlist after the layout's timing repair
-  rebuilds their logic. On the synthesized netlist the check leaves none
-  unmatched, and the equiv check proves the final netlist equal to it.
-- The hand-off LEF has no antenna areas, and the abstracts' agreement check
-  does not compare the resets (`doc/integration.rst`).
 - The protocol models (`make model`) leave out enable changes, BIST drain,
   resets and skipped samples (`doc/protocol_models.rst`).
+- The LEF gives no metal areas of the wires inside the block, so the chip's
+  antenna check sees only its own wire (`doc/integration.rst`).
 
+Known weaknesses of the layout, kept in release 1.0.1 for the next job that
+lays the block out anew (`doc/plan.rst`):
+
+- The core reset reaches the SRAM capture registers through 28 buffers and
+  inverters in series that repair built: 5.18 ns at the slow corner, recovery
+  slack +1.130 ns (r11).
+- Each register tree starts with a delay cell (`sg13g2_dlygate4sd3_1`) that
+  puts the SRAMs' clock ahead: 0.64 ns of the 2.67 ns insertion at the slow
+  corner (r11).
+- Global routing ends at an overflow of 3,102 tracks on 1,031 edges before
+  detailed routing (r11).
+- Clock leaves that serve registers across a macro are mended after routing,
+  by the ECO stage.
+- Synthesis and the layout flow do not read the test-mode root gate
+  constraints, so the layout's repair never saw the capture and shift paths.
+
+## Release 1.1 in progress: per-color code ceiling
+
+Release 1.1 adds four APB registers, CODE_MAX_W, R, G and B, that cap each
+subpixel's code at its color's ceiling from the next line boundary on. It is
+made as an ECO on release 1.0's routed database, so the frozen sources stay as
+they are and `make signoff` still builds release 1.0. The RTL, interface and
+testbench changes are patches in `eco/code_ceiling`, which `make eco-ceiling`
+applies to a copy in the build folder and `make eco-ceiling-synth` synthesizes
+(60,786 cells, 81 new registers). CI runs the copy's testbench, mutants and
+coverage with `signoff/ocmp_code_ceiling.toml`. The copy's bench replaces the
+second `axi` run with the `ceiling` run, because sign-off takes twelve runs at
+most. The ECO stage on the routed database, its sign-off and the views of
+release 1.1 are not done yet.
 
 ## RTL freeze
 
@@ -123,6 +156,7 @@ Other targets:
 | `make check-own-cases` | each own check on its bad inputs in `tests/cases` |
 | `make model` | the Murphi models of the slot and batch protocol (needs the apt package rumur) |
 | `make unit-picture` | the layout picture by unit |
+| `make worst-paths` | the ten worst setup and hold paths of the last sign-off run |
 
 The project needs the IHP SG13G2 kit under `$PDK_ROOT`, OpenROAD, Yosys,
 Verilator, KLayout and the installed `signoff` command. Synthesis, place and
@@ -144,4 +178,4 @@ route, simulation and the equivalence check run on the team's own tools, which
 | `doc/design_review.rst` | review findings, fixes and the runs that cover them |
 | `doc/integration.rst` | notes for the chip integrator |
 | `runs/` | the run table, a record of each run that decided something, and `signoff.csv` |
-| `views/` | the committed hand-off LEF and Liberty abstracts of run r11 |
+| `views/` | the committed hand-off LEF and Liberty abstracts of release 1.0.1 (run r11's layout) |
