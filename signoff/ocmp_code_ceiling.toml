@@ -149,3 +149,31 @@ reason = "the register bridge takes the address and data in the setup phase, whe
 what = "unread_input"
 names = ["axi_bid"]
 reason = "only one batch writes back at a time, and it retires when all of its write responses have arrived, whatever their ID"
+
+# FAULTS IN THE NEW LOGIC
+# Sign-off's draw of mutants holds none in the ceiling logic, so these are planted in the copy's RTL
+# and each must fail the bench.
+[[fault]]
+name = "ceilings_loaded_inside_a_line"
+build = "sed -i -f eco/code_ceiling/faults/loaded_inside_a_line.sed build/ocmp/eco/code_ceiling/rtl/ocmp.sv"
+fails = "bench"
+
+[[fault]]
+name = "eol_ends_no_line"
+build = "sed -i -f eco/code_ceiling/faults/eol_ends_no_line.sed build/ocmp/eco/code_ceiling/rtl/ocmp.sv"
+fails = "bench"
+
+[[fault]]
+name = "ceiling_bit_0_lost"
+build = "sed -i -f eco/code_ceiling/faults/ceiling_bit_0.sed build/ocmp/eco/code_ceiling/rtl/ocmp.sv"
+fails = "bench"
+
+[[fault]]
+name = "ceilings_reset_to_1022"
+build = "sed -i -f eco/code_ceiling/faults/reset_value.sed build/ocmp/eco/code_ceiling/rtl/apb_regs.sv"
+fails = "bench"
+
+[[fault]]
+name = "code_max_w_writes_b"
+build = "sed -i -f eco/code_ceiling/faults/w_writes_b.sed build/ocmp/eco/code_ceiling/rtl/apb_regs.sv"
+fails = "bench"

@@ -118,8 +118,11 @@ applies to a copy in the build folder and `make eco-ceiling-synth` synthesizes
 (60,786 cells, 81 new registers). CI runs the copy's testbench, mutants and
 coverage with `signoff/ocmp_code_ceiling.toml`. The copy's bench replaces the
 second `axi` run with the `ceiling` run, because sign-off takes twelve runs at
-most. The ECO stage on the routed database, its sign-off and the views of
-release 1.1 are not done yet.
+most. Sign-off's draw of mutants holds none in the new logic, so five faults
+planted in it are listed as `[[fault]]` entries, and each fails the bench
+(`signoff run signoff/ocmp_code_ceiling.toml --only faults`: 5 of 5). The ECO
+stage on the routed database, its sign-off and the views of release 1.1 are
+not done yet.
 
 ## RTL freeze
 
