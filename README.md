@@ -90,6 +90,10 @@ Open or not run, with the reason:
   resets and skipped samples (`doc/protocol_models.rst`).
 - The LEF gives no metal areas of the wires inside the block, so the chip's
   antenna check sees only its own wire (`doc/integration.rst`).
+- The RTL check on a DEF written from the synthesized netlist, unplaced, left
+  691 registers on each side unpaired, and we did not find why. The final
+  netlist passes it, and the equiv check proves the final netlist equal to
+  the synthesized one.
 
 Known weaknesses of the layout, kept in release 1.0.1 for the next job that
 lays the block out anew (`doc/plan.rst`):
@@ -143,7 +147,10 @@ testbench with its mutants and coverage (`signoff run signoff/ocmp.toml
 --only lock,design,bench,mutants,coverage`), the
 layout flow through global placement with its constraint and supply checks,
 the equivalence check of that netlist against the RTL, the early sign-off on
-the placed DEF, and the floorplan and scan check with its negative case.
+the placed DEF, the floorplan and scan check with its negative case, and the
+testbench, mutants and coverage of release 1.1's patched copy
+(`signoff/ocmp_code_ceiling.toml`). A clean-clone run of commit fe1b630 took
+42 minutes on a loaded machine.
 
 Other targets:
 
@@ -160,6 +167,8 @@ Other targets:
 | `make model` | the Murphi models of the slot and batch protocol (needs the apt package rumur) |
 | `make unit-picture` | the layout picture by unit |
 | `make worst-paths` | the ten worst setup and hold paths of the last sign-off run |
+| `make eco-ceiling`, `make eco-ceiling-synth` | release 1.1's patched copy of the sources, and its synthesis |
+| `make lef_antenna` | the hand-off LEF's antenna areas against the final netlist (an own check) |
 
 The project needs the IHP SG13G2 kit under `$PDK_ROOT`, OpenROAD, Yosys,
 Verilator, KLayout and the installed `signoff` command. Synthesis, place and
