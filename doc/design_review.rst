@@ -51,7 +51,7 @@ and the item is listed in signoff/pending.
      - In capture the APB registers run on ``clk`` against APB budgets (-2.95 ns), and a free-running stagger counter leaves the tester blind.
      - serious
      - APB ports timed against ``clk`` in capture, scan ports against their group clock in shift, stagger counter reset by ``rst_n`` and counting only while ``scan_en`` is high.
-     - Sign-off timing in capture and shift, and the shift simulation from reset.
+     - Sign-off timing in capture and shift with every register clocked, from run r12 on (until then the root gates shut the clock in those modes, ``runs/r12_release_1_0_1.rst``), and the shift simulation from reset.
    * - DR-8
      - About 488 nets cross a 100 um channel mouth that has 476 tracks before straps.
      - serious
