@@ -358,6 +358,41 @@ $(ECO_CEILING)/design.json: $(call hashed,$(ECO_CEILING_PATCHES) scripts/eco_cop
 
 eco-ceiling-synth: $(ECO_CEILING)/synth/$(TOP).v
 
+# The ECO stage on release 1.0's routed database: the patch is derived from the copy's netlist and
+# the routed one (scripts/eco_patch.py), then flow/eco_ceiling.tcl adds it, routes the touched nets,
+# repairs timing on the extracted wires and fills again.
+ECO_CEILING_LAYOUT = $(ECO_CEILING)/layout
+.PHONY: eco-ceiling-layout
+eco-ceiling-layout: $(ECO_CEILING_LAYOUT)/ocmp_final.gds
+
+$(ECO_CEILING_LAYOUT)/patch.txt: $(ECO_CEILING)/synth/$(TOP).v $(FINAL_NETLIST) $(call hashed,scripts/eco_patch.py)
+	mkdir -p $(@D)
+	python3 scripts/eco_patch.py $(ECO_CEILING)/synth/$(TOP).v $(FINAL_NETLIST) $@ $(SLOW_LIBS) > $(@D)/patch.log 2>&1 \
+	  || (tail -20 $(@D)/patch.log; false)
+	grep -v changed: $(@D)/patch.log
+
+$(ECO_CEILING_LAYOUT)/ocmp_final.def: $(ECO_CEILING_LAYOUT)/patch.txt $(FINAL_DEF) $(HANDOFF)/chains.txt $(LAYOUT_SETUP) \
+                                      $(TIMING_INPUTS) $(call hashed,flow/eco_ceiling.tcl scripts/handoff_spef.py)
+	$(call layout,flow/eco_ceiling.tcl,$(ECO_CEILING_LAYOUT)/eco.log,ECO_OUT=$(ECO_CEILING_LAYOUT) ECO_PATCH=$<)
+	grep '^ECO:' $(ECO_CEILING_LAYOUT)/eco.log
+
+$(ECO_CEILING_LAYOUT)/ocmp_final.v $(ECO_CEILING_LAYOUT)/handoff/chains.txt: $(ECO_CEILING_LAYOUT)/ocmp_final.def
+
+# The project's checks on the ECO layout, with the copy's bench and the ECO's sign-off parasitics
+# (signoff run signoff/ocmp_code_ceiling.toml first).
+ECO_CEILING_CHECKS = chain_balance utilization hold_buffers reset_x scan_shift bist_netlist clock_tree idle_power shift_ir
+ECO_CEILING_CHECK_VARS = FINAL_DEF=$(ECO_CEILING_LAYOUT)/ocmp_final.def FINAL_NETLIST=$(ECO_CEILING_LAYOUT)/ocmp_final.v \
+  CHAINS=$(ECO_CEILING_LAYOUT)/handoff/chains.txt CHECKS=$(ECO_CEILING)/checks HANDOFF=$(ECO_CEILING)/handoff \
+  SIGNOFF_OUT=build/signoff/ocmp_code_ceiling SIGNOFF_RUN="signoff run signoff/ocmp_code_ceiling.toml" \
+  BENCH_FILES="$$(python3 -c 'import json; print(" ".join(json.load(open("$(ECO_CEILING)/design.json"))["bench"]["files"]))')"
+.PHONY: eco-ceiling-checks
+eco-ceiling-checks:
+	$(MAKE) own-checks OWN_CHECKS="$(ECO_CEILING_CHECKS)" $(ECO_CEILING_CHECK_VARS)
+
+$(ECO_CEILING_LAYOUT)/ocmp_final.gds: $(ECO_CEILING_LAYOUT)/ocmp_final.def $(call hashed,flow/gds.py)
+	$(PYTHON_EXE) flow/gds.py $< $@ > $(ECO_CEILING_LAYOUT)/gds.log 2>&1 || (tail -20 $(ECO_CEILING_LAYOUT)/gds.log; false)
+	tail -2 $(ECO_CEILING_LAYOUT)/gds.log
+
 $(ECO_CEILING)/synth/$(TOP).v: $(ECO_CEILING)/design.json $(call hashed,$(FLOW_CONSTRAINTS) tools/synth.tcl)
 	mkdir -p $(@D)
 	$(call synthesize,$(@D),$(FLOW_SDC),$(ECO_CEILING_RTL))

@@ -20,18 +20,21 @@ except = ["FILLER_*"]
 reason = "the ECO places its cells in sites that fill held, and fills the rest of those gaps again"
 
 # SIZE OF THE CHANGE
-# Synthesis of the patched copy adds 371 cells, 81 of them registers, to 60,415; the layout adds
-# their buffers, hold cells and clock leaf buffers.
+# The patch that scripts/eco_patch.py derives from the copy's netlist holds 81 registers and 437
+# gates (synthesis's own buffers left out). The ECO stage adds 21 clock buffers and 11 scan enable
+# buffers, and its repair buffers the wires that cross the 1,700 um between the register bridge and
+# the code port, the scan detours of the 16 chains, and one hold cell: 821 cells in the stage's
+# run of 2026-12-21, before this configuration's first run.
 [[goal]]
-figure = "cells_added"      # 371 synthesized cells, with room for their buffers, hold cells and clock leaves
-max = 700
+figure = "cells_added"      # 518 patch cells, 32 clock and scan enable buffers, 271 repair cells; room for 10%
+max = 900
 
 [[goal]]
 figure = "cells_moved"      # no start cell moves
 max = 0
 
 [[goal]]
-figure = "nets_rerouted"    # about three nets a new cell, and the nets whose pins they join
+figure = "nets_rerouted"    # the patch's 728 nets and the repair's 463, some shared, and neighbours that the router moves
 max = 1500
 
 # POWER
