@@ -178,6 +178,15 @@ signoff: layout handoff $(BUILD)/synth/$(TOP).v check-feeds
 	status=0; \
 	signoff run -j $(THREADS) signoff/ocmp.toml $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) own-checks || status=1; \
+	$(MAKE) eco-ceiling-signoff || status=1; \
+	exit $$status
+
+# Release 1.1: the code ceiling ECO on that layout, its views, its sign-off and the project's checks.
+.PHONY: eco-ceiling-signoff
+eco-ceiling-signoff: eco-ceiling-synth eco-ceiling-handoff
+	status=0; \
+	signoff run -j $(THREADS) signoff/ocmp_code_ceiling.toml $(SIGNOFF_ARGS) || status=1; \
+	$(MAKE) eco-ceiling-checks || status=1; \
 	exit $$status
 
 # The power sources of the sign-off configuration must follow the outline.
@@ -365,6 +374,9 @@ ECO_CEILING_LAYOUT = $(ECO_CEILING)/layout
 .PHONY: eco-ceiling-layout
 eco-ceiling-layout: $(ECO_CEILING_LAYOUT)/ocmp_final.gds
 
+# The project's checks run on the ECO layout as FINAL_DEF (eco-ceiling-checks), which then leaves
+# these rules out.
+ifneq ($(FINAL_DEF),$(ECO_CEILING_LAYOUT)/ocmp_final.def)
 $(ECO_CEILING_LAYOUT)/patch.txt: $(ECO_CEILING)/synth/$(TOP).v $(FINAL_NETLIST) $(call hashed,scripts/eco_patch.py)
 	mkdir -p $(@D)
 	python3 scripts/eco_patch.py $(ECO_CEILING)/synth/$(TOP).v $(FINAL_NETLIST) $@ $(SLOW_LIBS) > $(@D)/patch.log 2>&1 \
@@ -377,17 +389,30 @@ $(ECO_CEILING_LAYOUT)/ocmp_final.def: $(ECO_CEILING_LAYOUT)/patch.txt $(FINAL_DE
 	grep '^ECO:' $(ECO_CEILING_LAYOUT)/eco.log
 
 $(ECO_CEILING_LAYOUT)/ocmp_final.v $(ECO_CEILING_LAYOUT)/handoff/chains.txt: $(ECO_CEILING_LAYOUT)/ocmp_final.def
+endif
 
 # The project's checks on the ECO layout, with the copy's bench and the ECO's sign-off parasitics
 # (signoff run signoff/ocmp_code_ceiling.toml first).
-ECO_CEILING_CHECKS = chain_balance utilization hold_buffers reset_x scan_shift bist_netlist clock_tree idle_power shift_ir
+ECO_CEILING_CHECKS = chain_balance utilization hold_buffers reset_x scan_shift bist_netlist clock_tree idle_power shift_ir \
+                     handoff_agreement lef_antenna
 ECO_CEILING_CHECK_VARS = FINAL_DEF=$(ECO_CEILING_LAYOUT)/ocmp_final.def FINAL_NETLIST=$(ECO_CEILING_LAYOUT)/ocmp_final.v \
-  CHAINS=$(ECO_CEILING_LAYOUT)/handoff/chains.txt CHECKS=$(ECO_CEILING)/checks HANDOFF=$(ECO_CEILING)/handoff \
+  CHAINS=$(ECO_CEILING_LAYOUT)/handoff/chains.txt CHECKS=$(ECO_CEILING)/checks HANDOFF=$(ECO_CEILING_LAYOUT)/handoff \
+  HANDOFF_WORK=$(ECO_CEILING)/handoff_work \
   SIGNOFF_OUT=build/signoff/ocmp_code_ceiling SIGNOFF_RUN="signoff run signoff/ocmp_code_ceiling.toml" \
   BENCH_FILES="$$(python3 -c 'import json; print(" ".join(json.load(open("$(ECO_CEILING)/design.json"))["bench"]["files"]))')"
 .PHONY: eco-ceiling-checks
 eco-ceiling-checks:
 	$(MAKE) own-checks OWN_CHECKS="$(ECO_CEILING_CHECKS)" $(ECO_CEILING_CHECK_VARS)
+
+# Release 1.1's hand-off views, made by the same rules from the ECO layout, beside its chain
+# description. The ECO's layout files are taken as they stand.
+ECO_CEILING_HANDOFF = $(ECO_CEILING_LAYOUT)/handoff
+ECO_CEILING_VIEW_VARS = FINAL_DEF=$(ECO_CEILING_LAYOUT)/ocmp_final.def FINAL_GDS=$(ECO_CEILING_LAYOUT)/ocmp_final.gds \
+  HANDOFF=$(ECO_CEILING_HANDOFF) HANDOFF_WORK=$(ECO_CEILING)/handoff_work
+.PHONY: eco-ceiling-handoff
+eco-ceiling-handoff: $(ECO_CEILING_LAYOUT)/ocmp_final.gds
+	$(MAKE) -o $(ECO_CEILING_LAYOUT)/ocmp_final.def -o $(ECO_CEILING_LAYOUT)/ocmp_final.gds \
+	  -o $(ECO_CEILING_HANDOFF)/chains.txt handoff $(ECO_CEILING_VIEW_VARS)
 
 $(ECO_CEILING_LAYOUT)/ocmp_final.gds: $(ECO_CEILING_LAYOUT)/ocmp_final.def $(call hashed,flow/gds.py)
 	$(PYTHON_EXE) flow/gds.py $< $@ > $(ECO_CEILING_LAYOUT)/gds.log 2>&1 || (tail -20 $(ECO_CEILING_LAYOUT)/gds.log; false)

@@ -647,20 +647,20 @@ foreach group {0 1 2 3} {
 }
 
 # LEGAL PLACES
-# Every start cell is locked, so that legalization moves only the new ones into free sites.
+# Every start cell is locked until the layout is written, so that legalization, repair and the
+# antenna diodes move only new cells.
 set new_set [dict create]
 foreach inst $new_cells { dict set new_set $inst 1 }
-set locked {}
+set start_locked {}
 foreach inst [$block getInsts] {
   if {![dict exists $new_set $inst] && [$inst getPlacementStatus] eq "PLACED"} {
     $inst setPlacementStatus LOCKED
-    lappend locked $inst
+    lappend start_locked $inst
   }
 }
 set wanted [dict create]
 foreach inst $new_cells { dict set wanted $inst [$inst getLocation] }
 detailed_placement
-foreach inst $locked { $inst setPlacementStatus PLACED }
 set moved_most 0
 foreach inst $new_cells {
   lassign [dict get $wanted $inst] x0 y0
@@ -814,6 +814,7 @@ read_spef -name fast ${stem}_fast.spef
 report_scenes $reports/after.txt
 
 # FINAL VIEWS
+foreach inst $start_locked { $inst setPlacementStatus PLACED }
 write_def $out/ocmp_final.def
 write_verilog $out/ocmp_final.v
 write_db $out/eco_2_final.odb
