@@ -11,13 +11,11 @@ def = "build/ocmp/eco/code_ceiling/layout/ocmp_final.def"
 gds = "build/ocmp/eco/code_ceiling/layout/ocmp_final.gds"
 
 # FROZEN LAYOUT
-# The ECO adds cells in free sites and routes only the touched nets. Fill cells are taken out where
-# a new cell goes and the gaps are filled again, so they are excepted from the placement.
+# The ECO adds cells in free sites and routes only the touched nets. Sign-off's placement
+# comparison leaves fill out, so the fill that the new cells replace needs no entry.
 [frozen]
 start = "build/ocmp/layout/ocmp_final.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement"]
-except = ["FILLER_*"]
-reason = "the ECO places its cells in sites that fill held, and fills the rest of those gaps again"
 
 # SIZE OF THE CHANGE
 # The patch that scripts/eco_patch.py derives from the copy's netlist holds 81 registers and 437
