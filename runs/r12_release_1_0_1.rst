@@ -157,3 +157,13 @@ checks, the record 18 of 18.
 
 Not run: the kit's extra DRC rules outside the release run (as in every run, ``[decks]``), and the
 unit benches (``make unit``), which no file of this release touches.
+
+Run r13
+-------
+
+``make signoff`` ran again from a clean clone of commit d46e8e8, the last commit of release
+1.0.1's documents, with an empty build folder, on 8 threads in 132 minutes beside other work. It
+gave SIGNOFF PASS with 31 checks (the record 18 of 18, the views rebuilt 10 of 10), and every own
+check passed with run r12's figures: setup +0.208 ns, hold +0.105 ns, 60,415 cells, 90.08 mW, IR
+0.479%, utilization 53.45%, scan flush 2,535 to 2,536 flops an edge, agreement 621 ports within
+5 ps, 655 LEF pins agreeing. Its layout is run r11's again.
