@@ -351,6 +351,16 @@ lef_antenna:
 	  python3 scripts/lef_antenna.py $(if $(ANTENNA_CASE),$(CHECKS)/lef_antenna$(CASE_TAG).lef,$(ANTENNA_LEF)) \
 	    $(FINAL_NETLIST) $(CELL_VIEWS))
 
+# PINS OF THE HAND-OFF LEF
+# Every pin of the hand-off LEF as release 1.0's committed LEF has it, antenna areas included: an ECO
+# must leave the block's edge as the chip has it. A bad case is a sed script that edits the LEF.
+LEF_PINS_REFERENCE = views/ocmp.lef
+.PHONY: lef_pins
+lef_pins:
+	@$(call judge,$@,$(call need,$(HANDOFF)/ocmp.lef,$@) && \
+	  $(if $(LEF_PINS_CASE),sed -f $(LEF_PINS_CASE) $(HANDOFF)/ocmp.lef > $(CHECKS)/lef_pins$(CASE_TAG).lef &&) \
+	  python3 scripts/lef_pins.py $(LEF_PINS_REFERENCE) $(if $(LEF_PINS_CASE),$(CHECKS)/lef_pins$(CASE_TAG).lef,$(HANDOFF)/ocmp.lef))
+
 # CODE CEILING ECO
 # Release 1.1's change is a patch set in eco/code_ceiling, applied to a copy of the sources in the
 # build folder, so that the frozen sources still build release 1.0. The copy's synthesized netlist is
@@ -394,7 +404,7 @@ endif
 # The project's checks on the ECO layout, with the copy's bench and the ECO's sign-off parasitics
 # (signoff run signoff/ocmp_code_ceiling.toml first).
 ECO_CEILING_CHECKS = chain_balance utilization hold_buffers reset_x scan_shift bist_netlist clock_tree idle_power shift_ir \
-                     handoff_agreement lef_antenna
+                     handoff_agreement lef_antenna lef_pins
 ECO_CEILING_CHECK_VARS = FINAL_DEF=$(ECO_CEILING_LAYOUT)/ocmp_final.def FINAL_NETLIST=$(ECO_CEILING_LAYOUT)/ocmp_final.v \
   CHAINS=$(ECO_CEILING_LAYOUT)/handoff/chains.txt CHECKS=$(ECO_CEILING)/checks HANDOFF=$(ECO_CEILING_LAYOUT)/handoff \
   HANDOFF_WORK=$(ECO_CEILING)/handoff_work \
@@ -452,7 +462,7 @@ worst-paths:
 # the same layout. What the checks derive (simulator builds, activity) is made again when it is
 # older than its inputs.
 OWN_CHECKS = chain_balance utilization hold_buffers reset_x scan_shift bist_netlist clock_tree idle_power shift_ir \
-             handoff_agreement lef_antenna
+             handoff_agreement lef_antenna lef_pins
 CHECKS = $(BUILD)/checks
 CHAINS = $(HANDOFF)/chains.txt
 CHECK_THREADS = 4
@@ -623,6 +633,7 @@ CASE_idle_power = IDLE_CASE
 CASE_shift_ir = IR_CASE
 CASE_handoff_agreement = AGREEMENT_CASE
 CASE_lef_antenna = ANTENNA_CASE
+CASE_lef_pins = LEF_PINS_CASE
 OWN_CASES = $(filter-out %.expect,$(wildcard $(foreach check,$(OWN_CHECKS),tests/cases/$(check)_*)))
 case_check = $(firstword $(foreach check,$(OWN_CHECKS),$(if $(filter $(check)_%,$(notdir $(1))),$(check))))
 case_arguments = $(if $(filter %.make,$(1)),$(shell grep -v '^\#' $(1)),$(CASE_$(call case_check,$(1)))=$(1))
