@@ -10,6 +10,16 @@ synth = "build/ocmp/eco/code_ceiling/synth/ocmp.v"
 def = "build/ocmp/eco/code_ceiling/layout/ocmp_final.def"
 gds = "build/ocmp/eco/code_ceiling/layout/ocmp_final.gds"
 
+# HAND-OFF VIEWS
+# make eco-ceiling-handoff rebuilds release 1.1's views from the ECO layout.
+[[rebuilt]]
+committed = "views/code_ceiling/ocmp.lef"
+built = "build/ocmp/eco/code_ceiling/layout/handoff/ocmp.lef"
+
+[[rebuilt]]
+committed = "views/code_ceiling/ocmp_*.lib"
+built = "build/ocmp/eco/code_ceiling/layout/handoff/ocmp_*.lib"
+
 # FROZEN LAYOUT
 # The ECO adds cells in free sites and routes only the touched nets. Sign-off's placement
 # comparison leaves fill out, so the fill that the new cells replace needs no entry.
