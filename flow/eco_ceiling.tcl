@@ -12,9 +12,7 @@ read_stage 6_1_finish
 set block [ord::get_db_block]
 set db [ord::get_db]
 set out $::env(ECO_OUT)
-# Hold is repaired to a smaller margin than release 1.0's ECO stage used (0.05 ns): with 0.05 the
-# repair also padded 150 paths of the start layout that this extraction puts between 0.02 and
-# 0.05 ns and that release 1.0's sign-off met by 0.105 ns or more.
+# Hold margin of the new paths, below the 0.05 ns of release 1.0's ECO stage (see HOLD below).
 set ceiling_hold_margin 0.03
 set reports $out/reports
 file mkdir $reports $out/handoff
@@ -753,9 +751,10 @@ global_route -start_incremental
 set_wire_values
 repair_design -slew_margin $routed_limit_margin -cap_margin $routed_limit_margin
 repair_timing -setup -setup_margin $eco_setup_margin
-# Hold: each scan input under the margin gets one delay cell of its own at the pin; the scan paths
-# shift at 25 MHz, so the cell costs no setup that matters. The stage's repair padded about a
-# hundred paths to mend one (run of 2026-12-21), so it is kept for other endpoints only.
+# HOLD
+# Each scan input under the margin gets one delay cell of its own at the pin. The scan paths shift
+# at 25 MHz, so the cell costs no setup that matters. Hold repair added 157 buffers for two such
+# endpoints at 0.05 ns and 94 for one at 0.02 ns, so it is kept for other endpoints only.
 set hold_cells 0
 set other_hold 0
 foreach mode $timing_modes {
