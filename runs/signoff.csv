@@ -15,3 +15,19 @@ ocmp,setup_slack_ns,0.207584
 ocmp,synth_cells,60415
 ocmp,timed_endpoints,112050
 ocmp,wire_length_um,6.58105e+06
+ocmp_code_ceiling,bench_batch_cycles,1440
+ocmp_code_ceiling,bench_pixel_latency,11
+ocmp_code_ceiling,bench_pixel_stall_cycles,0
+ocmp_code_ceiling,cell_area_um2,1.28842e+06
+ocmp_code_ceiling,core_area_um2,4.47841e+06
+ocmp_code_ceiling,die_area_um2,4.74333e+06
+ocmp_code_ceiling,excepted_endpoints,22668
+ocmp_code_ceiling,exceptions,25
+ocmp_code_ceiling,hold_slack_ns,0.047609
+ocmp_code_ceiling,max_delays_ns,87.272
+ocmp_code_ceiling,period_ns,7.272
+ocmp_code_ceiling,power_mw,91.3089
+ocmp_code_ceiling,setup_slack_ns,0.139916
+ocmp_code_ceiling,synth_cells,60774
+ocmp_code_ceiling,timed_endpoints,113022
+ocmp_code_ceiling,wire_length_um,6.83581e+06
