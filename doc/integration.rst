@@ -367,11 +367,44 @@ A pin with an area missing, extra or different fails it, and so does a cell pin
 on a port's net that has no area in the cell views
 (``tests/cases/lef_antenna_*``).
 
+Release 1.1
+-----------
+
+Release 1.1 adds the code ceiling registers CODE_MAX_W, CODE_MAX_R, CODE_MAX_G
+and CODE_MAX_B at APB offsets 0x024 to 0x030 (bits 9:0, reset 1023, writable at
+any time). The code of each color leaves as the lower of the model's code and
+its ceiling, and a write takes effect at the next line. The register map and
+the line boundary are in release 1.1's "Interface of ocmp", which
+``make eco-ceiling`` writes into the patched copy from
+``eco/code_ceiling/interface.patch``. With every ceiling at 1023 the block
+behaves exactly as release 1.0.
+
+The change is an ECO on release 1.0's routed layout, so the outline, the pins
+and their antenna areas, the supplies and the port budgets are those above:
+``make lef_pins`` finds all 657 pins of release 1.1's LEF as release 1.0 has
+them. ``make eco-ceiling-handoff`` writes release 1.1's views into
+``build/ocmp/eco/code_ceiling/layout/handoff/``, and the LEF and the Liberty
+abstracts are committed under ``views/code_ceiling/``. What differs for the
+chip:
+
+* The scan chains hold 81 more flops: 15 chains of 639 and one of 638, and
+  groups of 2,556, 2,556, 2,556 and 2,555 flops. A load or an unload takes
+  2,556 tester edges (25.56 us). The ECO's ``chains.txt`` and
+  ``scan_protocol.txt`` give the order and the edges.
+* The insertion delay of ``clk`` in the abstracts is 1.785 to 2.894 ns at the
+  slow corner, 1.150 to 1.826 ns at the typical corner and 0.779 to 1.230 ns
+  at the fast corner. The latest leaves are the new registers' branches.
+* The abstracts agree with the flat ECO block within 4.5 ps over the same 621
+  ports (run r14).
+* The block draws 91.3 mW in the sustained run, against 90.1 mW.
+
 Known limits
 ------------
 
-* The views under ``views/`` are those of run r11. Sign-off holds them equal to
-  the views that ``make handoff`` rebuilds from the layout.
+* The views under ``views/`` are those of run r11, and those under
+  ``views/code_ceiling/`` those of run r14's ECO layout. Sign-off holds each
+  set equal to the views that ``make handoff`` and ``make eco-ceiling-handoff``
+  rebuild from their layouts.
 * Some ``pix_data`` inputs carry up to 0.26 pF of wire inside the block, and 28
   inputs carry more than 0.05 pF (run r07). The chip's driver sees each as one
   lumped capacitance.
