@@ -298,3 +298,25 @@ block out anew:
   constraints, so the layout's repair never saw the capture and shift paths.
   Sign-off times them and they pass (+0.208 ns capture and +1.698 ns shift
   setup, +0.105 ns hold), but the next layout should repair them as well.
+
+Release 1.1: the code ceiling ECO
+---------------------------------
+
+Release 1.1 adds the code ceiling to run r11's routed layout as an ECO
+(``flow/eco_ceiling.tcl``, run r14), with the outline, the pins and every start
+cell where they were. The new logic stands on two sides about 1,700 um apart:
+the bridge's 40 ceiling bits, their write decode and the read mux beside the
+bridge's response registers, and the 40 active ceilings, the line flag and the
+limit beside the code register. Only the 40 ceiling bits cross. Each scan group
+takes a quarter of the 81 new flops, so each group's always-on tree gets a new
+trunk to one of the two sides. The ECO's weaknesses, for the next ECO run or
+layout:
+
+* Group 2's trunk taps the delay cell at the head of its aon tree, and its
+  first buffer loads that net. The latest register then arrives at 2.937 ns
+  against the 3.0 ns limit (2.758 ns in release 1.0.1). A tap behind the delay
+  chain with a small first buffer would leave the tree as it was.
+* The 16 chains each take five or six new flops in one run, and chains 12 to
+  15 run 2,300 to 2,670 um out to them and back.
+* Utilization rises to 53.74%, over the 53.0% +/- 0.5% band, since the outline
+  is frozen.
