@@ -154,3 +154,11 @@ Not run
 * A clean-checkout ``make signoff`` of the whole chain with the ECO: run r14 built the ECO with
   ``make eco-ceiling-signoff`` on run r13's build, whose 1.0 layout a clean checkout rebuilds byte
   for byte (runs r12 and r13).
+
+Release run
+-----------
+
+``signoff run signoff/ocmp_code_ceiling.toml --release`` on the same build, with the record of
+commit cceebd5, gave SIGNOFF PASS with 33 checks, the record 18 of 18
+(``runs/release_excerpt_code_ceiling.txt``). As in every release run of a design of this size,
+the kit's extra DRC rules were not run.

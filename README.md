@@ -8,6 +8,21 @@ samples by recursive least squares. Parameters live in DRAM as tiles and are
 staged in twelve 256x64 SRAMs. The block is built in IHP SG13G2 for 137.5 MHz
 at the slow corner (1.08 V, 125 C).
 
+**Release 1.1.** Release 1.1 adds a per-color code ceiling (CODE_MAX_W, R, G
+and B), made as an ECO on release 1.0's routed layout: no start cell moves, 800
+cells are added and 1,346 nets are routed again. Run r14 built it with `make
+eco-ceiling-signoff` on run r13's build (commit 05f7aaf), and its sign-off run
+`signoff run signoff/ocmp_code_ceiling.toml --record` (commit ac0336d's views
+and configuration) gave SIGNOFF PASS with 32 checks
+(`runs/r14_code_ceiling_eco.rst`). Every own check passes on the ECO layout but
+utilization, which is 53.74% against 53.0% +/- 0.5%, because the ECO's cells go
+onto the frozen outline that release 1.0 filled to 53.45%. That miss stands in
+`signoff/pending`, so release 1.1 is not signed off on it. The release run
+`signoff run signoff/ocmp_code_ceiling.toml --release` on the same build, with
+the record of commit cceebd5, gave SIGNOFF PASS with 33 checks, the record 18
+of 18 (`runs/release_excerpt_code_ceiling.txt`). Release 1.1 is that layout
+with the views under `views/code_ceiling`.
+
 **Release 1.0.1.** Release 1.0.1 keeps release 1.0's layout and corrects the
 exceptions, views and records around it. Run r12, `make signoff
 SIGNOFF_ARGS=--record` from a clean checkout of commit d3c6b65 with an empty
@@ -16,8 +31,9 @@ Its sign-off run gave SIGNOFF PASS with 30 checks (`runs/signoff_excerpt.txt`),
 and every own check passed. The release run `signoff run signoff/ocmp.toml
 --release` on the same build, with the configuration, views and record of
 commit 9beedfb, gave SIGNOFF PASS with 31 checks, the record 18 of 18
-(`runs/release_excerpt.txt`). `signoff/pending` is empty. The block is signed
-off.
+(`runs/release_excerpt.txt`). Run r13 repeated `make signoff` from a clean
+checkout of commit d46e8e8 with the same result and figures. Release 1.0.1 is
+signed off.
 
 ![ocmp by unit, run r11](runs/units.png)
 
@@ -27,37 +43,40 @@ logic channels between the macro rows, and the placed cells coloured by unit
 
 ## Targets and results
 
-Every figure below comes from run r12 (`runs/r12_release_1_0_1.rst`), unless
-it names another run. Its layout is run r11's.
+The figures of release 1.0.1 come from run r12 (`runs/r12_release_1_0_1.rst`)
+on run r11's layout, and run r13 repeated them. Those of release 1.1 come from
+run r14 (`runs/r14_code_ceiling_eco.rst`) on the ECO layout.
 
-| target (the specification's) | limit | measured | from |
-|---|---|---|---|
-| clock at the slow corner, 1.08 V, 125 C | 7.272 ns, setup slack >= 0 | +0.208 ns (func, mbist, capture); shift +1.698 | sign-off |
-| setup and hold in every mode at the slow, typical and fast corners | slack >= 0 with 5% derates | setup +0.208 ns, hold +0.105 ns worst (fast corner); typical +1.399 / +0.182 ns | sign-off |
-| shift-mode hold | slack >= 0 | +0.105 ns worst, every corner | sign-off |
-| pixel latency | <= 12 cycles | 11 | sign-off bench |
-| pixel stalls in the sustained run | 0 | 0 | sign-off bench |
-| batch retire time in the sustained run | <= 2,000 cycles | 1,440 | sign-off bench |
-| cells | lock ceiling 64,000 (32,000 planned) | 60,415 synthesized (56,454 logic), 78,930 placed with the tree, repair, fill-free | sign-off size |
-| die area | <= 4,760,000 um2 | 4,743,333 um2 (2,652.96 x 1,787.94 um) | sign-off goals |
-| utilization (cells and macros over core, routed) | 53.0% +/- 0.5% | 53.45% | own utilization, sign-off 53.45% |
-| static IR drop, sustained run | <= 1.6% per net | 0.479% at 90.1 mW | sign-off ir |
-| shift-run IR drop at 1.25 times its power | <= 2% per rail | 0.126% VDD, 0.130% VSS at 1.25 x 17.8 mW; maps and pictures of both workloads in the hand-off | own shift_ir on sign-off's parasitics |
-| clock insertion delay, slow | <= 3.0 ns | 2.758 ns (own, every mode); sign-off 2.67 ns | own clock_tree on sign-off's parasitics |
-| register skew, slow | <= 0.6 ns | 0.321 ns (own); sign-off 0.321 ns | own clock_tree on sign-off's parasitics |
-| clock slew at the clock pins, typical | <= 150 ps | 70.8 ps | sign-off clocks |
-| slew, capacitance, fanout | kit and SDC limits | met (37 of 37 items) | sign-off electrical |
-| hold buffers | < 8% of cell area | 1.73% | own hold_buffers |
-| scan chains balanced | within 10% | 16 chains, 1 flop apart (0.16%); groups 2,536, 2,536, 2,535, 2,535 | own chain_balance |
-| flops clocked on one shift or capture edge, from reset | a quarter within one flop | 2,535 or 2,536 on every shift edge, the first included; 2,536 on a capture edge | own scan_shift |
-| control outputs after reset, four-state | none unknown | none unknown 2 cycles after the resets fall | own reset_x |
-| memory BIST on the final netlist | passes | passes | own bist_netlist; sign-off gatesim |
-| idle standard-cell power | <= 15% of full load | 8.33% (7.00 of 84.04 mW, typical corner) | own idle_power on sign-off's parasitics |
-| hand-off abstracts against the flat block | within 5 ps a port | within 4.6 ps over 621 ports, every budgeted port timed, three modes, three corners | own handoff_agreement |
-| LEF antenna areas against the final netlist | within 0.001 um2 | 655 pins agree | own lef_antenna |
-| DRC, LVS, antennas | clean | clean | sign-off |
-| coverage of the RTL by the bench | 90% lines and branches | 98.67% lines, 94.68% branches | sign-off coverage |
-| mutants caught | 26 of 30, 14 of 20 in control | 28 of 30, 14 of 20 | sign-off mutants |
+| target (the specification's) | limit | release 1.0.1 (r12) | release 1.1 (r14) | from |
+|---|---|---|---|---|
+| clock at the slow corner, 1.08 V, 125 C | 7.272 ns, setup slack >= 0 | +0.208 ns (func, mbist, capture); shift +1.698 | +0.140 ns (func, capture), mbist +0.208; shift +1.700 | sign-off |
+| setup and hold in every mode at the slow, typical and fast corners | slack >= 0 with 5% derates | setup +0.208 ns, hold +0.105 ns worst (fast corner); typical +1.399 / +0.182 ns | setup +0.140 ns, hold +0.048 ns worst (fast corner); typical +1.388 / +0.122 ns | sign-off |
+| shift-mode hold | slack >= 0 | +0.105 ns worst, every corner | +0.048 ns worst, every corner | sign-off |
+| pixel latency | <= 12 cycles | 11 | 11 | sign-off bench |
+| pixel stalls in the sustained run | 0 | 0 | 0 | sign-off bench |
+| batch retire time in the sustained run | <= 2,000 cycles | 1,440 | 1,440 | sign-off bench |
+| cells | lock ceiling 64,000 (32,000 planned) | 60,415 synthesized (56,454 logic), 78,930 placed with the tree, repair, fill-free | 60,774 in the copy's synthesis (56,928 logic), 79,731 placed | sign-off size |
+| die area | <= 4,760,000 um2 | 4,743,333 um2 (2,652.96 x 1,787.94 um) | the same outline | sign-off goals |
+| utilization (cells and macros over core, routed) | 53.0% +/- 0.5% | 53.45% | **53.74%, missed** (`signoff/pending`) | own utilization, sign-off |
+| static IR drop, sustained run | <= 1.6% per net | 0.479% at 90.1 mW | 0.486% at 91.3 mW | sign-off ir |
+| shift-run IR drop at 1.25 times its power | <= 2% per rail | 0.126% VDD, 0.130% VSS at 1.25 x 17.8 mW; maps and pictures of both workloads in the hand-off | 0.128% VDD, 0.131% VSS at 1.25 x 18.0 mW | own shift_ir on sign-off's parasitics |
+| clock insertion delay, slow | <= 3.0 ns | 2.758 ns (own, every mode); sign-off 2.67 ns | 2.937 ns (own, every mode); sign-off 2.68 ns | own clock_tree on sign-off's parasitics |
+| register skew, slow | <= 0.6 ns | 0.321 ns (own); sign-off 0.321 ns | 0.485 ns (own); sign-off 0.485 ns | own clock_tree on sign-off's parasitics |
+| clock slew at the clock pins, typical | <= 150 ps | 70.8 ps | 88.7 ps | sign-off clocks |
+| slew, capacitance, fanout | kit and SDC limits | met (37 of 37 items) | met (37 of 37 items) | sign-off electrical |
+| hold buffers | < 8% of cell area | 1.73% | 1.72% | own hold_buffers |
+| scan chains balanced | within 10% | 16 chains, 1 flop apart (0.16%); groups 2,536, 2,536, 2,535, 2,535 | 16 chains of 638 or 639 (0.16%); groups 2,556, 2,556, 2,556, 2,555 | own chain_balance |
+| flops clocked on one shift or capture edge, from reset | a quarter within one flop | 2,535 or 2,536 on every shift edge, the first included; 2,536 on a capture edge | 2,555 or 2,556 on every shift edge; 2,556 on a capture edge | own scan_shift |
+| control outputs after reset, four-state | none unknown | none unknown 2 cycles after the resets fall | the same | own reset_x |
+| memory BIST on the final netlist | passes | passes | passes | own bist_netlist; sign-off gatesim |
+| idle standard-cell power | <= 15% of full load | 8.33% (7.00 of 84.04 mW, typical corner) | 9.38% (8.01 of 85.34 mW, typical corner) | own idle_power on sign-off's parasitics |
+| hand-off abstracts against the flat block | within 5 ps a port | within 4.6 ps over 621 ports, every budgeted port timed, three modes, three corners | within 4.5 ps over 621 ports, the same | own handoff_agreement |
+| LEF antenna areas against the final netlist | within 0.001 um2 | 655 pins agree | 655 pins agree | own lef_antenna |
+| LEF pins against release 1.0's | unchanged | | 657 of 657 unchanged | own lef_pins |
+| DRC, LVS, antennas | clean | clean | clean | sign-off |
+| coverage of the RTL by the bench | 90% lines and branches | 98.67% lines, 94.68% branches | 98.69% lines, 94.77% branches | sign-off coverage |
+| mutants caught | 26 of 30, 14 of 20 in control | 28 of 30, 14 of 20 | 28 of 30, 14 of 20, and the 5 faults planted in the new logic | sign-off mutants, faults |
+| ECO: start cells moved, cells added, nets routed again | 0, <= 900, <= 1,500 (own goals) | | 0, 800, 1,346 | sign-off frozen, goals |
 
 The ten worst setup paths at the slow corner and hold paths at the fast corner
 are in `runs/worst_paths.txt` (`make worst-paths`).
@@ -81,7 +100,34 @@ Closed in release 1.0.1, each in `runs/r12_release_1_0_1.rst`:
   final netlist.
 - The clean-checkout run, open in release 1.0, is run r12.
 
+Closed in release 1.1, each in `runs/r14_code_ceiling_eco.rst`:
+
+- The code ceiling as an ECO on the routed layout: SIGNOFF PASS of its own
+  configuration, the equivalence check proving all 10,309 registers of the
+  ECO netlist equal to the patched copy's synthesis, no start cell moved, and
+  the LEF's 657 pins as release 1.0 has them.
+- Release 1.1's views under `views/code_ceiling`, the chain and stagger
+  description and the scan protocol of the ECO layout (16 chains of 638 or
+  639 flops, 2,556 edges a load).
+
 Open or not run, with the reason:
+
+- Release 1.1's utilization is 53.74%, over the 53.5% edge of the band,
+  because the ECO adds 800 cells to the frozen outline. It stands in
+  `signoff/pending`.
+- Release 1.1's margins are thinner than release 1.0.1's: setup +0.140 ns (a
+  BIST address path into an SRAM, +0.210 ns in release 1.0.1), hold +0.048 ns
+  (a scan path, +0.105 ns) and clock insertion 2.937 ns against 3.0 ns
+  (2.758 ns). Each meets its limit. The insertion grew because group 2's new
+  trunk taps the output of the delay cell at the head of that group's aon
+  tree, and its first buffer, a `sg13g2_buf_16`, loads that weak net. The
+  registers of that tree then arrive later: the latest, `u_pix_in.px_data[42]`,
+  at 2.937 ns, where release 1.0.1's latest register arrived at 2.758 ns. A
+  tap behind the delay chain, with a small first buffer, is the fix for the
+  next ECO run; it would give a different layout than the one signed off, so
+  it is not in this release.
+- The unit benches (`make unit`) do not run on the patched copy. The copy
+  changes `apb_regs` and `ocmp`, which the full bench covers.
 
 - Two mutants over all modules and six in control logic survive; each is
   listed with its reason in `doc/verification.rst`. No port condition stalls
@@ -111,22 +157,36 @@ lays the block out anew (`doc/plan.rst`):
 - Synthesis and the layout flow do not read the test-mode root gate
   constraints, so the layout's repair never saw the capture and shift paths.
 
-## Release 1.1 in progress: per-color code ceiling
+## Release 1.1: per-color code ceiling
 
 Release 1.1 adds four APB registers, CODE_MAX_W, R, G and B, that cap each
 subpixel's code at its color's ceiling from the next line boundary on. It is
 made as an ECO on release 1.0's routed database, so the frozen sources stay as
-they are and `make signoff` still builds release 1.0. The RTL, interface and
+they are and `make layout` still builds release 1.0. The RTL, interface and
 testbench changes are patches in `eco/code_ceiling`, which `make eco-ceiling`
-applies to a copy in the build folder and `make eco-ceiling-synth` synthesizes
-(60,786 cells, 81 new registers). CI runs the copy's testbench, mutants and
-coverage with `signoff/ocmp_code_ceiling.toml`. The copy's bench replaces the
-second `axi` run with the `ceiling` run, because sign-off takes twelve runs at
-most. Sign-off's draw of mutants holds none in the new logic, so five faults
-planted in it are listed as `[[fault]]` entries, and each fails the bench
-(`signoff run signoff/ocmp_code_ceiling.toml --only faults`: 5 of 5). The ECO
-stage on the routed database, its sign-off and the views of release 1.1 are
-not done yet.
+applies to a copy in the build folder. The copy's synthesized netlist is the
+change's reference (`make eco-ceiling-synth`: 60,786 cells, 81 new registers).
+
+`scripts/eco_patch.py` derives the patch from that netlist and the routed one
+by functional signatures: 81 new registers, 437 gates and 51 registers whose
+input is rewired. `flow/eco_ceiling.tcl` adds it to the routed database
+without moving a start cell, gives every new register a scan group and a place
+in one of its chains, clocks it from its group's copy of the always-on root
+gate, routes the touched nets, repairs timing on the extracted wires and fills
+again. `signoff/ocmp_code_ceiling.toml` signs it off with the same limits, a
+`[frozen]` table whose start is release 1.0's routed DEF, and goals on the
+cells added, cells moved and nets routed again.
+
+| release | build | sign-off |
+|---|---|---|
+| 1.0.1 | `make layout`, `make handoff` | `signoff run signoff/ocmp.toml`, `make own-checks` |
+| 1.1 | then `make eco-ceiling-layout`, `make eco-ceiling-handoff` | `signoff run signoff/ocmp_code_ceiling.toml`, `make eco-ceiling-checks` |
+
+`make signoff` builds and judges both. CI runs the copy's testbench, mutants
+and coverage. The copy's bench replaces the second `axi` run with the `ceiling`
+run, because sign-off takes twelve runs at most. Sign-off's draw of mutants
+holds none in the new logic, so five faults planted in it are `[[fault]]`
+entries, and each fails the bench.
 
 ## RTL freeze
 
@@ -149,8 +209,8 @@ layout flow through global placement with its constraint and supply checks,
 the equivalence check of that netlist against the RTL, the early sign-off on
 the placed DEF, the floorplan and scan check with its negative case, and the
 testbench, mutants and coverage of release 1.1's patched copy
-(`signoff/ocmp_code_ceiling.toml`). A clean-clone run of commit fe1b630 took
-42 minutes on a loaded machine.
+(`signoff/ocmp_code_ceiling.toml`). A clean-clone run of commit c01bc1b took
+40 minutes (2,418 s) with an empty HOME.
 
 Other targets:
 
@@ -161,13 +221,18 @@ Other targets:
 | `make place` | floorplan, scan swap, grid and placement |
 | `make layout` | scan chains and the scan enable tree, clock tree, routing, the ECO stage, fill, GDS |
 | `make handoff` | the integrator's views (`doc/integration.rst`) |
-| `make signoff` | everything from a clean checkout to GDS and the views, the sign-off command and the project's own checks; `SIGNOFF_ARGS=--record` or `--release` passes on |
+| `make signoff` | everything from a clean checkout to GDS and the views, the sign-off command and the project's own checks, for release 1.0.1 and then release 1.1; `SIGNOFF_ARGS=--record` or `--release` passes on |
 | `make own-checks` | the project's own checks on the layout as it stands, after a sign-off run of it |
 | `make check-own-cases` | each own check on its bad inputs in `tests/cases` |
 | `make model` | the Murphi models of the slot and batch protocol (needs the apt package rumur) |
 | `make unit-picture` | the layout picture by unit |
 | `make worst-paths` | the ten worst setup and hold paths of the last sign-off run |
 | `make eco-ceiling`, `make eco-ceiling-synth` | release 1.1's patched copy of the sources, and its synthesis |
+| `make eco-ceiling-layout` | the code ceiling ECO on the routed layout, and its GDS |
+| `make eco-ceiling-handoff` | release 1.1's views, beside the ECO layout |
+| `make eco-ceiling-checks` | the project's own checks on the ECO layout, after its sign-off run |
+| `make eco-ceiling-signoff` | all of release 1.1 after release 1.0's layout: the ECO, its views, its sign-off and its own checks |
+| `make lef_pins` | the hand-off LEF's pins against release 1.0's committed LEF (an own check) |
 | `make lef_antenna` | the hand-off LEF's antenna areas against the final netlist (an own check) |
 
 The project needs the IHP SG13G2 kit under `$PDK_ROOT`, OpenROAD, Yosys,
@@ -191,3 +256,5 @@ route, simulation and the equivalence check run on the team's own tools, which
 | `doc/integration.rst` | notes for the chip integrator |
 | `runs/` | the run table, a record of each run that decided something, and `signoff.csv` |
 | `views/` | the committed hand-off LEF and Liberty abstracts of release 1.0.1 (run r11's layout) |
+| `views/code_ceiling/` | those of release 1.1 (run r14's ECO layout) |
+| `eco/code_ceiling/` | release 1.1's RTL, interface and testbench patches, and the faults planted in the new logic |
