@@ -56,8 +56,8 @@ sources.VDD = [["TopMetal1", 432.16, 5.00], ["TopMetal1", 432.16, 1782.94], ["To
 sources.VSS = [["TopMetal1", 452.16, 5.00], ["TopMetal1", 452.16, 1782.94], ["TopMetal1", 1336.48, 5.00], ["TopMetal1", 1336.48, 1782.94], ["TopMetal1", 2220.80, 5.00], ["TopMetal1", 2220.80, 1782.94]]
 
 # DECKS
-# The block has over 10,000 cells, so the kit's extra rules are left out below a release run, where
-# the sign-off command runs them anyway.
+# The block has over 10,000 cells, so the sign-off command leaves the kit's extra rules and the
+# density rules out, in a release run too.
 [decks]
 extra_rules = false
 
