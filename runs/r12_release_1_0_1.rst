@@ -155,8 +155,9 @@ The release run ``signoff run signoff/ocmp.toml --release`` on the same build, w
 commit 9beedfb, is in ``runs/release_excerpt.txt``: SIGNOFF PASS with 31
 checks, the record 18 of 18.
 
-Not run: the kit's extra DRC rules and density rules, which the sign-off command leaves out for a block of over 10,000 cells, in the release run too, and the
-unit benches (``make unit``), which no file of this release touches.
+Not run: the kit's extra DRC rules and density rules, which the sign-off command leaves out for a
+block of over 10,000 cells, in the release run too, and the unit benches (``make unit``), which no
+file of this release touches.
 
 Run r13
 -------
