@@ -128,7 +128,9 @@ Open or not run, with the reason:
   it is not in this release.
 - The unit benches (`make unit`) do not run on the patched copy. The copy
   changes `apb_regs` and `ocmp`, which the full bench covers.
-
+- `make signoff` now builds and judges both releases, but no clean-checkout
+  run of the whole chain has been made yet: run r14 ran the ECO part on run
+  r13's clean build.
 - Two mutants over all modules and six in control logic survive; each is
   listed with its reason in `doc/verification.rst`. No port condition stalls
   the update lane, so its stall arms are not reached.
