@@ -162,3 +162,7 @@ Release run
 commit cceebd5, gave SIGNOFF PASS with 33 checks, the record 18 of 18
 (``runs/release_excerpt_code_ceiling.txt``). As in every release run of a design of this size,
 the kit's extra DRC rules were not run.
+
+``runs/units_code_ceiling.png`` is the ECO layout by unit (``scripts/unit_picture.py`` on its
+DEF). The new bridge registers count with ``u_apb_regs``, and the other new cells with the buffers
+and top level.
