@@ -45,9 +45,7 @@ CI_STEPS = "signoff run -j $(THREADS) signoff/ocmp.toml --only lock,design,bench
            "$(MAKE) equivalence" \
            "signoff run -j $(THREADS) signoff/ocmp.toml --early $(GLOBAL_DEF)" \
            "$(MAKE) check-floorplan FLOORPLAN_DEF=$(GLOBAL_DEF)" \
-           "$(MAKE) check-floorplan-cases" \
-           "$(MAKE) eco-ceiling" \
-           "signoff run -j $(THREADS) signoff/ocmp_code_ceiling.toml --only lock,design,bench,mutants,coverage"
+           "$(MAKE) check-floorplan-cases"
 ci: check-tools
 	@failed=0; passed=0; \
 	for step in $(CI_STEPS); do \
@@ -178,15 +176,6 @@ signoff: layout handoff $(BUILD)/synth/$(TOP).v check-feeds
 	status=0; \
 	signoff run -j $(THREADS) signoff/ocmp.toml $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) own-checks || status=1; \
-	$(MAKE) eco-ceiling-signoff || status=1; \
-	exit $$status
-
-# Release 1.1: the code ceiling ECO on that layout, its views, its sign-off and the project's checks.
-.PHONY: eco-ceiling-signoff
-eco-ceiling-signoff: eco-ceiling-synth eco-ceiling-handoff
-	status=0; \
-	signoff run -j $(THREADS) signoff/ocmp_code_ceiling.toml $(SIGNOFF_ARGS) || status=1; \
-	$(MAKE) eco-ceiling-checks || status=1; \
 	exit $$status
 
 # The power sources of the sign-off configuration must follow the outline.
@@ -360,79 +349,6 @@ lef_pins:
 	@$(call judge,$@,$(call need,$(HANDOFF)/ocmp.lef,$@) && \
 	  $(if $(LEF_PINS_CASE),sed -f $(LEF_PINS_CASE) $(HANDOFF)/ocmp.lef > $(CHECKS)/lef_pins$(CASE_TAG).lef &&) \
 	  python3 scripts/lef_pins.py $(LEF_PINS_REFERENCE) $(if $(LEF_PINS_CASE),$(CHECKS)/lef_pins$(CASE_TAG).lef,$(HANDOFF)/ocmp.lef))
-
-# CODE CEILING ECO
-# Release 1.1's change is a patch set in eco/code_ceiling, applied to a copy of the sources in the
-# build folder, so that the frozen sources still build release 1.0. The copy's synthesized netlist is
-# the change's reference.
-ECO_CEILING = $(BUILD)/eco/code_ceiling
-ECO_CEILING_PATCHES = $(sort $(wildcard eco/code_ceiling/*.patch))
-ECO_CEILING_RTL = $(addprefix $(ECO_CEILING)/,$(RTL_FILES))
-
-.PHONY: eco-ceiling eco-ceiling-synth
-eco-ceiling: $(ECO_CEILING)/design.json
-
-$(ECO_CEILING)/design.json: $(call hashed,$(ECO_CEILING_PATCHES) scripts/eco_copy.py design.json $(RTL_FILES) $(wildcard tb/*.sv))
-	python3 scripts/eco_copy.py $(ECO_CEILING) $(ECO_CEILING_PATCHES)
-
-eco-ceiling-synth: $(ECO_CEILING)/synth/$(TOP).v
-
-# The ECO stage on release 1.0's routed database: the patch is derived from the copy's netlist and
-# the routed one (scripts/eco_patch.py), then flow/eco_ceiling.tcl adds it, routes the touched nets,
-# repairs timing on the extracted wires and fills again.
-ECO_CEILING_LAYOUT = $(ECO_CEILING)/layout
-.PHONY: eco-ceiling-layout
-eco-ceiling-layout: $(ECO_CEILING_LAYOUT)/ocmp_final.gds
-
-# The project's checks run on the ECO layout as FINAL_DEF (eco-ceiling-checks), which then leaves
-# these rules out.
-ifneq ($(FINAL_DEF),$(ECO_CEILING_LAYOUT)/ocmp_final.def)
-$(ECO_CEILING_LAYOUT)/patch.txt: $(ECO_CEILING)/synth/$(TOP).v $(FINAL_NETLIST) $(call hashed,scripts/eco_patch.py)
-	mkdir -p $(@D)
-	python3 scripts/eco_patch.py $(ECO_CEILING)/synth/$(TOP).v $(FINAL_NETLIST) $@ $(SLOW_LIBS) > $(@D)/patch.log 2>&1 \
-	  || (tail -20 $(@D)/patch.log; false)
-	grep -v changed: $(@D)/patch.log
-
-$(ECO_CEILING_LAYOUT)/ocmp_final.def: $(ECO_CEILING_LAYOUT)/patch.txt $(FINAL_DEF) $(HANDOFF)/chains.txt $(LAYOUT_SETUP) \
-                                      $(TIMING_INPUTS) $(call hashed,flow/eco_ceiling.tcl scripts/handoff_spef.py)
-	$(call layout,flow/eco_ceiling.tcl,$(ECO_CEILING_LAYOUT)/eco.log,ECO_OUT=$(ECO_CEILING_LAYOUT) ECO_PATCH=$<)
-	grep '^ECO:' $(ECO_CEILING_LAYOUT)/eco.log
-
-$(ECO_CEILING_LAYOUT)/ocmp_final.v $(ECO_CEILING_LAYOUT)/handoff/chains.txt: $(ECO_CEILING_LAYOUT)/ocmp_final.def
-endif
-
-# The project's checks on the ECO layout, with the copy's bench and the ECO's sign-off parasitics
-# (signoff run signoff/ocmp_code_ceiling.toml first).
-ECO_CEILING_CHECKS = chain_balance utilization hold_buffers reset_x scan_shift bist_netlist clock_tree idle_power shift_ir \
-                     handoff_agreement lef_antenna lef_pins
-ECO_CEILING_CHECK_VARS = FINAL_DEF=$(ECO_CEILING_LAYOUT)/ocmp_final.def FINAL_NETLIST=$(ECO_CEILING_LAYOUT)/ocmp_final.v \
-  CHAINS=$(ECO_CEILING_LAYOUT)/handoff/chains.txt CHECKS=$(ECO_CEILING)/checks HANDOFF=$(ECO_CEILING_LAYOUT)/handoff \
-  HANDOFF_WORK=$(ECO_CEILING)/handoff_work \
-  SIGNOFF_OUT=build/signoff/ocmp_code_ceiling SIGNOFF_RUN="signoff run signoff/ocmp_code_ceiling.toml" \
-  BENCH_FILES="$$(python3 -c 'import json; print(" ".join(json.load(open("$(ECO_CEILING)/design.json"))["bench"]["files"]))')"
-.PHONY: eco-ceiling-checks
-eco-ceiling-checks:
-	$(MAKE) own-checks OWN_CHECKS="$(ECO_CEILING_CHECKS)" $(ECO_CEILING_CHECK_VARS)
-
-# Release 1.1's hand-off views, made by the same rules from the ECO layout, beside its chain
-# description. The ECO's layout files are taken as they stand.
-ECO_CEILING_HANDOFF = $(ECO_CEILING_LAYOUT)/handoff
-ECO_CEILING_VIEW_VARS = FINAL_DEF=$(ECO_CEILING_LAYOUT)/ocmp_final.def FINAL_GDS=$(ECO_CEILING_LAYOUT)/ocmp_final.gds \
-  HANDOFF=$(ECO_CEILING_HANDOFF) HANDOFF_WORK=$(ECO_CEILING)/handoff_work
-.PHONY: eco-ceiling-handoff
-eco-ceiling-handoff: $(ECO_CEILING_LAYOUT)/ocmp_final.gds
-	$(MAKE) -o $(ECO_CEILING_LAYOUT)/ocmp_final.def -o $(ECO_CEILING_LAYOUT)/ocmp_final.gds \
-	  -o $(ECO_CEILING_HANDOFF)/chains.txt handoff $(ECO_CEILING_VIEW_VARS)
-
-$(ECO_CEILING_LAYOUT)/ocmp_final.gds: $(ECO_CEILING_LAYOUT)/ocmp_final.def $(call hashed,flow/gds.py)
-	$(PYTHON_EXE) flow/gds.py $< $@ > $(ECO_CEILING_LAYOUT)/gds.log 2>&1 || (tail -20 $(ECO_CEILING_LAYOUT)/gds.log; false)
-	tail -2 $(ECO_CEILING_LAYOUT)/gds.log
-
-$(ECO_CEILING)/synth/$(TOP).v: $(ECO_CEILING)/design.json $(call hashed,$(FLOW_CONSTRAINTS) tools/synth.tcl)
-	mkdir -p $(@D)
-	$(call synthesize,$(@D),$(FLOW_SDC),$(ECO_CEILING_RTL))
-	tclsh scripts/unit_cells.tcl $@ > $(ECO_CEILING)/unit_cells.txt
-	tail -1 $(ECO_CEILING)/unit_cells.txt
 
 # WORST PATHS OF THE SIGNED-OFF LAYOUT
 # The ten worst setup paths at the slow corner and hold paths at the fast one over every mode, and

@@ -80,7 +80,7 @@
       "+test=ranges",
       "+test=sense",
       "+test=axi",
-      "+test=axi +seed=2",
+      "+test=ceiling",
       "+test=hazards",
       "+test=bist",
       "+test=reset_core",

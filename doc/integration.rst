@@ -374,17 +374,16 @@ Release 1.1 adds the code ceiling registers CODE_MAX_W, CODE_MAX_R, CODE_MAX_G
 and CODE_MAX_B at APB offsets 0x024 to 0x030 (bits 9:0, reset 1023, writable at
 any time). The code of each color leaves as the lower of the model's code and
 its ceiling, and a write takes effect at the next line. The register map and
-the line boundary are in release 1.1's "Interface of ocmp", which
-``make eco-ceiling`` writes into the patched copy from
-``eco/code_ceiling/interface.patch``. With every ceiling at 1023 the block
+the line boundary are in "Interface of ocmp" (``doc/interface.rst``), which
+now holds them in the mainline. With every ceiling at 1023 the block
 behaves exactly as release 1.0.
 
 The change is an ECO on release 1.0's routed layout, so the outline, the pins
 and their antenna areas, the supplies and the port budgets are those above:
-``make lef_pins`` finds all 657 pins of release 1.1's LEF as release 1.0 has
-them. ``make eco-ceiling-handoff`` writes release 1.1's views into
-``build/ocmp/eco/code_ceiling/layout/handoff/``, and the LEF and the Liberty
-abstracts are committed under ``views/code_ceiling/``. What differs for the
+``make lef_pins`` found all 657 pins of release 1.1's LEF as release 1.0 has
+them. At commit 62d3e46, ``make eco-ceiling-handoff`` writes release 1.1's
+views into ``build/ocmp/eco/code_ceiling/layout/handoff/``, and the LEF and
+the Liberty abstracts are committed there under ``views/code_ceiling/``. What differs for the
 chip:
 
 * The scan chains hold 81 more flops: 15 chains of 639 and one of 638, and
@@ -401,10 +400,11 @@ chip:
 Known limits
 ------------
 
-* The views under ``views/`` are those of run r11, and those under
-  ``views/code_ceiling/`` those of run r14's ECO layout. Sign-off holds each
-  set equal to the views that ``make handoff`` and ``make eco-ceiling-handoff``
-  rebuild from their layouts.
+* The views under ``views/`` are those of run r11 (release 1.0.1), and those
+  of run r14's ECO layout (release 1.1) are under ``views/code_ceiling/`` at
+  commit 62d3e46. Sign-off holds each set equal to the views that
+  ``make handoff`` and, at that commit, ``make eco-ceiling-handoff`` rebuild
+  from their layouts.
 * Some ``pix_data`` inputs carry up to 0.26 pF of wire inside the block, and 28
   inputs carry more than 0.05 pF (run r07). The chip's driver sees each as one
   lumped capacitance.

@@ -303,7 +303,7 @@ Release 1.1: the code ceiling ECO
 ---------------------------------
 
 Release 1.1 adds the code ceiling to run r11's routed layout as an ECO
-(``flow/eco_ceiling.tcl``, run r14), with the outline, the pins and every start
+(``flow/eco_ceiling.tcl`` at commit 62d3e46, run r14), with the outline, the pins and every start
 cell where they were. The new logic stands on two sides about 1,700 um apart:
 the bridge's 40 ceiling bits, their write decode and the read mux beside the
 bridge's response registers, and the 40 active ceilings, the line flag and the

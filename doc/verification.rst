@@ -95,6 +95,21 @@ newest that had taken its last sample. Within one line each color must match
 one version in all 480 columns, which checks that a color is wholly old or
 wholly new. The display must also come to show each batch's result.
 
+Code ceilings. The expected code of a color is min(code, ceiling), with the
+ceiling taken from CODE_MAX of that color. The checker pairs one ceiling with
+one version for each color of a line, so every word of the line must agree with
+a single pair. A line may show the ceiling that was in force 24 cycles before
+the previous code word left, a ceiling written since then, or one whose write
+is still in flight when the line's first word leaves. After an idle display of
+more than 64 cycles the 24 cycles are counted back from 64 cycles before that
+first word. A write that completes well inside a line therefore reaches only
+the next line, and every later line must show it. The bench takes every
+ceiling write as landed, even one that ends with ``apb_pslverr``, which it
+reports as an error, so a design without the registers also gives codes that
+fail. A core reset returns every ceiling to 1023. Lines are counted by the
+block's own columns, which agree with ``code_sof`` and ``code_eol`` in every
+run that changes a ceiling.
+
 DRAM. When a batch retires, its state, header and tiles in DRAM must equal the
 model's results, and at the end of a run the whole window must equal the
 initial image with the retired batches applied. The first sample of a batch
@@ -176,6 +191,17 @@ run             what it does and checks
                 set up in the first APB cycle after release takes five wait states,
                 CAPTURE_GROUP returns to 0, a March stopped by the TAP reset or by clearing START leaves DONE
                 clear, and the display restarts at line 0.
+``ceiling``     Code ceilings, in four parts that also run alone as ``ceiling_regs``, ``ceiling_values``,
+                ``ceiling_line`` and ``ceiling_resets``. Reset value 1023 of CODE_MAX_W, R, G and B, bits
+                31:10 read 0, a distinct value in each register, 0x034 unmapped, and writes accepted while
+                CTRL is not 0. Lines 0 to 2 with ceilings 400 for W (below most codes), an R code that
+                occurs, one above every G code of those lines and 0 for B, then 1023, 0, 512 and 1022
+                written between lines for lines 3 and 0. Writes of all four ceilings that complete between
+                columns 150 and 330 of a line, at 4K120 timing and with random gaps, must leave that line
+                at the old ceilings and give the next line the new ones. A write just after the last word
+                of a line must reach the line after next. ``apb_presetn`` and ``tap_trst_n`` leave the
+                ceilings as written and the codes limited, and after ``rst_n`` they read 1023 and no code
+                is lowered.
 ==============  =========================================================================================
 
 Design review coverage
@@ -227,6 +253,12 @@ Not covered
   That sign also relies on the prefetch taking the colors of a line in order,
   which is the block's own choice. A design that orders them otherwise fails
   the run with the message that the meeting was not set up.
+* The exact edge at which a ceiling write meets a line boundary. The bench
+  lets a line whose first word leaves within about 24 cycles of a write, or
+  while the write is in flight, show either ceiling, and holds only writes
+  well inside a line to the next line.
+* A line cut by a wrong ``pix_eol`` under a ceiling other than 1023. The runs
+  with flag faults keep every ceiling at 1023.
 * The update lane never stalls in any run, and every ``else if (advance)`` arm
   of ``upd_lane`` with ``advance`` low is unreached (coverage). We found no
   condition at the ports that stalls it with one lane. The lane stalls only
@@ -308,11 +340,15 @@ The run list for the sign-off configuration is:
 .. code-block:: json
 
    ["+test=workload", "+test=idle", "+test=regs", "+test=ranges", "+test=sense", "+test=axi",
-    "+test=axi +seed=2", "+test=hazards", "+test=bist", "+test=reset_core", "+test=reset_apb",
+    "+test=ceiling", "+test=hazards", "+test=bist", "+test=reset_core", "+test=reset_apb",
     "+test=reset_tap"]
 
-The second ``axi`` run repeats the first with other random latencies, ready
-patterns and pixel gaps.
+Sign-off takes twelve runs at most, so the ``ceiling`` run takes the place of
+the second ``axi`` run of release 1.0, which repeated the first with other
+random latencies, ready patterns and pixel gaps. That run,
+``+test=axi +seed=2``, stays beside the twelve as an ``[[extra_bench]]`` of
+``signoff/ocmp.toml``, which the sign-off command runs with the mutants and
+coverage (in CI on every landing) but not in its bench check or at a release.
 
 ``tb/ocmp_tb.f`` lists the bench files. A simulator takes the RTL files and
 the kit's SRAM models first, then this list, with ``ocmp_tb`` as the top and

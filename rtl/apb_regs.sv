@@ -24,6 +24,7 @@ module apb_regs (
   output logic [11:0] cfg_num_lines,
   output logic [9:0]  cfg_v1,
   output logic [9:0]  cfg_v2,
+  output logic [3:0][9:0] cfg_code_max,   // B, G, R, W
   input  logic        st_running,
   input  logic        st_batch_open,
   input  logic        st_retired,
@@ -43,11 +44,16 @@ module apb_regs (
   localparam logic [11:0] ADDR_NUM_LINES  = 12'h018;
   localparam logic [11:0] ADDR_SENSE_V    = 12'h01C;
   localparam logic [11:0] ADDR_RETIRED    = 12'h020;
+  localparam logic [11:0] ADDR_CODE_MAX_W = 12'h024;
+  localparam logic [11:0] ADDR_CODE_MAX_R = 12'h028;
+  localparam logic [11:0] ADDR_CODE_MAX_G = 12'h02C;
+  localparam logic [11:0] ADDR_CODE_MAX_B = 12'h030;
 
   localparam logic [31:0] ID_VALUE        = 32'h4F43_4D50;
   localparam logic [11:0] NUM_LINES_RESET = 12'd2160;
   localparam logic [9:0]  V1_RESET        = 10'd400;
   localparam logic [9:0]  V2_RESET        = 10'd700;
+  localparam logic [9:0]  CODE_MAX_RESET  = 10'd1023;
 
   // APB side
   logic        apb_up;
@@ -90,6 +96,7 @@ module apb_regs (
   logic [9:0]  sense_v2;
   logic [3:0]  error_flags;   // AXI, SENSE, EOL, SOF
   logic [15:0] retired;
+  logic [3:0][9:0] code_max;  // B, G, R, W
 
   // decode
   logic [31:0] read_data;
@@ -253,6 +260,22 @@ module apb_regs (
       ADDR_RETIRED: begin
         read_data[15:0] = retired;
       end
+      ADDR_CODE_MAX_W: begin
+        read_data[9:0] = code_max[0];
+        writable       = 1'b1;
+      end
+      ADDR_CODE_MAX_R: begin
+        read_data[9:0] = code_max[1];
+        writable       = 1'b1;
+      end
+      ADDR_CODE_MAX_G: begin
+        read_data[9:0] = code_max[2];
+        writable       = 1'b1;
+      end
+      ADDR_CODE_MAX_B: begin
+        read_data[9:0] = code_max[3];
+        writable       = 1'b1;
+      end
       default: begin
         mapped = 1'b0;
       end
@@ -284,6 +307,7 @@ module apb_regs (
       num_lines   <= NUM_LINES_RESET;
       sense_v1    <= V1_RESET;
       sense_v2    <= V2_RESET;
+      code_max    <= {4{CODE_MAX_RESET}};
     end
     else if (write) begin
       case (hold_addr)
@@ -303,6 +327,18 @@ module apb_regs (
         ADDR_SENSE_V: begin
           sense_v1 <= hold_wdata[9:0];
           sense_v2 <= hold_wdata[25:16];
+        end
+        ADDR_CODE_MAX_W: begin
+          code_max[0] <= hold_wdata[9:0];
+        end
+        ADDR_CODE_MAX_R: begin
+          code_max[1] <= hold_wdata[9:0];
+        end
+        ADDR_CODE_MAX_G: begin
+          code_max[2] <= hold_wdata[9:0];
+        end
+        ADDR_CODE_MAX_B: begin
+          code_max[3] <= hold_wdata[9:0];
         end
         default: begin
         end
@@ -333,5 +369,6 @@ module apb_regs (
   assign cfg_num_lines  = num_lines;
   assign cfg_v1         = sense_v1;
   assign cfg_v2         = sense_v2;
+  assign cfg_code_max   = code_max;
 
 endmodule

@@ -112,6 +112,7 @@ module ocmp
   logic [11:0] cfg_num_lines;
   logic [9:0]  cfg_v1;
   logic [9:0]  cfg_v2;
+  logic [3:0][9:0] cfg_code_max;
   logic        st_running;
   logic        st_batch_open;
   logic        st_retired;
@@ -164,6 +165,11 @@ module ocmp
   logic [3:0][9:0] lane_code;
   logic [3:0]      lane_sof;
   logic [3:0]      lane_eol;
+  logic [3:0][9:0] code_ceiling;   // ceilings of the line at the code register
+  logic [3:0][9:0] code_capped;
+  logic            in_line;
+  logic            in_line_next;
+  logic            line_stopped;
 
   // SLOT STATUS AND FILLS
   logic [3:0]        p_empty;
@@ -364,6 +370,7 @@ module ocmp
     .cfg_num_lines  (cfg_num_lines),
     .cfg_v1         (cfg_v1),
     .cfg_v2         (cfg_v2),
+    .cfg_code_max   (cfg_code_max),
     .st_running     (st_running),
     .st_batch_open  (st_batch_open),
     .st_retired     (st_retired),
@@ -480,6 +487,35 @@ module ocmp
     );
   end
 
+  // CODE CEILINGS
+  // The active ceilings load only between lines, so that a write never
+  // changes them inside a line. A line cut by a disable or a BIST drain has no
+  // eol, so it also ends once the port has closed and the lanes are empty.
+  // The flag and the ceilings are on the always-on clock to take a write made
+  // while the display is off. They may watch the lanes on the pixel clock
+  // because the pixel gate passes every edge at which lane_valid is high.
+  assign line_stopped = (drain || !cfg_enable) && pix_idle && !pix_ready;
+  assign in_line_next = lane_valid[0] ? !lane_eol[0] : in_line && !line_stopped;
+
+  always_ff @(posedge gclk_aon[0] or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      in_line      <= 1'b0;
+      code_ceiling <= {4{10'd1023}};
+    end
+    else begin
+      in_line <= in_line_next;
+      if (!in_line_next) begin
+        code_ceiling <= cfg_code_max;
+      end
+    end
+  end
+
+  always_comb begin
+    for (int c = 0; c < NUM_COLORS; c++) begin
+      code_capped[c] = (lane_code[c] < code_ceiling[c]) ? lane_code[c] : code_ceiling[c];
+    end
+  end
+
   // CODE REGISTER
   always_ff @(posedge gclk_pix[0] or negedge core_rst_n) begin
     if (!core_rst_n) begin
@@ -492,7 +528,7 @@ module ocmp
       code_valid <= lane_valid[0];
       code_sof   <= lane_sof[0];
       code_eol   <= lane_eol[0];
-      code_data  <= {lane_code[3], lane_code[2], lane_code[1], lane_code[0]};
+      code_data  <= {code_capped[3], code_capped[2], code_capped[1], code_capped[0]};
     end
   end
 

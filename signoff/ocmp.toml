@@ -131,3 +131,40 @@ reason = "the register bridge takes the address and data in the setup phase, whe
 what = "unread_input"
 names = ["axi_bid"]
 reason = "only one batch writes back at a time, and it retires when all of its write responses have arrived, whatever their ID"
+
+# SECOND AXI SEED
+# The bench holds twelve runs at most, and the code ceiling run took the place of the second axi
+# run (other random latencies, ready patterns and pixel gaps). That run stays here, beside the
+# twelve, so that CI's bench, mutants and coverage still run it.
+[[extra_bench]]
+top = "ocmp_tb"
+files = ["tb/apb_master.sv", "tb/axi_checker.sv", "tb/axi_dram.sv", "tb/tap_driver.sv", "tb/ocmp_tb.sv"]
+plusargs = ["+test=axi +seed=2"]
+
+# FAULTS IN THE CODE CEILING
+# Sign-off's draw of mutants held none in the code ceiling logic of release 1.1, so these are
+# planted in it and each must fail the bench.
+[[fault]]
+name = "ceilings_loaded_inside_a_line"
+build = "sed -i -f tests/cases/ceiling_fault_loaded_inside_a_line.sed rtl/ocmp.sv"
+fails = "bench"
+
+[[fault]]
+name = "eol_ends_no_line"
+build = "sed -i -f tests/cases/ceiling_fault_eol_ends_no_line.sed rtl/ocmp.sv"
+fails = "bench"
+
+[[fault]]
+name = "ceiling_bit_0_lost"
+build = "sed -i -f tests/cases/ceiling_fault_ceiling_bit_0.sed rtl/ocmp.sv"
+fails = "bench"
+
+[[fault]]
+name = "ceilings_reset_to_1022"
+build = "sed -i -f tests/cases/ceiling_fault_reset_value.sed rtl/apb_regs.sv"
+fails = "bench"
+
+[[fault]]
+name = "code_max_w_writes_b"
+build = "sed -i -f tests/cases/ceiling_fault_w_writes_b.sed rtl/apb_regs.sv"
+fails = "bench"

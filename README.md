@@ -8,6 +8,12 @@ samples by recursive least squares. Parameters live in DRAM as tiles and are
 staged in twelve 256x64 SRAMs. The block is built in IHP SG13G2 for 137.5 MHz
 at the slow corner (1.08 V, 125 C).
 
+**Mainline: release 1.2 in progress.** The code ceiling of release 1.1 is now
+part of the RTL, the interface and the testbench, and the block is to be laid
+out anew as release 1.2 (`doc/plan.rst`). Until release 1.2 is declared,
+`make signoff` on the mainline builds and judges that work, which is not
+signed off; releases 1.0.1 and 1.1 are built from their own commits (below).
+
 **Release 1.1.** Release 1.1 adds a per-color code ceiling (CODE_MAX_W, R, G
 and B), made as an ECO on release 1.0's routed layout: no start cell moves, 800
 cells are added and 1,346 nets are routed again. Run r14 built it with `make
@@ -16,12 +22,12 @@ eco-ceiling-signoff` on run r13's build (commit 05f7aaf), and its sign-off run
 and configuration) gave SIGNOFF PASS with 32 checks
 (`runs/r14_code_ceiling_eco.rst`). Every own check passes on the ECO layout but
 utilization, which is 53.74% against 53.0% +/- 0.5%, because the ECO's cells go
-onto the frozen outline that release 1.0 filled to 53.45%. That miss stands in
+onto the frozen outline that release 1.0 filled to 53.45%. That miss stood in
 `signoff/pending`, so release 1.1 is not signed off on it. The release run
 `signoff run signoff/ocmp_code_ceiling.toml --release` on the same build, with
 the record of commit cceebd5, gave SIGNOFF PASS with 33 checks, the record 18
 of 18 (`runs/release_excerpt_code_ceiling.txt`). Release 1.1 is that layout
-with the views under `views/code_ceiling`.
+with the views under `views/code_ceiling` of commit 62d3e46.
 
 **Release 1.0.1.** Release 1.0.1 keeps release 1.0's layout and corrects the
 exceptions, views and records around it. Run r12, `make signoff
@@ -159,44 +165,46 @@ lays the block out anew (`doc/plan.rst`):
 - Synthesis and the layout flow do not read the test-mode root gate
   constraints, so the layout's repair never saw the capture and shift paths.
 
-## Release 1.1: per-color code ceiling
+## Releases and where they are built
 
-Release 1.1 adds four APB registers, CODE_MAX_W, R, G and B, that cap each
-subpixel's code at its color's ceiling from the next line boundary on. It is
-made as an ECO on release 1.0's routed database, so the frozen sources stay as
-they are and `make layout` still builds release 1.0. The RTL, interface and
-testbench changes are patches in `eco/code_ceiling`, which `make eco-ceiling`
-applies to a copy in the build folder. The copy's synthesized netlist is the
-change's reference (`make eco-ceiling-synth`: 60,786 cells, 81 new registers).
+| release | commit | build | sign-off |
+|---|---|---|---|
+| 1.0.1 | d46e8e8 (run r13) | `make layout`, `make handoff` | `signoff run signoff/ocmp.toml`, `make own-checks` |
+| 1.1 | 62d3e46 | `make layout`, then `make eco-ceiling-layout`, `make eco-ceiling-handoff` | `signoff run signoff/ocmp_code_ceiling.toml`, `make eco-ceiling-checks` |
 
-`scripts/eco_patch.py` derives the patch from that netlist and the routed one
-by functional signatures: 81 new registers, 437 gates and 51 registers whose
-input is rewired. `flow/eco_ceiling.tcl` adds it to the routed database
-without moving a start cell, gives every new register a scan group and a place
-in one of its chains, clocks it from its group's copy of the always-on root
-gate, routes the touched nets, repairs timing on the extracted wires and fills
-again. `signoff/ocmp_code_ceiling.toml` signs it off with the same limits, a
-`[frozen]` table whose start is release 1.0's routed DEF, and goals on the
-cells added, cells moved and nets routed again.
+At each commit `make signoff` builds and judges its release from a clean
+checkout; at 62d3e46 it builds release 1.0.1 and then release 1.1 on it. Release
+1.1's change was a set of patches (`eco/code_ceiling` at 62d3e46) applied to a
+copy of the sources in the build folder, whose synthesized netlist was the
+reference of the ECO stage (`scripts/eco_patch.py` and `flow/eco_ceiling.tcl`
+at that commit). The mainline has taken those patches, so the ECO's folder,
+scripts and configuration, and release 1.1's committed views, are left at that
+commit.
 
-| release | build | sign-off |
-|---|---|---|
-| 1.0.1 | `make layout`, `make handoff` | `signoff run signoff/ocmp.toml`, `make own-checks` |
-| 1.1 | then `make eco-ceiling-layout`, `make eco-ceiling-handoff` | `signoff run signoff/ocmp_code_ceiling.toml`, `make eco-ceiling-checks` |
+The sign-off runs of those commits judge the testbench of their time. The
+lock check compares a checkout with today's locked testbench, which is release
+1.1's (the ceiling cases in `tb/ocmp_tb.sv`); at d46e8e8 and at 62d3e46,
+`tb/ocmp_tb.sv` is release 1.0's bench, so a sign-off run there now fails the
+lock item on that file, and release 1.1's bench at 62d3e46 is the one that
+`make eco-ceiling` patches into its copy.
 
-`make signoff` builds and judges both. CI runs the copy's testbench, mutants
-and coverage. The copy's bench replaces the second `axi` run with the `ceiling`
-run, because sign-off takes twelve runs at most. Sign-off's draw of mutants
-holds none in the new logic, so five faults planted in it are `[[fault]]`
-entries, and each fails the bench.
+Sign-off's bench holds twelve runs at most. The `ceiling` run took the place of
+the second `axi` run (`+test=axi +seed=2`), which stays as an `[[extra_bench]]`
+of `signoff/ocmp.toml`: the sign-off command runs it with the mutants and the
+coverage, in CI on every landing. Sign-off's draw of mutants held none in the
+ceiling logic, so five faults planted in it (`tests/cases/ceiling_fault_*.sed`)
+are `[[fault]]` entries, and each must fail the bench.
 
 ## RTL freeze
 
 The RTL was frozen at commit 7ebf12f. Each change since then answers a report
 or a failing check: the gate enables masked by `test_mode` (own scan flush,
 DR-6), the decoded SRAM selects (setup into the SRAM pins, r07), the packed
-update-lane side stages (the RTL check's pairing, r07 and r08) and the loop
-that reads `busy` (a read past the end of a one-lane array).
+update-lane side stages (the RTL check's pairing, r07 and r08), the loop
+that reads `busy` (a read past the end of a one-lane array), and the code
+ceiling registers CODE_MAX_W, R, G and B with the limit of each code (release
+1.1's function, signed off as an ECO in run r14, taken into the mainline for
+release 1.2).
 
 ## Building and testing
 
@@ -209,10 +217,9 @@ testbench with its mutants and coverage (`signoff run signoff/ocmp.toml
 --only lock,design,bench,mutants,coverage`), the
 layout flow through global placement with its constraint and supply checks,
 the equivalence check of that netlist against the RTL, the early sign-off on
-the placed DEF, the floorplan and scan check with its negative case, and the
-testbench, mutants and coverage of release 1.1's patched copy
-(`signoff/ocmp_code_ceiling.toml`). A clean-clone run of commit c01bc1b took
-40 minutes (2,418 s) with an empty HOME.
+the placed DEF, and the floorplan and scan check with its negative case. A
+clean-clone run of commit c01bc1b, which also ran release 1.1's patched copy,
+took 40 minutes (2,418 s) with an empty HOME.
 
 Other targets:
 
@@ -223,17 +230,12 @@ Other targets:
 | `make place` | floorplan, scan swap, grid and placement |
 | `make layout` | scan chains and the scan enable tree, clock tree, routing, the ECO stage, fill, GDS |
 | `make handoff` | the integrator's views (`doc/integration.rst`) |
-| `make signoff` | everything from a clean checkout to GDS and the views, the sign-off command and the project's own checks, for release 1.0.1 and then release 1.1; `SIGNOFF_ARGS=--record` or `--release` passes on |
+| `make signoff` | everything from a clean checkout to GDS and the views, the sign-off command and the project's own checks; `SIGNOFF_ARGS=--record` or `--release` passes on |
 | `make own-checks` | the project's own checks on the layout as it stands, after a sign-off run of it |
 | `make check-own-cases` | each own check on its bad inputs in `tests/cases` |
 | `make model` | the Murphi models of the slot and batch protocol (needs the apt package rumur) |
 | `make unit-picture` | the layout picture by unit |
 | `make worst-paths` | the ten worst setup and hold paths of the last sign-off run |
-| `make eco-ceiling`, `make eco-ceiling-synth` | release 1.1's patched copy of the sources, and its synthesis |
-| `make eco-ceiling-layout` | the code ceiling ECO on the routed layout, and its GDS |
-| `make eco-ceiling-handoff` | release 1.1's views, beside the ECO layout |
-| `make eco-ceiling-checks` | the project's own checks on the ECO layout, after its sign-off run |
-| `make eco-ceiling-signoff` | all of release 1.1 after release 1.0's layout: the ECO, its views, its sign-off and its own checks |
 | `make lef_pins` | the hand-off LEF's pins against release 1.0's committed LEF (an own check) |
 | `make lef_antenna` | the hand-off LEF's antenna areas against the final netlist (an own check) |
 
@@ -258,5 +260,3 @@ route, simulation and the equivalence check run on the team's own tools, which
 | `doc/integration.rst` | notes for the chip integrator |
 | `runs/` | the run table, a record of each run that decided something, and `signoff.csv` |
 | `views/` | the committed hand-off LEF and Liberty abstracts of release 1.0.1 (run r11's layout) |
-| `views/code_ceiling/` | those of release 1.1 (run r14's ECO layout) |
-| `eco/code_ceiling/` | release 1.1's RTL, interface and testbench patches, and the faults planted in the new logic |
