@@ -17,6 +17,10 @@ module ctl_tb;
   localparam logic [11:0] ADDR_NUM_LINES  = 12'h018;
   localparam logic [11:0] ADDR_SENSE_V    = 12'h01C;
   localparam logic [11:0] ADDR_RETIRED    = 12'h020;
+  localparam logic [11:0] ADDR_CODE_MAX_W = 12'h024;
+  localparam logic [11:0] ADDR_CODE_MAX_R = 12'h028;
+  localparam logic [11:0] ADDR_CODE_MAX_G = 12'h02C;
+  localparam logic [11:0] ADDR_CODE_MAX_B = 12'h030;
 
   localparam logic [31:0] ID_VALUE  = 32'h4F43_4D50;
   localparam logic [31:0] IDCODE    = 32'h1000_C0D3;
@@ -83,6 +87,7 @@ module ctl_tb;
   logic [11:0] cfg_num_lines;
   logic [9:0]  cfg_v1;
   logic [9:0]  cfg_v2;
+  logic [3:0][9:0] cfg_code_max;
 
   clk_rst u_clk_rst (
     .clk           (clk),
@@ -129,6 +134,7 @@ module ctl_tb;
     .cfg_num_lines  (cfg_num_lines),
     .cfg_v1         (cfg_v1),
     .cfg_v2         (cfg_v2),
+    .cfg_code_max   (cfg_code_max),
     .st_running     (st_running),
     .st_batch_open  (st_batch_open),
     .st_retired     (st_retired),
@@ -456,7 +462,8 @@ module ctl_tb;
 
     check(!$isunknown({gclk_aon, gclk_pix, gclk_upd, gclk_mem, gclk_bist, apb_clk}), "gated clocks known after reset");
     check(!$isunknown({prdata, pready, pslverr}), "APB outputs known after reset");
-    check(!$isunknown({cfg_enable, cfg_update, cfg_tile_base, cfg_state_base, cfg_num_lines, cfg_v1, cfg_v2}),
+    check(!$isunknown({cfg_enable, cfg_update, cfg_tile_base, cfg_state_base, cfg_num_lines, cfg_v1, cfg_v2,
+                       cfg_code_max}),
           "configuration known after reset");
     check(!$isunknown({tdo, bist_start, capture_group}), "TAP outputs known after reset");
   endtask
@@ -516,13 +523,18 @@ module ctl_tb;
     apb_read(ADDR_NUM_LINES, 32'd2160, 1'b0, "NUM_LINES reset");
     apb_read(ADDR_SENSE_V, {6'd0, 10'd700, 6'd0, 10'd400}, 1'b0, "SENSE_V reset");
     apb_read(ADDR_RETIRED, 32'd0, 1'b0, "RETIRED reset");
+    apb_read(ADDR_CODE_MAX_W, 32'd1023, 1'b0, "CODE_MAX_W reset");
+    apb_read(ADDR_CODE_MAX_R, 32'd1023, 1'b0, "CODE_MAX_R reset");
+    apb_read(ADDR_CODE_MAX_G, 32'd1023, 1'b0, "CODE_MAX_G reset");
+    apb_read(ADDR_CODE_MAX_B, 32'd1023, 1'b0, "CODE_MAX_B reset");
+    check(cfg_code_max === {4{10'd1023}}, "cfg_code_max reset");
     check_value(32'(cfg_num_lines), 32'd2160, "cfg_num_lines reset");
     check_value(32'(cfg_v1), 32'd400, "cfg_v1 reset");
     check_value(32'(cfg_v2), 32'd700, "cfg_v2 reset");
     check(cfg_enable === 1'b0 && cfg_update === 1'b0, "cfg_enable and cfg_update reset");
 
     // unmapped and unaligned addresses
-    apb_read(12'h024, 32'd0, 1'b1, "unmapped 0x024 read");
+    apb_read(12'h034, 32'd0, 1'b1, "unmapped 0x034 read");
     apb_read(12'hFFC, 32'd0, 1'b1, "unmapped 0xFFC read");
     apb_read(12'h006, 32'd0, 1'b1, "unaligned 0x006 read");
     apb_write(12'h040, 32'hFFFF_FFFF, 1'b1, "unmapped 0x040 write");
@@ -539,6 +551,19 @@ module ctl_tb;
     apb_write(ADDR_CTRL, 32'hFFFF_FFFF, 1'b0, "CTRL all ones");
     apb_read(ADDR_CTRL, 32'h0000_0003, 1'b0, "CTRL fields");
     apb_write(ADDR_CTRL, 32'd0, 1'b0, "CTRL clear");
+    apb_write(ADDR_CODE_MAX_W, 32'hFFFF_FFFF, 1'b0, "CODE_MAX_W all ones");
+    apb_read(ADDR_CODE_MAX_W, 32'h0000_03FF, 1'b0, "CODE_MAX_W field");
+
+    // each ceiling lands in its own register and output
+    apb_write(ADDR_CODE_MAX_W, 32'd101, 1'b0, "CODE_MAX_W");
+    apb_write(ADDR_CODE_MAX_R, 32'd202, 1'b0, "CODE_MAX_R");
+    apb_write(ADDR_CODE_MAX_G, 32'd303, 1'b0, "CODE_MAX_G");
+    apb_write(ADDR_CODE_MAX_B, 32'd404, 1'b0, "CODE_MAX_B");
+    apb_read(ADDR_CODE_MAX_W, 32'd101, 1'b0, "CODE_MAX_W value");
+    apb_read(ADDR_CODE_MAX_R, 32'd202, 1'b0, "CODE_MAX_R value");
+    apb_read(ADDR_CODE_MAX_G, 32'd303, 1'b0, "CODE_MAX_G value");
+    apb_read(ADDR_CODE_MAX_B, 32'd404, 1'b0, "CODE_MAX_B value");
+    check(cfg_code_max === {10'd404, 10'd303, 10'd202, 10'd101}, "cfg_code_max by color");
 
     apb_write(ADDR_TILE_BASE, 32'h8123_4567, 1'b0, "TILE_BASE");
     apb_write(ADDR_STATE_BASE, 32'h9ABC_DEF0, 1'b0, "STATE_BASE");
@@ -566,6 +591,8 @@ module ctl_tb;
     check(cfg_enable === 1'b0 && cfg_update === 1'b1, "cfg_update set");
     apb_write(ADDR_NUM_LINES, 32'd100, 1'b1, "NUM_LINES locked");
     apb_write(ADDR_SENSE_V, 32'd0, 1'b1, "SENSE_V locked");
+    apb_write(ADDR_CODE_MAX_G, 32'd777, 1'b0, "CODE_MAX_G writable while CTRL is set");
+    apb_read(ADDR_CODE_MAX_G, 32'd777, 1'b0, "CODE_MAX_G written while CTRL is set");
     apb_read(ADDR_TILE_BASE, 32'h8123_4000, 1'b0, "TILE_BASE unchanged while locked");
     apb_read(ADDR_STATE_BASE, 32'h9ABC_D800, 1'b0, "STATE_BASE unchanged while locked");
     apb_read(ADDR_NUM_LINES, 32'd1080, 1'b0, "NUM_LINES unchanged while locked");
@@ -652,6 +679,7 @@ module ctl_tb;
     #200;
     check(cfg_enable === 1'b0 && cfg_update === 1'b0, "core reset clears CTRL");
     check_value(cfg_tile_base, 32'd0, "core reset clears TILE_BASE");
+    check(cfg_code_max === {4{10'd1023}}, "core reset returns every ceiling to 1023");
 
     // a short core reset after the write has been handed over: never done
     // afterwards, whichever way the request toggle went
