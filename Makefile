@@ -341,9 +341,10 @@ lef_antenna:
 	    $(FINAL_NETLIST) $(CELL_VIEWS))
 
 # PINS OF THE HAND-OFF LEF
-# Every pin of the hand-off LEF as release 1.0's committed LEF has it, antenna areas included: an ECO
-# must leave the block's edge as the chip has it. A bad case is a sed script that edits the LEF.
-LEF_PINS_REFERENCE = views/ocmp.lef
+# Every pin of the hand-off LEF on the edge, layer and place in order that release 1.1's LEF gives
+# it, so that the chip's pin map holds while the outline follows the cells. A bad case is a sed
+# script that edits the LEF.
+LEF_PINS_REFERENCE = views/release_1_1/ocmp.lef
 .PHONY: lef_pins
 lef_pins:
 	@$(call judge,$@,$(call need,$(HANDOFF)/ocmp.lef,$@) && \

@@ -236,7 +236,7 @@ Other targets:
 | `make model` | the Murphi models of the slot and batch protocol (needs the apt package rumur) |
 | `make unit-picture` | the layout picture by unit |
 | `make worst-paths` | the ten worst setup and hold paths of the last sign-off run |
-| `make lef_pins` | the hand-off LEF's pins against release 1.0's committed LEF (an own check) |
+| `make lef_pins` | the hand-off LEF's pins against release 1.1's LEF (`views/release_1_1`): edge, layer, shape and order (an own check) |
 | `make lef_antenna` | the hand-off LEF's antenna areas against the final netlist (an own check) |
 
 The project needs the IHP SG13G2 kit under `$PDK_ROOT`, OpenROAD, Yosys,
@@ -260,3 +260,4 @@ route, simulation and the equivalence check run on the team's own tools, which
 | `doc/integration.rst` | notes for the chip integrator |
 | `runs/` | the run table, a record of each run that decided something, and `signoff.csv` |
 | `views/` | the committed hand-off LEF and Liberty abstracts of release 1.0.1 (run r11's layout) |
+| `views/release_1_1/` | release 1.1's LEF (run r14's ECO layout, from commit 62d3e46), the reference of the pin map for `make lef_pins` |
