@@ -4,13 +4,14 @@ source scripts/extract.tcl
 set mode $::env(MODE)
 set corner_name [lindex [split $corner _] 0]
 
-# The specification's limits, insertion delay at the slow corner and register skew at both. A
+# Release 1.2 keeps margin for later ECOs inside the specification's limits (insertion delay 3.0 ns
+# at the slow corner, register skew 0.6 ns at both): 2.7 ns and 0.40 ns at the slow corner. A
 # latency runs from the clock's port to a register's clock pin, less the time of the clock edge,
 # and is taken midway between the early and late arrival, so that the constraints' 5% derates,
 # which model variation between paths, do not widen the tree itself. Each mode and corner runs in a
 # session of its own, because the port budgets of two modes cannot stand in one session.
-set insertion_limit [expr {$corner_name eq "slow" ? 3.0 : ""}]
-set skew_limit 0.6
+set insertion_limit [expr {$corner_name eq "slow" ? 2.7 : ""}]
+set skew_limit [expr {$corner_name eq "slow" ? 0.40 : 0.6}]
 
 # A bad input of the check's own tests can change the layout here.
 if {[info exists ::env(CASE_TCL)] && $::env(CASE_TCL) ne ""} { source $::env(CASE_TCL) }
@@ -78,7 +79,7 @@ foreach tree [lsort [array names by_tree]] {
   if {$insertion_limit ne "" && $latest > $insertion_limit} {
     lappend faults [format "%s %s %s insertion delay %.3f ns over %.1f ns" $mode $corner_name $tree $latest $insertion_limit]
   }
-  if {$skew > $skew_limit} { lappend faults [format "%s %s %s register skew %.3f ns over %.1f ns" $mode $corner_name $tree $skew $skew_limit] }
+  if {$skew > $skew_limit} { lappend faults [format "%s %s %s register skew %.3f ns over %.2f ns" $mode $corner_name $tree $skew $skew_limit] }
 }
 if {$unclocked} { puts "$mode $corner_name: $unclocked registers see no clock in this mode" }
 if {![info exists by_tree(clk)]} { lappend faults "no register sees clk in $mode" }

@@ -168,3 +168,31 @@ fails = "bench"
 name = "code_max_w_writes_b"
 build = "sed -i -f tests/cases/ceiling_fault_w_writes_b.sed rtl/apb_regs.sv"
 fails = "bench"
+
+# RELEASE 1.2 TARGETS
+# Power and standard-cell area 5% below release 1.1's (run r14: 91.31 mW and 1,288,420 um2), and
+# slack kept inside the specification's limits for later ECOs: 2% of the period in setup at the slow
+# corner, and 0.05 ns of hold everywhere.
+[[goal]]
+figure = "power_mw"
+max = 86.7
+
+[[goal]]
+figure = "cell_area_um2"
+max = 1224000
+
+[[goal]]
+figure = "setup_slack_func_slow_1p08V_125C_ns"
+min = 0.15
+
+[[goal]]
+figure = "setup_slack_mbist_slow_1p08V_125C_ns"
+min = 0.15
+
+[[goal]]
+figure = "setup_slack_capture_slow_1p08V_125C_ns"
+min = 0.15
+
+[[goal]]
+figure = "hold_slack_ns"
+min = 0.05
