@@ -535,6 +535,36 @@ shift_ir: $(LIBERTY_CELLS)
 	  LIMIT_PCT=$(SHIFT_IR_LIMIT_PCT) CASE_TCL=$(IR_CASE) \
 	  $(call ir_map,$@,shift,shift,scan_shift_tb/dut,$(SHIFT_ACTIVITY),$(if $(CASE_TAG),$(CHECKS)/ir_shift$(CASE_TAG),$(HANDOFF)/ir_shift)))
 
+# POWER, AREA AND CONGESTION BY CLASS
+# Reports, not checks: the cells of the final layout by class and unit, the sustained run's power by
+# class at the typical corner on the parasitics of the last sign-off run, and a map of the global
+# route's overflow. Like the checks, they read what is there and rebuild nothing.
+CLASS_REPORTS = $(BUILD)/reports/classes
+CONGESTION_REPORT ?= $(REPORTS)/5_1_global_route/congestion.rpt
+CLASS_THREADS = 1
+OPENROAD_REPORT = THREADS=$(CLASS_THREADS) openroad -exit -no_init -threads $(CLASS_THREADS)
+
+.PHONY: area-by-class power-by-class congestion-picture
+area-by-class:
+	@$(call need,$(FINAL_DEF),$@)
+	mkdir -p $(CLASS_REPORTS)
+	LAYOUT_DEF=$(FINAL_DEF) $(OPENROAD_REPORT) scripts/area_by_class.tcl > $(CLASS_REPORTS)/area.log 2>&1 \
+	  || { tail -3 $(CLASS_REPORTS)/area.log; false; }
+	sed -n '/^standard cells of/,$$p' $(CLASS_REPORTS)/area.log
+
+power-by-class:
+	@$(call signoff_parasitics,$@,$(TYPICAL_CORNER)) && $(call need,$(LOAD_ACTIVITY),$@)
+	mkdir -p $(CLASS_REPORTS)
+	CORNER=$(TYPICAL_CORNER) SPEF=$(call corner_spef,$(TYPICAL_CORNER)) LAYOUT_DEF=$(FINAL_DEF) ACTIVITY=$(LOAD_ACTIVITY) \
+	  INSTANCE_POWER=$(CLASS_REPORTS)/instance_power.tsv $(OPENROAD_REPORT) scripts/power_by_class.tcl \
+	  > $(CLASS_REPORTS)/power.log 2>&1 || { tail -3 $(CLASS_REPORTS)/power.log; false; }
+	sed -n '/^power of/,$$p' $(CLASS_REPORTS)/power.log
+
+congestion-picture:
+	@$(call need,$(CONGESTION_REPORT),$@) && $(call need,$(FINAL_DEF),$@)
+	mkdir -p $(CLASS_REPORTS)
+	$(PYTHON_EXE) scripts/congestion_picture.py $(CONGESTION_REPORT) $(FINAL_DEF) $(CLASS_REPORTS)/congestion.png $(CELL_VIEWS)
+
 # BAD INPUTS
 # Each file in tests/cases whose name starts with a check's name is a bad input of that check, which
 # must fail with the text in the .expect file beside it. The variable below names what it replaces.

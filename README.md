@@ -236,6 +236,9 @@ Other targets:
 | `make model` | the Murphi models of the slot and batch protocol (needs the apt package rumur) |
 | `make unit-picture` | the layout picture by unit |
 | `make worst-paths` | the ten worst setup and hold paths of the last sign-off run |
+| `make area-by-class` | the final layout's cell area by class and unit (`runs/r15_baseline_release_1_1.rst`) |
+| `make power-by-class` | the sustained run's power by class at the typical corner, and the enable registers' share, after a sign-off run of the layout |
+| `make congestion-picture` | a map of the global route's overflow from the router's congestion report |
 | `make lef_pins` | the hand-off LEF's pins against release 1.1's LEF (`views/release_1_1`): edge, layer, shape and order (an own check) |
 | `make lef_antenna` | the hand-off LEF's antenna areas against the final netlist (an own check) |
 
