@@ -42,3 +42,4 @@ r11,sign-off (whole run),0.208,0.208,3.405,4.512,0.000,0.105,,0,1275663,53.45,r1
 r12,sign-off (whole run from a clean checkout of r11's layout),0.208,0.208,0.208,1.698,0.000,0.105,,0,1275663,53.45,r12_release_1_0_1.rst
 r13,sign-off (whole run from a clean checkout of commit d46e8e8; r11's layout),0.208,0.208,0.208,1.698,0.000,0.105,,0,1275663,53.45,r12_release_1_0_1.rst
 r14,ECO sign-off (code ceiling on r11's layout; whole run),0.140,0.208,0.140,1.700,0.000,0.048,,0,1288420,53.74,r14_code_ceiling_eco.rst
+r15,baseline by class of release 1.1 (run r14 layout; no new layout),,,,,,,3102,,1288420,53.74,r15_baseline_release_1_1.rst
