@@ -378,8 +378,8 @@ worst-paths:
 # that they can run beside the flow. Parasitics come from the last sign-off run, which must be of
 # the same layout. What the checks derive (simulator builds, activity) is made again when it is
 # older than its inputs.
-OWN_CHECKS = chain_balance utilization hold_buffers reset_x scan_shift bist_netlist clock_tree idle_power shift_ir \
-             handoff_agreement lef_antenna lef_pins
+OWN_CHECKS = chain_balance utilization hold_buffers reset_x scan_shift bist_netlist clock_tree clock_nets idle_power \
+             shift_ir handoff_agreement lef_antenna lef_pins
 CHECKS = $(BUILD)/checks
 CHAINS = $(HANDOFF)/chains.txt
 CHECK_THREADS = 4
@@ -477,6 +477,13 @@ clock_tree:
 	        $(OPENROAD_CHECK) scripts/clock_tree.tcl || status=1; \
 	    done; \
 	  done; exit $$status)
+
+# CLOCK NETS
+# No delay cell on a net of a clock tree, and no leaf whose driver and sinks stand on both sides of
+# a macro, in the final layout.
+clock_nets:
+	@$(call judge,$@,$(call need,$(FINAL_DEF),$@) && \
+	  LAYOUT_DEF=$(FINAL_DEF) CASE_TCL=$(CLOCK_NETS_CASE) $(OPENROAD_CHECK) scripts/clock_nets.tcl)
 
 # ACTIVITY AND POWER
 # The idle window is the 2,000 cycles from 200 quiet cycles after the idle run's prefetch, taken
@@ -576,6 +583,7 @@ CASE_scan_shift = CHAINS
 CASE_reset_x = RESET_X_CASE
 CASE_bist_netlist = BIST_CASE
 CASE_clock_tree = CLOCK_TREE_CASE
+CASE_clock_nets = CLOCK_NETS_CASE
 CASE_idle_power = IDLE_CASE
 CASE_shift_ir = IR_CASE
 CASE_handoff_agreement = AGREEMENT_CASE

@@ -47,6 +47,19 @@ foreach macro [sram_instances] {
   puts $channel $line
 }
 
+# HOLD AT THE SRAM INPUTS
+# The lead is there for the macros' hold, so the worst hold path into a macro input is given for
+# every scene.
+puts $channel "\nWorst hold slack at the SRAM inputs"
+set sram_inputs [get_pins -of_objects [get_cells -hierarchical -filter "ref_name == $sram_master"] -filter "direction == input"]
+foreach mode $timing_modes {
+  foreach corner {slow fast} {
+    foreach path [find_timing_paths -path_delay min -scene ${mode}_$corner -to $sram_inputs -group_path_count 1] {
+      puts $channel [format "%-14s %7.3f ns at %s" ${mode}_$corner [get_property $path slack] [get_full_name [get_property $path endpoint]]]
+    }
+  }
+}
+
 # GATING CHECKS
 puts $channel "\nRoot gates: worst gating setup and hold slack at GATE and SCE over every scene"
 foreach inst [$block getInsts] {

@@ -46,49 +46,37 @@ detailed_placement
 foreach inst $cluster { $inst setPlacementStatus FIRM }
 
 # SRAM CLOCK PINS
-# The macros' clock pins leave the tree while it is built, and are tapped from it afterwards
-# ahead of the registers (below).
+# The macros' clock pins leave the tree while it is built, and are tapped from their gate's output
+# afterwards (below).
 set sram_clock_pins {}
 foreach macro [sram_instances] {
   foreach pin {A_CLK A_BIST_CLK} {
     set iterm [$macro findITerm $pin]
-    lappend sram_clock_pins [list $macro $pin [[$iterm getNet] getName]]
+    lappend sram_clock_pins [list $iterm [$iterm getNet]]
     $iterm disconnect
   }
 }
 
 # TREE
-# Fanout 8 at every level, the kit's limit, with skew bounded so that the builder does not spend
-# it on timing.
-clock_tree_synthesis {*}$::env(CTS_ARGS)
+# Leaves span less than a macro is high, so that none takes sinks on both sides of a macro. The
+# builder balances the branches behind every clock gate, the root gates and any others alike.
+clock_tree_synthesis {*}$::env(CTS_ARGS) -buf_list $clock_buffers -sink_clustering_max_diameter $clock_leaf_span
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
+set ::clock_tree_built 1
 report_clock_skew > $build/reports/4_1_cts/skew_before_sram.txt
 
-# SRAM CLOCK OFFSET
+# SRAM CLOCK LEAD
 # The kit's hold tables (scripts/sram_hold.py) ask 0.75 to 1.0 ns of hold on the macros' data and
 # address pins at the slow corner and 0.25 to 0.35 ns at the fast one, against a register's clock to
-# Q of about 0.3 and 0.13 ns. The macros are therefore clocked about 0.8 ns ahead of the registers
-# at the slow corner, which the tree scales to less than half at the fast corner.
+# Q of about 0.3 and 0.13 ns. The macros are therefore clocked 0.6 to 0.7 ns ahead of the registers
+# at the slow corner, which the tree's stages scale to less than half at the fast corner, and hold
+# repair pads the rest. A larger lead costs setup on the paths into the macros' data pins.
 #
-# Each root gate drives its register tree through a delay chain of the settings' cells, and its
-# macros through a short chain of strong buffers, so the registers see the clock later by about
-# that offset. The ungated registers beside the gates (the enables and the stagger counter) get the
-# same delay chain, which keeps them balanced with the leaves. The offset reached is reported.
-proc rise_arrival {pin} {
-  with_output_to_variable text [list report_arrival -digits 4 $pin]
-  if {![regexp {\(clk \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} { error "no rising clk arrival at $pin:\n$text" }
-  expr {0.5 * ($early + $late)}
-}
-proc input_pins {net} {
-  set found {}
-  foreach iterm [$net getITerms] { if {[$iterm isInputSignal]} { lappend found $iterm } }
-  return $found
-}
-proc driver_of {net} {
-  foreach iterm [$net getITerms] { if {[$iterm isOutputSignal]} { return [$iterm getInst] } }
-  return ""
-}
+# The macros are tapped straight from their gate's output by chains of strong buffers, while every
+# register of the tree is reached through a trunk of plain buffers added at the top of its branch:
+# one at each net of the root tree that clocks gates or registers, and one between the macros'
+# gate and its own registers. Trunk stages are added until the lead is reached.
 proc new_stage {master name input location} {
   set block [ord::get_db_block]
   set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
@@ -100,98 +88,151 @@ proc new_stage {master name input location} {
   [$inst findITerm X] connect $net
   return $net
 }
-proc delay_chain {name net loads location} {
-  set index 0
-  foreach cell $::register_tree_delay {
-    set net [new_stage $cell ${name}_$index $net $location]
-    incr index
-  }
-  foreach iterm $loads {
-    $iterm disconnect
-    $iterm connect $net
-  }
+proc driver_of {net} {
+  foreach iterm [$net getITerms] { if {[$iterm isOutputSignal]} { return $iterm } }
+  return ""
 }
-set ::clock_tree_built 1
-
-# Register trees behind a delay chain.
-set delayed 0
-foreach gate [find_instance "u_clk_rst.g_group*.u_gate"] {
-  set net [[$gate findITerm GCLK] getNet]
-  set box [$gate getBBox]
-  delay_chain register_delay_$delayed $net [input_pins $net] [list [$box xMin] [$box yMin]]
-  incr delayed
-}
-foreach register [concat [find_instance "u_clk_rst.enable_*"] [find_instance "u_clk_rst.stagger*"]] {
-  set clock [$register findITerm CLK]
-  set box [$register getBBox]
-  delay_chain register_delay_$delayed [$clock getNet] [list $clock] [list [$box xMin] [$box yMin]]
-  incr delayed
+proc rise_arrival {pin} {
+  with_output_to_variable text [list report_arrival -digits 4 $pin]
+  if {![regexp {\(clk \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} { error "no rising clk arrival at $pin:\n$text" }
+  expr {0.5 * ($early + $late)}
 }
 
-# Macro chains. Each macro stays on the root gate that clocked it in the netlist.
-foreach group {0 1 2 3} {
-  set gate [find_instance "u_clk_rst.g_group\\\[$group\\\].u_mem.u_gate"]
-  set gate_net($group) [[$gate findITerm GCLK] getNet]
-  set gate_box($group) [$gate getBBox]
-}
+# Gates of the macros. Each macro stays on the gate that clocked it in the netlist.
+set sram_gates {}
 foreach entry $sram_clock_pins {
-  lassign $entry macro pin net_name
-  set driver [driver_of [$block findNet $net_name]]
-  if {![regexp {g_group\\?\[([0-3])\\?\]\.u_mem} [$driver getName] -> group]} {
-    error "[$macro getName]/$pin was clocked by [$driver getName], not by a memory root gate"
+  lassign $entry iterm net
+  set driver [driver_of $net]
+  if {$driver eq "" || [[$driver getMTerm] getName] ne "GCLK"} {
+    error "[[$iterm getInst] getName]/[[$iterm getMTerm] getName] is not clocked by a clock gate"
   }
-  set macro_group([$macro getName]) $group
+  dict lappend sram_gates [[$driver getInst] getName] $iterm
 }
-# A small buffer at each gate keeps the gate's load, and so its register tree's latency, as it
-# was. It drives one strong buffer beside it for each corner of the die, so that no cell drives
-# more than the kit's eight loads, and each of these starts the chains of its corner's macros.
-set index 0
-foreach macro [sram_instances] {
-  set pin_box [[$macro findITerm A_CLK] getBBox]
-  set macro_box [$macro getBBox]
-  set group $macro_group([$macro getName])
-  set corner [expr {[$macro_box yCenter] < $centre_y ? "south" : "north"}]_[expr {[$macro_box xCenter] < $centre_x ? "west" : "east"}]
-  if {![info exists first_net($group)]} {
-    set first_net($group) [new_stage $sram_clock_first_buffer sram_clock_gate_$group $gate_net($group) \
-      [list [$gate_box($group) xCenter] [$gate_box($group) yMin]]]
-  }
-  if {![info exists corner_net($group,$corner)]} {
-    set corner_net($group,$corner) [new_stage $sram_clock_buffer sram_clock_${corner}_$group $first_net($group) \
-      [list [$gate_box($group) xCenter] [$gate_box($group) yMin]]]
-  }
 
-  # A strong buffer every chain step, first up or down the central column, then along the
-  # macro's channel. The last stands a few rows off the pins, which keeps the rows in front of
-  # them free for the router's way into the pins.
-  set below [expr {[$pin_box yCenter] < [$macro_box yCenter]}]
-  set end_x [$pin_box xCenter]
-  set end_y [expr {$below ? [$macro_box yMin] - ($macro_pin_clearance + 1) * $row_height : [$macro_box yMax] + $macro_pin_clearance * $row_height}]
-  set start_x [$gate_box($group) xCenter]
-  set start_y [$gate_box($group) yMin]
-  set length [expr {abs($end_x - $start_x) + abs($end_y - $start_y)}]
-  set steps [expr {max(1, int(ceil(double($length) / [dbu $sram_clock_step])))}]
-  set net $corner_net($group,$corner)
-  for {set step 1} {$step <= $steps} {incr step} {
-    set along [expr {double($step) / $steps * $length}]
-    set rise [expr {abs($end_y - $start_y)}]
-    if {$along <= $rise} {
-      set location [list $start_x [expr {$start_y + ($end_y > $start_y ? 1 : -1) * $along}]]
-    } else {
-      set location [list [expr {$start_x + ($end_x > $start_x ? 1 : -1) * ($along - $rise)}] $end_y]
-    }
-    set net [new_stage $sram_clock_buffer sram_clock_${index}_$step $net $location]
+# Macro chains. One buffer at the gate drives a strong buffer beside it for each corner of the die,
+# so that no cell drives more than the kit's eight loads, and each of these starts the chains of its
+# corner's macros. Every chain of a gate has as many stages as its longest, so that the near
+# macros are not clocked earlier than the far ones.
+set index 0
+dict for {gate_name pins} $sram_gates {
+  set gate [$block findInst $gate_name]
+  set gate_net [[$gate findITerm GCLK] getNet]
+  set gate_x [[$gate getBBox] xMin]
+  set gate_y [[$gate getBBox] yMin]
+  set first_net [new_stage $sram_clock_first_buffer sram_clock_gate_$index $gate_net [list $gate_x $gate_y]]
+
+  # Each chain runs first up or down the central column, then along the macro's channel, and ends
+  # a few rows off the pins, which keeps the rows in front of them free for the router's way in.
+  set chains {}
+  foreach macro [lsort -unique [lmap iterm $pins { $iterm getInst }]] {
+    set pin_box [[$macro findITerm A_CLK] getBBox]
+    set macro_box [$macro getBBox]
+    set below [expr {[$pin_box yCenter] < [$macro_box yCenter]}]
+    set end_x [$pin_box xCenter]
+    set end_y [expr {$below ? [$macro_box yMin] - ($macro_pin_clearance + 1) * $row_height : [$macro_box yMax] + $macro_pin_clearance * $row_height}]
+    lappend chains [list $macro $end_x $end_y [expr {abs($end_x - $gate_x) + abs($end_y - $gate_y)}]]
   }
-  foreach pin {A_CLK A_BIST_CLK} { [$macro findITerm $pin] connect $net }
-  puts "[$macro getName]: clock from group $group, $steps steps"
+  set longest [tcl::mathfunc::max {*}[lmap chain $chains { lindex $chain 3 }]]
+  set steps [expr {max(1, int(ceil(double($longest) / [dbu $sram_clock_step])))}]
+
+  foreach chain $chains {
+    lassign $chain macro end_x end_y length
+    set macro_box [$macro getBBox]
+    set corner [expr {[$macro_box yCenter] < $centre_y ? "south" : "north"}]_[expr {[$macro_box xCenter] < $centre_x ? "west" : "east"}]
+    if {![info exists corner_net($gate_name,$corner)]} {
+      set corner_net($gate_name,$corner) [new_stage $sram_clock_buffer sram_clock_${corner}_$index $first_net [list $gate_x $gate_y]]
+    }
+    set rise [expr {abs($end_y - $gate_y)}]
+    set net $corner_net($gate_name,$corner)
+    for {set step 1} {$step <= $steps} {incr step} {
+      set along [expr {double($step) / $steps * $length}]
+      if {$along <= $rise} {
+        set location [list $gate_x [expr {$gate_y + ($end_y > $gate_y ? 1 : -1) * $along}]]
+      } else {
+        set location [list [expr {$gate_x + ($end_x > $gate_x ? 1 : -1) * ($along - $rise)}] $end_y]
+      }
+      set net [new_stage $sram_clock_buffer sram_clock_[$macro getName]_$step $net $location]
+    }
+    foreach pin {A_CLK A_BIST_CLK} { [$macro findITerm $pin] connect $net }
+  }
+  puts "[llength $chains] macros clocked from $gate_name in chains of $steps steps"
   incr index
 }
+
+# Register trunks. Each starts as one stage that takes over the loads of its net: every sink of a
+# root net but the macros' gates, and every load of a macros' gate but its macro chain.
+proc is_root_sink {iterm} {
+  set master [[$iterm getInst] getMaster]
+  expr {![$master isBlock] && ![string match sg13g2_buf* [$master getName]] && [[$iterm getMTerm] getName] eq "CLK"}
+}
+set trunks {}
+set queue [list [[$block findBTerm clk] getNet]]
+while {[llength $queue]} {
+  set net [lindex $queue 0]
+  set queue [lrange $queue 1 end]
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set inst [$iterm getInst]
+    if {[string match sg13g2_buf* [[$inst getMaster] getName]]} {
+      lappend queue [[$inst findITerm X] getNet]
+    } elseif {[is_root_sink $iterm] && ![dict exists $sram_gates [$inst getName]]} {
+      lappend loads $iterm
+    }
+  }
+  if {[llength $loads]} { lappend trunks [list $net $loads] }
+}
+dict for {gate_name pins} $sram_gates {
+  set gate_net [[[$block findInst $gate_name] findITerm GCLK] getNet]
+  set loads {}
+  foreach iterm [$gate_net getITerms] {
+    if {[$iterm isInputSignal] && ![string match sram_clock_gate_* [[$iterm getInst] getName]]} { lappend loads $iterm }
+  }
+  lappend trunks [list $gate_net $loads]
+}
+set trunk_heads {}
+set index 0
+foreach trunk $trunks {
+  lassign $trunk net loads
+  set driver [driver_of $net]
+  set anchor [expr {$driver eq "" ? [[lindex $loads 0] getInst] : [$driver getInst]}]
+  set location [list [[$anchor getBBox] xMin] [[$anchor getBBox] yMin]]
+  foreach iterm $loads { $iterm disconnect }
+  set end [new_stage $register_trunk_buffer register_trunk_${index}_0 $net $location]
+  foreach iterm $loads { $iterm connect $end }
+  lappend trunk_heads [list $net $index $location]
+  incr index
+}
+
+# Each further stage goes in at the head of every trunk, until the registers' mean latency leads
+# the macros' mean by the lead.
+proc sram_mean {} {
+  set arrivals [lmap macro [sram_instances] { rise_arrival "[$macro getName]/A_CLK" }]
+  expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}
+}
+set stages 1
+estimate_parasitics -placement
+while {[mean_clock_arrival clk] - [sram_mean] < $sram_clock_lead} {
+  if {$stages >= 8} { error "eight trunk stages do not give the SRAM clock lead" }
+  foreach head $trunk_heads {
+    lassign $head net index location
+    set first [$block findInst register_trunk_${index}_[expr {$stages - 1}]]
+    set input [$first findITerm A]
+    $input disconnect
+    $input connect [new_stage $register_trunk_buffer register_trunk_${index}_$stages $net $location]
+  }
+  incr stages
+  estimate_parasitics -placement
+}
+puts "[llength $trunks] register trunks of $stages stages"
 detailed_placement
 estimate_parasitics -placement
 
 # REPORTS
 set register_latency [mean_clock_arrival clk]
 set channel [open $build/reports/4_1_cts/sram_clock.txt w]
-puts $channel [format "register mean latency %.3f ns at the slow corner" $register_latency]
+puts $channel [format "register mean latency %.3f ns at the slow corner, %d register trunks of %d stages" \
+  $register_latency [llength $trunks] $stages]
 foreach macro [sram_instances] {
   set arrival [rise_arrival "[$macro getName]/A_CLK"]
   puts $channel [format "%-24s clock %.3f ns, %.3f ns ahead" [$macro getName] $arrival [expr {$register_latency - $arrival}]]

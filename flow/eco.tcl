@@ -29,52 +29,6 @@ foreach mode $timing_modes {
 report_scenes $reports/before.txt
 report_checks -path_delay max -scene func_slow -group_path_count 10 -format full_clock_expanded > $reports/setup_before.txt
 
-# CLOCK LEAVES ACROSS A MACRO
-# The tree builder clusters sinks by distance, so a leaf can take a register on the far side of a
-# macro row, and the routed wire then runs round the macro (402 ps of clock slew at the typical
-# corner on u_state_1.dout[55] in run r09, against 150). Such registers get a buffer of their own
-# among them, before timing is repaired.
-set macro_boxes [lmap inst [sram_instances] { $inst getBBox }]
-proc centre {inst} {
-  set box [$inst getBBox]
-  list [$box xCenter] [$box yCenter]
-}
-proc crosses_macro {from to} {
-  lassign $from x0 y0
-  lassign $to x1 y1
-  foreach box $::macro_boxes {
-    set beside_x [expr {min($x0, $x1) < [$box xMax] && max($x0, $x1) > [$box xMin]}]
-    set beside_y [expr {min($y0, $y1) < [$box yMax] && max($y0, $y1) > [$box yMin]}]
-    if {$beside_x && min($y0, $y1) < [$box yMin] && max($y0, $y1) > [$box yMax]} { return 1 }
-    if {$beside_y && min($x0, $x1) < [$box xMin] && max($x0, $x1) > [$box xMax]} { return 1 }
-  }
-  return 0
-}
-set leaf_buffers 0
-foreach net [$block getNets] {
-  if {[$net getSigType] ne "CLOCK"} continue
-  set driver ""
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
-  }
-  if {$driver eq ""} continue
-  set far {}
-  foreach iterm [$net getITerms] {
-    if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] eq "CLK" &&
-        [crosses_macro [centre $driver] [centre [$iterm getInst]]]} { lappend far $iterm }
-  }
-  if {![llength $far]} continue
-  set xs [lmap iterm $far { lindex [centre [$iterm getInst]] 0 }]
-  set ys [lmap iterm $far { lindex [centre [$iterm getInst]] 1 }]
-  set x [microns [expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2}]]
-  set y [microns [expr {([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2}]]
-  set pins [get_pins [lmap iterm $far { string cat [[$iterm getInst] getName] / [[$iterm getMTerm] getName] }]]
-  insert_buffer -buffer_cell $eco_clock_buffer -load_pins $pins -location [list $x $y] \
-    -buffer_name eco_clock_$leaf_buffers -net_name eco_clock_net_$leaf_buffers
-  puts "ECO: [llength $far] registers of [$net getName] across a macro get eco_clock_$leaf_buffers"
-  incr leaf_buffers
-}
-
 # REPAIR
 # Cells are sized and buffered on the extracted wires, with the routes of every other net kept.
 # Cells that stay put are locked, so that legalization moves only new and resized ones.

@@ -30,10 +30,13 @@ set port_buffer sg13g2_buf_4
 
 # CLOCK TREE
 set macro_pin_clearance 3               ;# rows kept free in front of the macros' pins
+set clock_buffers {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+set clock_leaf_span 110.0               ;# um, under the macro's height of 118.8
 set sram_clock_buffer sg13g2_buf_16
-set sram_clock_first_buffer sg13g2_buf_2
-set sram_clock_step 400.0              ;# um between the buffers of a macro's clock chain
-set register_tree_delay {sg13g2_dlygate4sd3_1 sg13g2_buf_8}   ;# about 0.8 ns at the slow corner
+set sram_clock_first_buffer sg13g2_buf_8
+set sram_clock_step 700.0              ;# um between the buffers of a macro's clock chain
+set sram_clock_lead 0.62                ;# ns of the registers' mean latency over the macros', slow corner
+set register_trunk_buffer sg13g2_buf_4
 
 # REPAIR AFTER THE TREE
 set timing_modes {func mbist capture shift}
@@ -46,7 +49,6 @@ set rerouted_cap_margin 35       ;# percent, after the reroute of the repaired n
 # ECO ON THE ROUTED LAYOUT
 set eco_setup_margin 0.1
 set eco_hold_margin 0.05
-set eco_clock_buffer sg13g2_buf_4
 
 # ROUTING
 set signal_layers {Metal2 Metal5}
