@@ -28,12 +28,20 @@ set_design_rules -same_polarity
 set_keep_hierarchy -all -across
 set_thread_count $threads
 
+# CLOCK GATES
+# Four or more registers that share an enable get the kit's gate with a test enable, and at most
+# eight stand behind one gate, the size of a leaf of the tree. SCE is tied low here and joined to
+# scan_en at the scan swap. The TAP and the clock and reset unit keep their multiplexers, because
+# the TAP must not follow scan_en and the root gates' enable registers run on the ungated clock.
+set_clock_gating -cells sg13g2_slgcp_1 -min_bits 4 -max_bits 8 -except {u_tap_ctl/* u_clk_rst/*}
+
 # DESIGN
 read_rtl -top $top {*}$sources
 read_sdc -read_dir /opt/signoff $sdc
 set_dont_touch [get_cells -hierarchical -filter "ref_name == sg13g2_slgcp_1"]
 
 synthesize -stages $out/stages
+write_hints $out/hints
 report_results > $out/results.txt
 report_cell_usage > $out/cells.txt
 report_design_area > $out/area.txt
