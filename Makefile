@@ -2,6 +2,7 @@ TOP = ocmp
 BUILD ?= build/$(TOP)
 THREADS ?= 8
 FLOW_SDC = constraints/ocmp_func.sdc
+SYNTH_SDC = constraints/ocmp_synth.sdc
 MODES = func mbist capture shift
 RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 LAYOUT_DIR = $(BUILD)/layout
@@ -74,7 +75,7 @@ synth: $(BUILD)/synth/$(TOP).v
 
 $(BUILD)/synth/$(TOP).v: $(call hashed,$(RTL_FILES) $(FLOW_CONSTRAINTS) tools/synth.tcl)
 	mkdir -p $(@D)
-	$(call synthesize,$(@D),$(FLOW_SDC),$(RTL_FILES))
+	$(call synthesize,$(@D),$(SYNTH_SDC),$(RTL_FILES))
 	tclsh scripts/unit_cells.tcl $@ > $(BUILD)/unit_cells.txt
 	cat $(BUILD)/unit_cells.txt
 
@@ -214,7 +215,7 @@ equivalence: $(LAYOUT_DIR)/3_1_global.odb
 	rm -rf $(EQUIVALENCE_DIR)
 	mkdir -p $(EQUIVALENCE_DIR)/in
 	$(call reference,$(EQUIVALENCE_DIR)/in/ref.v,$(RTL_FILES))
-	cp -r $(BUILD)/synth/stages $(EQUIVALENCE_DIR)/in/stages
+	cp -r $(BUILD)/synth/hints $(EQUIVALENCE_DIR)/in/hints
 	$(call layout,flow/equivalence_netlist.tcl,$(LAYOUT_DIR)/equivalence_netlist.log,STAGE=3_1_global OUT=$(EQUIVALENCE_DIR)/in/net.v)
 	$(call equivalence,$(EQUIVALENCE_DIR))
 

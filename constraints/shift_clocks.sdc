@@ -1,5 +1,5 @@
 # SHIFT GROUP CLOCKS
-set root_gates [get_cells -hierarchical -filter "ref_name == sg13g2_slgcp_1"]
+set root_gates [get_cells -hierarchical -filter "ref_name == sg13g2_slgcp_1 && full_name =~ u_clk_rst.*"]
 foreach group {0 1 2 3} {
   set group_gates {}
   foreach gate $root_gates {

@@ -20,11 +20,25 @@ proc drives_first_stage {net {depth 0}} {
   }
   return 0
 }
+# A flop's clock root is the root gate or APB clock mux that drives its clock pin, directly or
+# through a clock gate that synthesis inferred.
+proc clock_driver {inst} {
+  foreach iterm [[[$inst findITerm CLK] getNet] getITerms] {
+    if {[$iterm isOutputSignal]} { return [$iterm getInst] }
+  }
+  return NULL
+}
+proc clock_root {inst} {
+  set driver [clock_driver $inst]
+  if {$driver ne "NULL" && [[$driver getMaster] getName] eq "sg13g2_slgcp_1"
+      && ![string match u_clk_rst.* [string map {\\ {}} [$driver getName]]]} {
+    set driver [clock_driver $driver]
+  }
+  expr {$driver eq "NULL" ? "" : [$driver getName]}
+}
 proc fit_to_end_chain {inst} {
   if {[first_stage $inst] || [string match u_apb_regs.* [$inst getName]]} { return 0 }
-  foreach iterm [[[$inst findITerm CLK] getNet] getITerms] {
-    if {[$iterm isOutputSignal] && [string match *u_apb_clk_mux* [[$iterm getInst] getName]]} { return 0 }
-  }
+  if {[string match *u_apb_clk_mux* [clock_root $inst]]} { return 0 }
   set output [[$inst findITerm Q] getNet]
   expr {$output eq "NULL" || ![drives_first_stage $output]}
 }
@@ -35,10 +49,7 @@ set gate_pattern {^u_clk_rst\.g_group\\?\[([0-3])\\?\]\.u_[a-z]+\.u_gate$}
 foreach group {0 1 2 3} { set members($group) {} }
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] ni $scan_masters} continue
-  set driver ""
-  foreach iterm [[[$inst findITerm CLK] getNet] getITerms] {
-    if {[$iterm isOutputSignal]} { set driver [[$iterm getInst] getName] }
-  }
+  set driver [clock_root $inst]
   if {[regexp $gate_pattern $driver -> group]} {
     lappend members($group) $inst
   } elseif {[string match *u_apb_clk_mux* $driver]} {

@@ -45,11 +45,11 @@ foreach inst $old_cells {
 puts "scan_en: [llength $old_cells] old buffers and inverters removed, [llength $loads] loads"
 
 # LOADS BY CORNER AND CHANNEL
-# The scan flops are split by the die's quarters rather than by scan group, because the APB flops of
-# group 3 stand outside its sector and would stretch its leaves. The channel between two stacked
-# macros of a corner is open only at its mouth, so a net from inside to a load just across a macro
-# runs out round the mouth. Its loads therefore get a subtree of their own. The loads in the clock
-# and reset logic form a set of their own for each polarity.
+# The scan flops and the inferred clock gates are split by the die's quarters rather than by scan
+# group, because the APB flops of group 3 stand outside its sector and would stretch its leaves.
+# The channel between two stacked macros of a corner is open only at its mouth, so a net from
+# inside to a load just across a macro runs out round the mouth. Its loads therefore get a subtree
+# of their own. The loads in the clock and reset logic form a set of their own for each polarity.
 set die [$block getDieArea]
 proc location {inst} {
   set box [$inst getBBox]
@@ -74,7 +74,7 @@ foreach entry $loads {
   lassign $entry iterm inverted
   set inst [$iterm getInst]
   lassign [location $inst] x y
-  if {[[$inst getMaster] getName] in $scan_masters && !$inverted} {
+  if {[[$inst getMaster] getName] in [concat $scan_masters sg13g2_slgcp_1] && !$inverted} {
     set set [corner $x $y]
     foreach channel $channels {
       lassign $channel x0 y0 x1 y1

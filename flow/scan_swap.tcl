@@ -36,4 +36,48 @@ foreach inst [$block getInsts] {
 }
 puts "scan flops $swapped, plain flops kept $kept"
 
+# TEST ENABLE OF THE INFERRED CLOCK GATES
+# Synthesis ties SCE of the clock gates that it infers low, through buffers of its own. SCE follows
+# scan_en, so that every such gate is open on each shift edge of its group, while in capture it
+# follows its functional enable like the gate in the functional mode. The root gates keep their
+# group enables. Ties and buffers left without a load go.
+proc unloaded_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} { return NULL }
+  }
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} { return [$iterm getInst] }
+  }
+  return NULL
+}
+set gates 0
+set removed 0
+set old_nets {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne "sg13g2_slgcp_1"} continue
+  if {[string match u_clk_rst.*.u_gate [string map {\\ {}} [$inst getName]]]} continue
+  set test_enable [$inst findITerm SCE]
+  if {[$test_enable getNet] ne "NULL"} {
+    lappend old_nets [[$test_enable getNet] getName]
+    $test_enable disconnect
+  }
+  $test_enable connect $scan_enable
+  incr gates
+}
+set old_nets [lsort -unique $old_nets]
+while {[llength $old_nets]} {
+  set old_nets [lassign $old_nets name]
+  set net [$block findNet $name]
+  if {$net eq "NULL"} continue
+  set driver [unloaded_driver $net]
+  if {$driver eq "NULL" || ![regexp {^sg13g2_(buf_|tielo)} [[$driver getMaster] getName]]} continue
+  foreach iterm [$driver getITerms] {
+    if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} { lappend old_nets [[$iterm getNet] getName] }
+  }
+  odb::dbInst_destroy $driver
+  odb::dbNet_destroy $net
+  incr removed
+}
+puts "inferred clock gates $gates with SCE on scan_en, $removed ties and buffers removed"
+
 write_db $build/layout/2_2_scan.odb

@@ -336,9 +336,12 @@ module scan_shift_tb;
 
     // SHIFT
     // A chain shifts on the edges that clock its group. After each of them its next stream bit is
-    // applied and its scan output is recorded.
+    // applied and its scan output is recorded. scan_en settles half a tester period before the
+    // first edge, because the latches of the clock gates that synthesis inferred take it while the
+    // clock is low.
     scan_en = 1'b1;
     for (int c = 0; c < CHAINS; c++) scan_in[c] = stream(0);
+    #(TESTER_NS / 2);
     resets = 0;
     edges  = 0;
     forever begin
@@ -409,7 +412,9 @@ module scan_shift_tb;
     end
 
     // CAPTURE
-    // Each capture group, loaded through the TAP, must clock its own group alone.
+    // Each capture group, loaded through the TAP, must clock flops of its own group alone. With
+    // scan_en low the clock gates that synthesis inferred follow their functional enables, so a
+    // capture edge clocks the flops on the group's root gates and those whose enable is set.
     scan_en = 1'b0;
     for (int g = 0; g < GROUPS; g++) begin
       load_capture_group(g);
@@ -417,10 +422,10 @@ module scan_shift_tb;
         tester_edge();
         scanned = clocked[0] + clocked[1] + clocked[2] + clocked[3] + clocked[UNLISTED];
         capture_max = (scanned > capture_max) ? scanned : capture_max;
-        group_ok = (clocked[g] == group_size[g]) && (scanned == clocked[g]);
-        $display("capture group %0d, edge %0d: %0d scan flops clocked (groups %0d %0d %0d %0d)",
-                 g, k, scanned, clocked[0], clocked[1], clocked[2], clocked[3]);
-        if (!group_ok || scanned > quarter + 1.0 || scanned < quarter - 1.0)
+        group_ok = (clocked[g] > 0) && (scanned == clocked[g]);
+        $display("capture group %0d, edge %0d: %0d scan flops clocked (groups %0d %0d %0d %0d), %0d held by their enables",
+                 g, k, scanned, clocked[0], clocked[1], clocked[2], clocked[3], group_size[g] - clocked[g]);
+        if (!group_ok || scanned > quarter + 1.0)
           fail($sformatf("capture group %0d clocks %0d scan flops, %0d of its own %0d", g, scanned, clocked[g], group_size[g]));
       end
     end

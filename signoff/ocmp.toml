@@ -58,7 +58,7 @@ name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
 hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "plain flops become scan flops after the floorplan, move to their scan group's copy of their root gate after placement, and are stitched into chains there; the gate copies differ only in their test enable, so they are compared with test_mode low"
+reason = "plain flops become scan flops after the floorplan, and the clock gates that synthesis inferred get scan_en on their test enables; after placement each flop, or each inferred gate with its flops, moves to its scan group's copy of its root gate, an inferred gate whose flops span two groups is copied for the second, and the flops are stitched into chains; the root gate copies differ only in their test enable, so they are compared with scan_en and test_mode low"
 
 # CROSSINGS
 [[crossing]]
