@@ -38,7 +38,7 @@ $(HASH_DIR)/%.sha256: % FORCE
 FORCE:
 
 .PHONY: unit-picture model unit synth floorplan place scan cts route layout timing ci-flow equivalence check-floorplan check-floorplan-cases ci \
-        signoff own-checks check-feeds layout-picture clean
+        signoff own-checks check-feeds check-feeds-cases layout-picture clean
 
 # Every step runs even after a failure, so that one run reports them all.
 CI_STEPS = "signoff run -j $(THREADS) signoff/ocmp.toml --only lock,design,bench,mutants,coverage" \
@@ -46,7 +46,8 @@ CI_STEPS = "signoff run -j $(THREADS) signoff/ocmp.toml --only lock,design,bench
            "$(MAKE) equivalence" \
            "signoff run -j $(THREADS) signoff/ocmp.toml --early $(GLOBAL_DEF)" \
            "$(MAKE) check-floorplan FLOORPLAN_DEF=$(GLOBAL_DEF)" \
-           "$(MAKE) check-floorplan-cases"
+           "$(MAKE) check-floorplan-cases" \
+           "$(MAKE) check-feeds-cases"
 ci: check-tools
 	@failed=0; passed=0; \
 	for step in $(CI_STEPS); do \
@@ -82,7 +83,8 @@ $(BUILD)/synth/$(TOP).v: $(call hashed,$(RTL_FILES) $(FLOW_CONSTRAINTS) tools/sy
 # FLOORPLAN, SCAN SWAP AND GRID
 floorplan: $(LAYOUT_DIR)/2_3_grid.odb
 
-$(LAYOUT_DIR)/2_1_floorplan.odb: $(BUILD)/synth/$(TOP).v $(LAYOUT_SETUP) $(call hashed,flow/floorplan.tcl flow/straps.tcl flow/macro_rows.tcl)
+$(LAYOUT_DIR)/2_1_floorplan.odb: $(BUILD)/synth/$(TOP).v $(LAYOUT_SETUP) \
+                                 $(call hashed,flow/floorplan.tcl flow/straps.tcl flow/macro_rows.tcl views/release_1_1/ocmp.lef)
 	mkdir -p $(@D)
 	$(call layout,flow/floorplan.tcl,$(LAYOUT_DIR)/2_1_floorplan.log)
 
@@ -98,7 +100,11 @@ place: $(PLACED_DEF)
 $(LAYOUT_DIR)/3_1_global.odb: $(LAYOUT_DIR)/2_3_grid.odb $(LAYOUT_SETUP) $(TIMING_INPUTS) $(call hashed,flow/place.tcl)
 	$(call layout,flow/place.tcl,$(LAYOUT_DIR)/3_1_global.log)
 
-$(PLACED_DEF): $(LAYOUT_DIR)/3_1_global.odb $(LAYOUT_SETUP) $(TIMING_INPUTS) $(call hashed,flow/repair.tcl)
+# Spare cells for metal-only changes stand on a lattice over the logic area, with their inputs tied.
+$(LAYOUT_DIR)/3_1_spares.odb: $(LAYOUT_DIR)/3_1_global.odb $(LAYOUT_SETUP) $(call hashed,flow/spares.tcl)
+	$(call layout,flow/spares.tcl,$(LAYOUT_DIR)/3_1_spares.log)
+
+$(PLACED_DEF): $(LAYOUT_DIR)/3_1_spares.odb $(LAYOUT_SETUP) $(TIMING_INPUTS) $(call hashed,flow/repair.tcl)
 	$(call layout,flow/repair.tcl,$(LAYOUT_DIR)/3_2_place.log)
 
 # SCAN GROUPS AND CHAINS
@@ -179,9 +185,22 @@ signoff: layout handoff $(BUILD)/synth/$(TOP).v check-feeds
 	$(MAKE) own-checks || status=1; \
 	exit $$status
 
-# The power sources of the sign-off configuration must follow the outline.
+# The feed pins must stand at the sixths of the die's width, and the power sources of the sign-off
+# configuration on them. With FEED_WRITE=1 the sources are written from the routed layout.
 check-feeds: $(FINAL_DEF)
 	FEED_DEF=$(FINAL_DEF) openroad -exit -no_init scripts/feed_points.tcl
+
+# Each bad layout in tests/cases, with its own configuration, must fail the feed check with the line
+# in its .expect file.
+check-feeds-cases:
+	mkdir -p $(BUILD)
+	for case in tests/cases/feed_points_*.def; do \
+	  if FEED_DEF=$$case FEED_TOML=$${case%.def}.toml openroad -exit -no_init scripts/feed_points.tcl > $(BUILD)/$$(basename $$case).log 2>&1; then \
+	    echo "$$case passed the feed check"; exit 1; \
+	  fi; \
+	  grep -qF -f $${case%.def}.expect $(BUILD)/$$(basename $$case).log || { echo "$$case failed for another reason"; exit 1; }; \
+	  echo "$$case fails as expected"; \
+	done
 
 own-checks:
 	@failed=0; \
@@ -257,8 +276,15 @@ handoff_mode = MODE=$(word 1,$(subst _, ,$(1))) CORNER=$(word 2,$(subst _, ,$(1)
 
 .PHONY: handoff
 handoff: $(HANDOFF_LAYOUT) $(HANDOFF)/ocmp.gds $(HANDOFF_SDC) $(HANDOFF_LIBERTY) $(HANDOFF_MBIST_SAME) \
-         $(HANDOFF)/scan_protocol.txt
+         $(HANDOFF)/scan_protocol.txt $(HANDOFF)/spares.txt
 	@ls $(HANDOFF)
+
+# The spare cells with their places, for metal-only changes.
+$(HANDOFF)/spares.txt: $(FINAL_DEF) $(call hashed,scripts/handoff_spares.tcl)
+	mkdir -p $(@D) $(HANDOFF_WORK)
+	LAYOUT_DEF=$(FINAL_DEF) SPARES=$@ taskset -c $(PIN_CORES) openroad -exit -no_init scripts/handoff_spares.tcl > $(HANDOFF_WORK)/spares.log 2>&1 \
+	  || (tail -5 $(HANDOFF_WORK)/spares.log; false)
+	tail -1 $(HANDOFF_WORK)/spares.log
 
 $(HANDOFF_LAYOUT) &: $(FINAL_DEF) $(call hashed,flow/handoff_layout.tcl scripts/handoff_lef.py scripts/handoff_spef.py)
 	mkdir -p $(HANDOFF_WORK)

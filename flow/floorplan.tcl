@@ -21,24 +21,36 @@ foreach inst [$block getInsts] {
 }
 
 # OUTLINE
-# The outline was derived once, at the freeze, from run r07's routed areas, and stays fixed so that
-# the feed points and the chip's taps stay put. The estimate below is only printed beside it: the
-# routed cell area is the synthesized area, the scan swap, then the tree, repair and hold buffers.
-lassign $core_outline core_width core_height
-set routed_area [expr {($cell_area + $scan_swap_area * $flops) * (1.0 + $tree_and_repair)}]
+# The core follows the netlist: the synthesized area with the scan swap, grown by the tree, repair
+# and hold buffers as a routed layout measured them, and the spare cells on top, held with the
+# macros at the target utilization in a 3:2 rectangle on the site and row grid.
 set site_width 0.48
 set row_height 3.78
+set logic_area [expr {($cell_area + $scan_swap_area * $flops) * (1.0 + $tree_and_repair)}]
+set spare_area [expr {$spare_share * $logic_area}]
+set routed_area [expr {$logic_area + $spare_area}]
 set core_area [expr {($routed_area + $macro_area) / $target_utilization}]
-set derived_width [expr {$site_width * ceil(sqrt($aspect_ratio * $core_area) / $site_width)}]
-set derived_height [expr {$row_height * round($derived_width / $aspect_ratio / $row_height)}]
-puts [format "outline at %.0f%% from this netlist: core %.2f x %.2f um" \
-  [expr {100.0 * $target_utilization}] $derived_width $derived_height]
+set core_width [expr {$site_width * ceil(sqrt($aspect_ratio * $core_area) / $site_width)}]
+set core_height [expr {$row_height * round($core_width / $aspect_ratio / $row_height)}]
+puts [format "routed cells expected %.0f um2, of which spares %.0f um2" $routed_area $spare_area]
 
 # CHANNELS
 # Each corner's edge and middle rows face each other across a channel that its nets leave through the
 # mouth on Metal3 and Metal5 at a 0.42 um pitch. The channel is high enough for those nets to fill at
-# most the channel fill of the tracks left beside the Metal5 straps, and for the cells wired straight
-# to the macros' pins (capture registers, address and data drivers) at half density.
+# most the channel fill of the tracks that the router leaves after its layer adjustments, less the
+# Metal5 straps, and for the cells wired straight to the macros' pins (capture registers, address and
+# data drivers) at half density.
+proc adjustment {layer} {
+  set number [string trimleft $layer Metal]
+  foreach {layers value} $::routing_adjustments {
+    lassign [split $layers -] low high
+    if {$high eq ""} { set high $low }
+    if {$number >= [string trimleft $low Metal] && $number <= [string trimleft $high Metal]} { return $value }
+  }
+  return 0.0
+}
+set channel_tracks [expr {(1.0 - [adjustment Metal3]) + (1.0 - [adjustment Metal5]) * (1.0 - $strap_share)}]
+
 proc channel_load {macros} {
   set nets {}
   set cells {}
@@ -81,7 +93,7 @@ foreach corner {south north} {
       if {$inst_side eq $side && $inst_corner eq $corner && $inst_row in {edge middle}} { lappend pair $inst }
     }
     lassign [channel_load $pair] nets area
-    set for_tracks [expr {$nets * 0.42 / ($channel_fill * (2.0 - $strap_share))}]
+    set for_tracks [expr {$nets * 0.42 / ($channel_fill * $channel_tracks)}]
     set for_cells [expr {$area / (0.5 * $macro_width)}]
     set height [expr {$row_height * ceil(max($for_tracks, $for_cells) / $row_height)}]
     puts "channel $corner $side: $nets nets need [format %.1f $for_tracks] um, [format %.0f $area] um2 of cells need [format %.1f $for_cells] um"
@@ -154,28 +166,86 @@ foreach corner {south north} y0 [list [expr {$bottom + $macro_height}] [expr {$t
   }
 }
 
+# Global placement keeps out of the channels, which it filled with logic of the band (an inversion
+# lane, the AXI master) whose nets then crowded the mouths. The blockage is soft, because a partial
+# one also binds legalization, which then pushed the capture registers out of the channel.
+foreach corner {south north} y0 [list [expr {$bottom + $macro_height}] [expr {$top - $macro_height - $channel(north)}]] {
+  set y1 [expr {$y0 + $channel($corner)}]
+  foreach x0 [list $west [expr {$east + $mouth}]] {
+    create_blockage -region [list $x0 $y0 [expr {$x0 + $macro_width - $mouth}] $y1] -soft
+  }
+}
+
+# ROUTING KEEP-OUTS
+# The die margins beside the macro stacks are kept free of signal routes. Their few vertical tracks
+# were the short way round the stacks between the channels and the band, and most of the global
+# route's overflow lay there. Every channel net now leaves through its mouth, as the channel height
+# assumes.
+set tech [ord::get_db_tech]
+foreach layer {Metal2 Metal3 Metal4} {
+  foreach {x0 x1} [list 0 $die_margin [expr {$die_width - $die_margin}] $die_width] {
+    foreach {y0 y1} [list 0 $south_inner $north_inner $die_height] {
+      odb::dbObstruction_create $block [$tech findLayer $layer] [dbu $x0] [dbu $y0] [dbu $x1] [dbu $y1]
+    }
+  }
+}
+
 # PINS
 # Pixels enter on the west and codes leave on the east, both across the band. AXI and APB use the
 # south end of the central column, sense, test and TAP its north end, and clk its centre line.
+# Every other signal pin keeps the edge, layer, shape and order along the edge that release 1.1's
+# LEF gives it, so that the chip's pin map holds while the outline follows the cells. An edge's pins
+# keep their spacing there and start on the first track of their region.
 set band_low [expr {$south_inner + 20.0}]
 set band_high [expr {$north_inner - 20.0}]
 set column_low [expr {$west + $macro_width + 20.0}]
 set column_high [expr {$east - 20.0}]
-proc ports_like {patterns} {
-  set names {}
-  foreach bterm [[ord::get_db_block] getBTerms] {
-    foreach pattern $patterns {
-      if {[string match $pattern [$bterm getName]]} { lappend names [$bterm getName]; break }
+proc reference_pins {path} {
+  set channel [open $path]
+  set pins {}
+  set name ""
+  while {[gets $channel line] >= 0} {
+    set words [string map {; {}} $line]
+    switch -- [lindex $words 0] {
+      SIZE { set size [list [lindex $words 1] [lindex $words 3]] }
+      PIN { set name [lindex $words 1]; set use ""; set layer "" }
+      USE { set use [lindex $words 1] }
+      LAYER { set layer [lindex $words 1] }
+      RECT { if {$name ne "" && $use eq "SIGNAL" && ![dict exists $pins $name]} { dict set pins $name [list $layer {*}[lrange $words 1 4]] } }
+      END { if {[lindex $words 1] eq $name} { set name "" } }
     }
   }
-  return $names
+  close $channel
+  return [list $size $pins]
+}
+lassign [reference_pins $pin_reference] reference_size reference
+lassign $reference_size reference_width reference_height
+set region [dict create west [list $band_low $band_high 0.42] east [list $band_low $band_high 0.42] \
+                        south [list $column_low $column_high 0.48] north [list $column_low $column_high 0.48]]
+foreach side {west east south north} { set along($side) {} }
+foreach bterm [$block getBTerms] {
+  set name [$bterm getName]
+  if {[$bterm getSigType] in {POWER GROUND} || $name eq "clk"} continue
+  if {![dict exists $reference $name]} { error "port $name has no pin in $pin_reference" }
+  lassign [dict get $reference $name] layer x1 y1 x2 y2
+  set side [expr {$x1 <= 0.001 ? "west" : $x2 >= $reference_width - 0.001 ? "east" : $y1 <= 0.001 ? "south" : "north"}]
+  set centre [expr {$side in {west east} ? 0.5 * ($y1 + $y2) : 0.5 * ($x1 + $x2)}]
+  lappend along($side) [list $centre $name $layer [expr {$x2 - $x1}] [expr {$y2 - $y1}]]
 }
 place_pin -pin_name clk -layer Metal4 -location [list [expr {0.5 * $die_width}] $die_height] -force_to_die_boundary
-set_io_pin_constraint -pin_names [ports_like [dict get $pin_edges west]] -region left:$band_low-$band_high
-set_io_pin_constraint -pin_names [ports_like [dict get $pin_edges east]] -region right:$band_low-$band_high
-set_io_pin_constraint -pin_names [ports_like [dict get $pin_edges south]] -region bottom:$column_low-$column_high
-set_io_pin_constraint -pin_names [ports_like [lsearch -all -inline -not [dict get $pin_edges north] clk]] \
-  -region top:$column_low-$column_high
-place_pins -hor_layers [dict get $pin_layers west] -ver_layers [dict get $pin_layers south]
+foreach side {west east south north} {
+  lassign [dict get $region $side] low high pitch
+  set first [tcl::mathfunc::min {*}[lmap pin $along($side) { lindex $pin 0 }]]
+  set start [expr {$pitch * ceil($low / $pitch - 1e-6)}]
+  foreach pin $along($side) {
+    lassign $pin centre name layer width height
+    set place [expr {$start + $centre - $first}]
+    if {$place > $high} { error "pin $name at [format %.2f $place] um leaves its $side region, which ends at [format %.2f $high] um" }
+    set location [dict get [dict create west [list 0 $place] east [list $die_width $place] \
+                                        south [list $place 0] north [list $place $die_height]] $side]
+    place_pin -pin_name $name -layer $layer -location $location -pin_size [list $width $height] -force_to_die_boundary
+  }
+  puts [format "%s pins: %d from %.2f um, region %.2f to %.2f um" $side [llength $along($side)] $start $low $high]
+}
 
 write_db $build/layout/2_1_floorplan.odb

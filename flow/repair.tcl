@@ -1,5 +1,5 @@
 source flow/setup.tcl
-read_stage 3_1_global
+read_stage 3_1_spares
 read_sdc $::env(SDC)
 set_wire_values
 
@@ -27,8 +27,8 @@ foreach macro [sram_instances] {
 # SRAM CAPTURE REGISTERS
 # Each A_DOUT bus is captured in registers that stand at the macro's pins, since the read takes
 # three quarters of the period and the macro drives its pins weakly. The placer pulls them towards
-# their loads and puts buffers ahead of them, so registers and buffers are put back in the channel
-# beside each pin before legalization.
+# their loads and puts buffers or inverter pairs ahead of them, so registers, buffers and inverters
+# are put back in the channel beside each pin before legalization.
 set pin_gap [dbu 4.0]
 set moved 0
 foreach macro [sram_instances] {
@@ -44,12 +44,13 @@ foreach macro [sram_instances] {
         set cell [$load getInst]
         set master [[$cell getMaster] getName]
         if {![$load isInputSignal] || $cell eq $macro} continue
-        if {$master ni $scan_masters && ![string match sg13g2_buf_* $master]} continue
+        if {$master ni $scan_masters && ![regexp {^sg13g2_(buf|inv)_} $master]} continue
         set height [[$cell getMaster] getHeight]
         set y [expr {$below ? [$macro_box yMin] - $pin_gap - $height : [$macro_box yMax] + $pin_gap}]
         $cell setLocation [expr {[$pin xCenter] - [[$cell getMaster] getWidth] / 2}] $y
         incr moved
         if {[string match sg13g2_buf_* $master]} { lappend nets [[$cell findITerm X] getNet] }
+        if {[string match sg13g2_inv_* $master]} { lappend nets [[$cell findITerm Y] getNet] }
       }
     }
   }

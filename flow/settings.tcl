@@ -1,12 +1,20 @@
 # FLOORPLAN TARGETS
 set target_utilization 0.53
 set aspect_ratio 1.5
-set core_outline {2592.48 1727.46}   ;# um, from run r07 at 53%, see the plan
 set scan_swap_area 14.5                 ;# um2 a flop
-set tree_and_repair 0.128                ;# routed over scan-swapped area, run r07
+set tree_and_repair 0.143               ;# routed over scan-swapped area, layout of commit 5a76320
 set die_margin 30.24
-set channel_fill 0.70
+set channel_fill 0.80                  ;# of the router's tracks on Metal3 and Metal5
 set placed_utilization_band {0.48 0.58} ;# before the tree and hold buffers
+
+# SPARES
+# One group of spare cells stands at each point of an even lattice over the logic area, its inputs
+# tied through tie cells that it shares, eight inputs to a tie cell.
+set spare_share 0.01                    ;# of the routed cell area
+set spare_group {
+  sg13g2_nand2_2 sg13g2_nand2_2 sg13g2_nor2_2 sg13g2_nor2_2 sg13g2_and2_1 sg13g2_or2_1
+  sg13g2_inv_2 sg13g2_inv_2 sg13g2_buf_2 sg13g2_mux2_1 sg13g2_sdfbbp_1 sg13g2_sdfbbp_1
+}
 
 # MACRO ROWS
 set macro_orientations {R0 MX}
@@ -18,6 +26,7 @@ set pin_edges {
   south {axi_* apb_*}
   north {sns_* scan_* test_mode tap_* clk rst_n}
 }
+set pin_reference views/release_1_1/ocmp.lef   ;# edges, layers and order of the pins
 set pin_layers {
   west  {Metal3}
   east  {Metal3}

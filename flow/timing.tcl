@@ -12,7 +12,8 @@ estimate_parasitics -placement
 
 # UNCONSTRAINED ENDPOINTS
 # Every endpoint, output and register clock must be timed. Only the three reset ports go without an
-# input delay, because their set_max_delay bounds them.
+# input delay, because their set_max_delay bounds them, and only the spare flops, whose clocks are
+# tied, go without a clock.
 check_setup -verbose > $reports/check_$mode.txt
 set channel [open $reports/check_$mode.txt]
 set faults {}
@@ -20,9 +21,11 @@ set heading ""
 while {[gets $channel line] >= 0} {
   if {[string match Warning:* $line]} {
     set heading $line
-    if {![string match "*input ports missing*" $line]} { lappend faults $line }
+    if {![string match "*input ports missing*" $line] && ![string match "*unclocked register*" $line]} { lappend faults $line }
   } elseif {[string match "*input ports missing*" $heading] && [string trim $line] ne ""} {
     if {[string trim $line] ni {rst_n apb_presetn tap_trst_n}} { lappend faults "no input delay: [string trim $line]" }
+  } elseif {[string match "*unclocked register*" $heading] && [string trim $line] ne ""} {
+    if {![regexp {^spare_\d+_\d+/CLK$} [string trim $line]]} { lappend faults "no clock: [string trim $line]" }
   }
 }
 close $channel

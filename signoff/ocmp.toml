@@ -9,12 +9,12 @@ gds = "build/ocmp/layout/ocmp_final.gds"
 # POWER
 # The sustained run, fed only at the six TopMetal1 pins of each net where the chip's TopMetal2 taps
 # land: one sixth, one half and five sixths of the die's width on the north and south edges. The
-# points are the centres of those pins on the 2652.96 x 1787.94 um die; make check-feeds holds them
-# to the routed layout.
+# outline follows the netlist, so make check-feeds holds these points to the routed layout, and with
+# FEED_WRITE=1 writes them from it.
 [power]
 workload = "test=workload"
-sources.VDD = [["TopMetal1", 432.16, 5.00], ["TopMetal1", 432.16, 1782.94], ["TopMetal1", 1316.48, 5.00], ["TopMetal1", 1316.48, 1782.94], ["TopMetal1", 2200.80, 5.00], ["TopMetal1", 2200.80, 1782.94]]
-sources.VSS = [["TopMetal1", 452.16, 5.00], ["TopMetal1", 452.16, 1782.94], ["TopMetal1", 1336.48, 5.00], ["TopMetal1", 1336.48, 1782.94], ["TopMetal1", 2220.80, 5.00], ["TopMetal1", 2220.80, 1782.94]]
+sources.VDD = [["TopMetal1", 435.68, 5.00], ["TopMetal1", 435.68, 1798.06], ["TopMetal1", 1327.04, 5.00], ["TopMetal1", 1327.04, 1798.06], ["TopMetal1", 2218.40, 5.00], ["TopMetal1", 2218.40, 1798.06]]
+sources.VSS = [["TopMetal1", 455.68, 5.00], ["TopMetal1", 455.68, 1798.06], ["TopMetal1", 1347.04, 5.00], ["TopMetal1", 1347.04, 1798.06], ["TopMetal1", 2238.40, 5.00], ["TopMetal1", 2238.40, 1798.06]]
 
 # DECKS
 # The block has over 10,000 cells, so the sign-off command leaves the kit's extra rules and the
@@ -196,3 +196,12 @@ min = 0.15
 [[goal]]
 figure = "hold_slack_ns"
 min = 0.05
+
+# OUTLINE
+# The core holds the routed standard cells and the twelve macros (1,118,166 um2) at the
+# specification's 53% within half a point, as the own check utilization measures it.
+[[goal]]
+figure = "routed_utilization"
+value = "(cell_area_um2 + 1118166) / core_area_um2"
+min = 0.525
+max = 0.535
