@@ -195,7 +195,9 @@ foreach layer {Metal2 Metal3 Metal4} {
 # south end of the central column, sense, test and TAP its north end, and clk its centre line.
 # Every other signal pin keeps the edge, layer, shape and order along the edge that release 1.1's
 # LEF gives it, so that the chip's pin map holds while the outline follows the cells. An edge's pins
-# keep their spacing there and start on the first track of their region.
+# keep their spacing there and start on the first track of their region. Where the region is now
+# shorter than their span, the spacing shrinks in proportion to 95% of the region, and pins on one
+# layer stay at least two tracks apart.
 set band_low [expr {$south_inner + 20.0}]
 set band_high [expr {$north_inner - 20.0}]
 set column_low [expr {$west + $macro_width + 20.0}]
@@ -235,17 +237,23 @@ foreach bterm [$block getBTerms] {
 place_pin -pin_name clk -layer Metal4 -location [list [expr {0.5 * $die_width}] $die_height] -force_to_die_boundary
 foreach side {west east south north} {
   lassign [dict get $region $side] low high pitch
-  set first [tcl::mathfunc::min {*}[lmap pin $along($side) { lindex $pin 0 }]]
+  set along($side) [lsort -real -index 0 $along($side)]
+  set first [lindex $along($side) 0 0]
+  set span [expr {[lindex $along($side) end 0] - $first}]
   set start [expr {$pitch * ceil($low / $pitch - 1e-6)}]
+  set scale [expr {$span > $high - $start ? 0.95 * ($high - $start) / $span : 1.0}]
+  array unset last
   foreach pin $along($side) {
     lassign $pin centre name layer width height
-    set place [expr {$start + $centre - $first}]
+    set place [expr {$start + $pitch * round(($centre - $first) * $scale / $pitch)}]
+    if {[info exists last($layer)] && $place < $last($layer) + 2 * $pitch} { set place [expr {$last($layer) + 2 * $pitch}] }
+    set last($layer) $place
     if {$place > $high} { error "pin $name at [format %.2f $place] um leaves its $side region, which ends at [format %.2f $high] um" }
     set location [dict get [dict create west [list 0 $place] east [list $die_width $place] \
                                         south [list $place 0] north [list $place $die_height]] $side]
     place_pin -pin_name $name -layer $layer -location $location -pin_size [list $width $height] -force_to_die_boundary
   }
-  puts [format "%s pins: %d from %.2f um, region %.2f to %.2f um" $side [llength $along($side)] $start $low $high]
+  puts [format "%s pins: %d from %.2f um, spacing scaled by %.3f, region %.2f to %.2f um" $side [llength $along($side)] $start $scale $low $high]
 }
 
 write_db $build/layout/2_1_floorplan.odb
