@@ -24,10 +24,10 @@ include tools/tools.mk
 HASH_DIR = $(BUILD)/hash
 hashed = $(addprefix $(HASH_DIR)/,$(addsuffix .sha256,$(1)))
 LAYOUT_SETUP = $(call hashed,flow/setup.tcl flow/settings.tcl)
-# The test-mode root gate constraints are read by sign-off, the hand-off and the own checks only.
+# Synthesis does not read the test-mode root gate constraints, so they stay out of its inputs.
 TEST_GATES_SDC = constraints/test_root_gates.sdc
 FLOW_CONSTRAINTS = $(filter-out $(TEST_GATES_SDC),$(wildcard constraints/*.sdc))
-TIMING_INPUTS = $(call hashed,flow/scenes.tcl $(FLOW_CONSTRAINTS))
+TIMING_INPUTS = $(call hashed,flow/scenes.tcl $(wildcard constraints/*.sdc))
 
 $(HASH_DIR)/%.sha256: % FORCE
 	@mkdir -p $(@D)
@@ -104,7 +104,11 @@ $(LAYOUT_DIR)/3_1_global.odb: $(LAYOUT_DIR)/2_3_grid.odb $(LAYOUT_SETUP) $(TIMIN
 $(LAYOUT_DIR)/3_1_spares.odb: $(LAYOUT_DIR)/3_1_global.odb $(LAYOUT_SETUP) $(call hashed,flow/spares.tcl)
 	$(call layout,flow/spares.tcl,$(LAYOUT_DIR)/3_1_spares.log)
 
-$(PLACED_DEF): $(LAYOUT_DIR)/3_1_spares.odb $(LAYOUT_SETUP) $(TIMING_INPUTS) $(call hashed,flow/repair.tcl)
+# The resets are buffered by a tree of their own ahead of repair, which keeps its cells.
+$(LAYOUT_DIR)/3_2_reset.odb: $(LAYOUT_DIR)/3_1_spares.odb $(LAYOUT_SETUP) $(call hashed,flow/reset_tree.tcl)
+	$(call layout,flow/reset_tree.tcl,$(LAYOUT_DIR)/3_2_reset.log)
+
+$(PLACED_DEF): $(LAYOUT_DIR)/3_2_reset.odb $(LAYOUT_SETUP) $(TIMING_INPUTS) $(call hashed,flow/repair.tcl)
 	$(call layout,flow/repair.tcl,$(LAYOUT_DIR)/3_2_place.log)
 
 # SCAN GROUPS AND CHAINS
@@ -405,8 +409,8 @@ worst-paths:
 # that they can run beside the flow. Parasitics come from the last sign-off run, which must be of
 # the same layout. What the checks derive (simulator builds, activity) is made again when it is
 # older than its inputs.
-OWN_CHECKS = chain_balance utilization hold_buffers reset_x scan_shift bist_netlist clock_tree clock_nets idle_power \
-             shift_ir handoff_agreement lef_antenna lef_pins
+OWN_CHECKS = chain_balance utilization hold_buffers reset_x scan_shift bist_netlist clock_tree clock_nets reset_tree \
+             idle_power shift_ir handoff_agreement lef_antenna lef_pins
 CHECKS = $(BUILD)/checks
 CHAINS = $(HANDOFF)/chains.txt
 CHECK_THREADS = 4
@@ -512,6 +516,21 @@ clock_nets:
 	@$(call judge,$@,$(call need,$(FINAL_DEF),$@) && \
 	  LAYOUT_DEF=$(FINAL_DEF) CASE_TCL=$(CLOCK_NETS_CASE) $(OPENROAD_CHECK) scripts/clock_nets.tcl)
 
+# RESET TREES
+# Recovery and removal of each reset, its cells in series and its latency, at every corner. The
+# layout's own extraction can stand in for sign-off's, by its stem in RESET_TREE_SPEF (such as
+# build/ocmp/layout/5_3_extracted).
+RESET_CORNERS = $(CLOCK_CORNERS) $(TYPICAL_CORNER)
+RESET_TREE_SPEF ?=
+
+reset_tree:
+	@$(call judge,$@,$(if $(RESET_TREE_SPEF),$(call need,$(FINAL_DEF),$@),$(call signoff_parasitics,$@,$(RESET_CORNERS))) && \
+	  status=0 && \
+	  for corner in $(RESET_CORNERS); do \
+	    CORNER=$$corner SPEF=$(if $(RESET_TREE_SPEF),$(RESET_TREE_SPEF)_$${corner%%_*}.spef,$(call corner_spef,$$corner)) LAYOUT_DEF=$(FINAL_DEF) CASE_TCL=$(RESET_TREE_CASE) \
+	      $(OPENROAD_CHECK) scripts/reset_tree_report.tcl || status=1; \
+	  done; exit $$status)
+
 # ACTIVITY AND POWER
 # The idle window is the 2,000 cycles from 200 quiet cycles after the idle run's prefetch, taken
 # as the difference of two runs that end at its two ends. Full load is the whole sustained run.
@@ -611,6 +630,7 @@ CASE_reset_x = RESET_X_CASE
 CASE_bist_netlist = BIST_CASE
 CASE_clock_tree = CLOCK_TREE_CASE
 CASE_clock_nets = CLOCK_NETS_CASE
+CASE_reset_tree = RESET_TREE_CASE
 CASE_idle_power = IDLE_CASE
 CASE_shift_ir = IR_CASE
 CASE_handoff_agreement = AGREEMENT_CASE

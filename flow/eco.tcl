@@ -18,8 +18,7 @@ set stem $build/layout/5_3_extracted
 extract_corners $stem
 
 # SCENES ON THE EXTRACTED WIRES
-set ::clock_tree_built 1
-foreach mode $timing_modes { read_sdc -mode $mode constraints/ocmp_$mode.sdc }
+read_modes
 read_spef -name slow ${stem}_slow.spef
 read_spef -name fast ${stem}_fast.spef
 foreach mode $timing_modes {

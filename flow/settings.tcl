@@ -37,6 +37,25 @@ set pin_layers {
 # PORTS AND SCAN
 set port_buffer sg13g2_buf_4
 
+# TIMING MODES
+# Each mode reads its files in sign-off's order. The root gate file comes first in the test modes,
+# so that their port budgets count from the registers behind the gates.
+set timing_modes {func mbist capture shift}
+set mode_constraints {
+  func    {ocmp_func.sdc}
+  mbist   {ocmp_mbist.sdc}
+  capture {test_root_gates.sdc ocmp_capture.sdc}
+  shift   {test_root_gates.sdc ocmp_shift.sdc}
+}
+
+# RESET TREE
+set reset_synchronizers {core u_core_rst apb u_apb_rst tap u_tap_rst}
+set reset_tree_fanout 8
+set reset_tree_cells {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+set reset_tree_slew 0.6                  ;# ns, estimated at the slow corner
+set wire_resistance 2.07e-3              ;# kOhm/um, as the flow's estimates
+set wire_capacitance 1.73e-4             ;# pF/um
+
 # CLOCK TREE
 set macro_pin_clearance 3               ;# rows kept free in front of the macros' pins
 set clock_buffers {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
@@ -48,7 +67,6 @@ set sram_clock_lead 0.62                ;# ns of the registers' mean latency ove
 set register_trunk_buffer sg13g2_buf_4
 
 # REPAIR AFTER THE TREE
-set timing_modes {func mbist capture shift}
 set setup_margin 0.1
 set hold_margin 0.1
 set routed_setup_margin 0.4
