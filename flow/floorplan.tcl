@@ -166,6 +166,23 @@ foreach corner {south north} y0 [list [expr {$bottom + $macro_height}] [expr {$t
   }
 }
 
+# The column's edges beside each macro stack, and a little past the stack into the band, are held
+# to 40% density. Nets from the channels turn round the inner corners of the stacks there and
+# run along the stacks to the band, and the first global route overflowed on those edges.
+set edge_strip 60.0
+foreach {y0 y1} [list $bottom [expr {$south_inner + $edge_strip}] [expr {$north_inner - $edge_strip}] $top] {
+  create_blockage -region [list [expr {$west + $macro_width}] $y0 [expr {$west + $macro_width + $edge_strip}] $y1] -max_density 40
+  create_blockage -region [list [expr {$east - $edge_strip}] $y0 $east $y1] -max_density 40
+}
+
+# The clock stage puts the root gates, their enable registers, the stagger counter and the APB clock
+# mux at the die centre, and every tree and macro clock chain starts there, so the placer leaves most
+# of that area to their pins and wires.
+set centre_x [expr {0.5 * $die_width}]
+set centre_y [expr {0.5 * $die_height}]
+create_blockage -region [list [expr {$centre_x - 80.0}] [expr {$centre_y - 30.0}] [expr {$centre_x + 80.0}] [expr {$centre_y + 30.0}]] \
+  -max_density 30
+
 # Global placement keeps out of the channels, which it filled with logic of the band (an inversion
 # lane, the AXI master) whose nets then crowded the mouths. The blockage is soft, because a partial
 # one also binds legalization, which then pushed the capture registers out of the channel.

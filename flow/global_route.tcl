@@ -50,7 +50,9 @@ detailed_placement
 puts "SRAM antenna diodes: $diodes"
 
 # GLOBAL ROUTE
-# Metal2 is kept light, because a crowded Metal2 slows the detailed route most.
+# The adjustments leave Metal2 and Metal3 some room for pin access, and none on Metal4 and Metal5,
+# because the strap vias and the channel mouths took the last tracks of the vertical layers and the
+# detailed router cleared every route with the tracks left.
 foreach {layers adjustment} $routing_adjustments {
   set_global_routing_layer_adjustment $layers $adjustment
 }

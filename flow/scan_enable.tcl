@@ -91,9 +91,11 @@ foreach entry $loads {
 # CELLS
 # Each node of the tree drives at most the kit's eight loads. Its buffer is the smallest whose
 # estimated output slew at the slow corner stays under the target, from the drive resistance, the
-# pins and the wire to the farthest load.
+# pins and the wire to the farthest load. scan_en is held in every timed mode and changes at least a
+# tester period before a shift or capture edge, so the target only keeps a wide margin to the kit's
+# slew limit of 2.5 ns.
 set fanout 8
-set target_slew 0.35                     ;# ns
+set target_slew 0.5                      ;# ns
 set tree_cells {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 set wire_resistance 2.07e-3              ;# kOhm/um, as the flow's estimates
 set wire_capacitance 1.73e-4             ;# pF/um

@@ -2,9 +2,9 @@
 set target_utilization 0.53
 set aspect_ratio 1.5
 set scan_swap_area 14.5                 ;# um2 a flop
-set tree_and_repair 0.143               ;# routed over scan-swapped area, layout of commit 5a76320
+set tree_and_repair 0.180               ;# routed over scan-swapped area, clock-gated netlist, run r16
 set die_margin 30.24
-set channel_fill 0.80                  ;# of the router's tracks on Metal3 and Metal5
+set channel_fill 0.70                  ;# of the router's tracks on Metal3 and Metal5
 set placed_utilization_band {0.48 0.58} ;# before the tree and hold buffers
 
 # SPARES
@@ -74,12 +74,12 @@ set routed_limit_margin 25       ;# percent of the slew and capacitance limits
 set rerouted_cap_margin 35       ;# percent, after the reroute of the repaired nets
 
 # ECO ON THE ROUTED LAYOUT
-set eco_setup_margin 0.1
+set eco_setup_margin 0.2
 set eco_hold_margin 0.05
 
 # ROUTING
 set signal_layers {Metal2 Metal5}
-set routing_adjustments {Metal2 0.65 Metal3 0.35 Metal4-Metal5 0.15}
+set routing_adjustments {Metal2 0.3 Metal3 0.2 Metal4-Metal5 0.0}
 set antenna_diode sg13g2_antennanp
 set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 set supply_layers {Metal1 Metal4 Metal5 TopMetal1}

@@ -3,6 +3,7 @@
 # stage of the flow gives its cells.
 set class_labels {
   clock_root_gates   "clock root gates"
+  clock_gates        "clock gates inferred by synthesis"
   clock_buffers      "clock buffers"
   clock_delay        "delay cells on clock nets"
   clock_pins         "register and SRAM clock pins"
@@ -22,6 +23,7 @@ set class_labels {
   port_buffers       "port buffers"
   tie                "tie cells"
   antenna            "antenna diodes"
+  spares             "spare cells and their ties"
   other              "other"
 }
 
@@ -95,8 +97,10 @@ proc classify {inst} {
   set name [plain_name $inst]
   if {[$master isBlock]} { return srams }
   if {$master_name eq "sg13g2_antennanp"} { return antenna }
+  if {[string match spare_* $name]} { return spares }
   if {[string match sg13g2_tie* $master_name]} { return tie }
   if {[string match u_clk_rst.*u_gate $name]} { return clock_root_gates }
+  if {$master_name eq "sg13g2_slgcp_1"} { return clock_gates }
   if {[string match {sg13g2_*df*} $master_name]} { return registers }
   set output [output_iterm $inst]
   set net [expr {$output eq "NULL" ? "NULL" : [$output getNet]}]

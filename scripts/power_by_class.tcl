@@ -28,7 +28,7 @@ if {![regexp {\nTotal\s+(\S+)\s+(\S+)\s+(\S+)\s+(\S+)} $design_report -> design_
 # Each clock net's switching power is split by capacitance: the share of its clock pins goes to
 # the clock pin row, and the wire and other pins stay with the driver. A register's internal power
 # stays with the registers, including what its clock pin draws.
-set clock_classes {clock_root_gates clock_buffers clock_delay}
+set clock_classes {clock_root_gates clock_gates clock_buffers clock_delay}
 set sram_clock_pins {A_CLK A_BIST_CLK}
 proc add {class part value} {
   set key [list $class $part]
