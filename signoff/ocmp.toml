@@ -13,8 +13,8 @@ gds = "build/ocmp/layout/ocmp_final.gds"
 # FEED_WRITE=1 writes them from it.
 [power]
 workload = "test=workload"
-sources.VDD = [["TopMetal1", 435.68, 5.00], ["TopMetal1", 435.68, 1798.06], ["TopMetal1", 1327.04, 5.00], ["TopMetal1", 1327.04, 1798.06], ["TopMetal1", 2218.40, 5.00], ["TopMetal1", 2218.40, 1798.06]]
-sources.VSS = [["TopMetal1", 455.68, 5.00], ["TopMetal1", 455.68, 1798.06], ["TopMetal1", 1347.04, 5.00], ["TopMetal1", 1347.04, 1798.06], ["TopMetal1", 2238.40, 5.00], ["TopMetal1", 2238.40, 1798.06]]
+sources.VDD = [["TopMetal1", 429.20, 5.00], ["TopMetal1", 429.20, 1771.60], ["TopMetal1", 1307.60, 5.00], ["TopMetal1", 1307.60, 1771.60], ["TopMetal1", 2186.00, 5.00], ["TopMetal1", 2186.00, 1771.60]]
+sources.VSS = [["TopMetal1", 449.20, 5.00], ["TopMetal1", 449.20, 1771.60], ["TopMetal1", 1327.60, 5.00], ["TopMetal1", 1327.60, 1771.60], ["TopMetal1", 2206.00, 5.00], ["TopMetal1", 2206.00, 1771.60]]
 
 # DECKS
 # The block has over 10,000 cells, so the sign-off command leaves the kit's extra rules and the
