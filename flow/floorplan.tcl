@@ -260,10 +260,20 @@ foreach side {west east south north} {
   set start [expr {$pitch * ceil($low / $pitch - 1e-6)}]
   set scale [expr {$span > $high - $start ? 0.95 * ($high - $start) / $span : 1.0}]
   array unset last
+  set last_centre ""
   foreach pin $along($side) {
     lassign $pin centre name layer width height
-    set place [expr {$start + $pitch * round(($centre - $first) * $scale / $pitch)}]
-    if {[info exists last($layer)] && $place < $last($layer) + 2 * $pitch} { set place [expr {$last($layer) + 2 * $pitch}] }
+    # Pins that share a place in the reference share it here too, and the next place is at least
+    # one track further, so that the order along the edge holds.
+    if {$centre != $last_centre} {
+      set place [expr {$start + $pitch * round(($centre - $first) * $scale / $pitch)}]
+      if {$last_centre ne "" && $place < $last_place + $pitch} { set place [expr {$last_place + $pitch}] }
+      foreach other [lmap item $along($side) { if {[lindex $item 0] == $centre} { lindex $item 2 } else continue }] {
+        if {[info exists last($other)] && $place < $last($other) + 2 * $pitch} { set place [expr {$last($other) + 2 * $pitch}] }
+      }
+      set last_centre $centre
+      set last_place $place
+    }
     set last($layer) $place
     if {$place > $high} { error "pin $name at [format %.2f $place] um leaves its $side region, which ends at [format %.2f $high] um" }
     set location [dict get [dict create west [list 0 $place] east [list $die_width $place] \
