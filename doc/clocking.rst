@@ -47,6 +47,30 @@ Only the five enable registers and the stagger counter are on the ungated
 clock, and they feed nothing but the gates. They are not scanned. In test modes
 every enable register loads 0, so the gates open only through ``SCE``.
 
+Clock gates of the enable registers
+-----------------------------------
+
+Below the root gates, synthesis turns the enable of every register group of
+four to eight bits into a latch gate of its own (``sg13g2_slgcp_1``), which
+replaces the group's hold multiplexers. The 7,500 enable registers of release
+1.1 held their value on 95.8% of their clock edges in the sustained run
+(run r15), and their clock alone drew 40 of the registers' 51 mW. The TAP and
+``clk_rst`` keep their multiplexers, because the TAP runs on ``tap_tck`` and
+must not follow ``scan_en``, and the clock unit's registers sit on the ungated
+clock beside the root gates.
+
+Each inferred gate takes its functional enable on ``GATE`` and ``scan_en`` on
+``SCE``, which the layout connects after the scan swap. In shift mode every
+inferred gate is therefore open, and its flops shift on their group's edges
+like any other. In capture mode the gate follows its functional enable, so the
+enable logic is tested and timed, and a capture edge clocks only the flops of
+the open group whose enables are set. A gate and all of its flops belong to one
+scan group. Where placement puts the flops of one gate in two groups, the layout
+copies the gate for the second group.
+
+``scan_en`` must be stable half a tester period before the first shift edge,
+because the gates' latches take ``SCE`` while ``clk`` is low.
+
 Scan shift stagger
 ------------------
 
@@ -81,8 +105,9 @@ Capture
 In capture mode (``test_mode`` high, ``scan_en`` low) the gates of exactly one
 group open on every ``clk`` edge. The group is ``capture_group``, the
 CAPTURE_GROUP data register of the TAP (instruction 4'hA, two bits, reset to 0),
-so a capture edge never clocks more than a quarter of the flops. Capturing every
-group takes four passes.
+so a capture edge never clocks more than a quarter of the flops. Flops behind an
+inferred clock gate are clocked only when their functional enable is set.
+Capturing every group takes four passes.
 
 ``capture_group`` comes from the TCK domain and is not synchronized. It must be
 written before the capture clock starts and held while it runs, so its path into

@@ -10,26 +10,30 @@ resets" and the March in "Memory BIST".
 Outline and pins
 ----------------
 
-The die is 2,652.96 x 1,787.94 um (4.743 mm2) with the long edges north and
-south. The core is 2,592.48 x 1,727.46 um and sits 30.24 um inside every edge,
-which leaves room for the pins and the supply ring. The outline is fixed in the
-flow settings, and run r08 is the first layout on it. Positions are in um from
-the lower left corner of the die.
+The die of release 1.2 is 2,635.20 x 1,776.60 um (4.682 mm2) with the long
+edges north and south. The core is 2,574.72 x 1,716.12 um and sits 30.24 um
+inside every edge, which leaves room for the pins and the supply ring. The
+outline follows the netlist at 53% utilization (see the implementation plan,
+"Outline"), so it is smaller than release 1.1's 2,652.96 x 1,787.94 um. Run r16
+is the layout on it. Positions are in um from the lower left corner of the die.
 
 Pixels enter on the west edge and codes leave on the east, across the band
 between the inner SRAM rows. AXI and APB use the south end of the central
 column between the SRAM stacks, and sense, test and TAP its north end. Every
-pin region keeps 20 um clear of the macros. The ranges below are those of the
-r08 outline, whose channels are 113.4 um high. The exact places are in the LEF.
+pin keeps the edge, the layer and the place in order along its edge that
+release 1.1's LEF gives it, so the chip's pin map changes only in positions
+(own check ``lef_pins``). The south and north pins are 0.91 times as far apart
+as in release 1.1, since the column is narrower. Every pin region keeps 20 um
+clear of the macros. The exact places are in the LEF.
 
 ==========================================================  =====  ==============  ==========================
 ports                                                       edge   layers          position (um)
 ==========================================================  =====  ==============  ==========================
-``pix_*``                                                   west   Metal3          y from 527.54 to 1,260.40
-``code_*``                                                  east   Metal3          y from 527.54 to 1,260.40
-``axi_*``, ``apb_*``                                        south  Metal2, Metal4  x from 834.72 to 1,818.24
-``sns_*``, ``scan_*``, ``test_mode``, ``tap_*``, ``rst_n``  north  Metal2, Metal4  x from 834.72 to 1,818.24
-``clk``                                                     north  Metal4          x = 1,326.48
+``pix_*``                                                   west   Metal3          y from 543.06 to 1,172.22
+``code_*``                                                  east   Metal3          y from 543.06 to 1,097.46
+``axi_*``, ``apb_*``                                        south  Metal2, Metal4  x from 834.72 to 1,752.48
+``sns_*``, ``scan_*``, ``test_mode``, ``tap_*``, ``rst_n``  north  Metal2, Metal4  x from 834.72 to 1,752.48
+``clk``                                                     north  Metal4          x = 1,317.60
 ==========================================================  =====  ==============  ==========================
 
 The APB clock and reset are among ``apb_*`` and the TAP clock and reset among
@@ -42,13 +46,14 @@ Each supply net is fed only at six TopMetal1 pins, three on each long edge, at
 one sixth, one half and five sixths of the die width. The chip's TopMetal2 taps
 must land on them. A pin is 16 um wide and reaches 10 um in from the die edge,
 and each VSS pin stands 20 um east of its VDD pin. The table gives the pin
-centres, which ``make check-feeds`` holds to the routed layout.
+centres of release 1.2, which ``make check-feeds`` holds to the routed layout
+and to the sixths of its width.
 
 =====  =========  ==============================  =================
 net    layer      x (um)                          y (um)
 =====  =========  ==============================  =================
-VDD    TopMetal1  432.16, 1,316.48, 2,200.80      5.00 and 1,782.94
-VSS    TopMetal1  452.16, 1,336.48, 2,220.80      5.00 and 1,782.94
+VDD    TopMetal1  429.20, 1,307.60, 2,186.00      5.00 and 1,771.60
+VSS    TopMetal1  449.20, 1,327.60, 2,206.00      5.00 and 1,771.60
 =====  =========  ==============================  =================
 
 Inside, the grid has Metal1 rails, horizontal Metal5 straps and vertical
@@ -181,13 +186,13 @@ group                      0      1      2      3
 chains                     0-3    4-7    8-11   12-15
 tester edges               4n     4n+1   4n+2   4n+3
 first edge after clear     0 ns   10 ns  20 ns  30 ns
-flops in run r11           2,536  2,536  2,535  2,535
+flops in run r16           2,556  2,556  2,556  2,555
 =========================  =====  =====  =====  =====
 
 ``scan_in[i]`` of group g is sampled on edges 4n+g, and ``scan_out[i]``
 changes after them. A load or an unload takes four tester edges for each flop
-of the longest chain, and shorter chains take leading filler bits. In run r11
-the chains held 633 or 634 flops and a load took 2,536 edges (25.36 us). The
+of the longest chain, and shorter chains take leading filler bits. In run r16
+the chains hold 638 or 639 flops and a load takes 2,556 edges (25.56 us). The
 counter holds while ``scan_en`` is low, and a load of a multiple of four edges
 leaves it where it began. Edge k therefore counts from the clear throughout a
 test. Each load shifts in while the previous capture shifts out.
@@ -209,6 +214,12 @@ load            1          1        1          1            1           4 x long
 capture         1          0        1          1            1           capture pulses              stopped
 unload          1          1        1          1            1           4 x longest chain at 10 ns  stopped
 ==============  =========  =======  =========  ===========  ==========  ==========================  ===============
+
+``scan_en`` must rise at least half a tester period (5 ns) before the first
+shift edge of a load, because the clock gates that synthesis inferred take it
+into their latches while ``clk`` is low. A capture edge clocks only those flops
+of the chosen group whose clock gate is open, that is, whose functional enable
+is set.
 
 In test modes each reset port reaches its flops directly through the reset
 muxes, so a reset held low while shifting clears its domain in the middle of a
@@ -235,6 +246,7 @@ view                                                     contents
 ``ocmp_{slow,typ,fast}.spef``                            parasitics of the final layout
 ``chains.txt``                                           scan chains with their ports, groups and flops in order
 ``scan_protocol.txt``                                    tester edges, capture group and port states by phase
+``spares.txt``                                           spare cells for metal-only changes, with master and place
 ``ir_{sustained,shift}.csv``                             static IR maps at 1.25 times each run's power (``make shift_ir``)
 ``ir_{sustained,shift}_{VDD,VSS}.png``                   pictures of the maps, with the worst drop and its place
 =======================================================  ==============================================================

@@ -149,32 +149,39 @@ Each macro takes one write data bus (64), one read data bus (64), one address
 and requests are selected before the mouth, so two macros bring about 310
 nets. The channel runs east to west, so these nets cross the mouth on the
 horizontal layers Metal3 and Metal5 at a 0.42 um pitch. A channel of height h
-offers 2 h / 0.42 tracks, less the share of Metal5 that the straps take. The
-floorplan script counts the nets of each pair of macros in the synthesized
-netlist and sizes the channel so that they fill at most 70% of the tracks left.
-In run r02 each mouth carried 325 nets, which gave a channel of 113 um against
-the 130 um first estimated. The capture registers and address drivers stand in
-the channel beside the pins. Partial placement blockages at each mouth keep
-the placer's density there at half, to leave routing room.
+offers 2 h / 0.42 tracks, less the share that the router keeps back on each
+layer and the share of Metal5 that the straps take. The floorplan script counts
+the nets of each pair of macros in the synthesized netlist and sizes the
+channel so that they fill at most 80% of the tracks left. In release 1.2 each
+mouth carries 325 nets, which gives channels of about 113 um. The capture
+registers and address drivers stand in the channel beside the pins.
+
+The placer is kept out of the rest of each channel by a soft blockage, because
+it filled them with band logic (an inversion lane, the AXI master) whose nets
+then crowded the mouths. Partial blockages hold the placer's density to half at
+each mouth, to 40% along the column's edges beside each macro stack, and to
+30% around the clock root at the die centre, where the first global routes of
+release 1.2 overflowed. Metal2 to Metal4 routes are kept out of the die margins
+beside the macro stacks, whose few vertical tracks carried most of release
+1.0's overflow.
 
 Outline
 ~~~~~~~
 
 Utilization is the placed standard-cell area (no fill or decap) plus the macro
 area, over the core area, on the routed layout. The specification asks for 53%.
-Run r07 routed 1,255,320 um2 of cells from 964,354 um2 synthesized with 10,215
-flops, so the tree, repair and hold buffers added 12.8% to the synthesized area
-plus the scan swap (14.5 um2 a flop). With the macros' 1,118,166 um2 at 53% the
-core needs 4.478 mm2, which in a 3:2 rectangle on the site and row grid is
-2,592.48 x 1,727.46 um. The die adds 30.24 um on each side for the pins and the
-supply ring, 2,652.96 x 1,787.94 um (4.743 mm2, against the limit of 4.76 mm2).
+The floorplan derives the outline from its own netlist at every run: the
+synthesized area, plus the scan swap (14.5 um2 a flop), grown by the share
+that the tree, repair and hold buffers add, plus 1% of spare cells, is held
+with the macros' 1,118,166 um2 at 53% in a 3:2 rectangle on the site and row
+grid. The die adds 30.24 um on each side for the pins and the supply ring, so
+the die shrinks with the cells and stays under the limit of 4.76 mm2.
 
-This outline is fixed in the flow settings, so that the feed points and the
-chip's taps stay where they are while the RTL takes its last fixes. The
-floorplan prints the outline that its own netlist would give beside it. The
-channels, the channel mouths, the band and the central column are derived from
-the outline and the netlist at every run: in the run that fixed it each channel
-is 113 um high, the band 773 um and the column 1,024 um.
+The growth share is measured on a routed layout of the same flow. Run r07 gave
+12.8% for release 1.0's netlist. With the inferred clock gates it is 18.0%,
+measured on the third trial layout of run r16. The buffers that the tree puts
+behind the gates (13,229 um2 there) are part of it. The feed points and the
+chip's taps follow the outline (see Power grid).
 
 Pins
 ~~~~
@@ -201,7 +208,15 @@ We compute each enable a cycle ahead and launch it from a register placed
 beside its gate and clocked from a balanced leaf of the ungated branch, so the
 check sees only clock to Q and a short wire. The shift stagger counter sits on
 the same ungated branch. Insertion delay at the slow corner must stay under
-3.0 ns and register skew under 0.6 ns.
+3.0 ns and register skew under 0.6 ns; release 1.2 keeps them under 2.7 ns
+and 0.40 ns, to leave room for later changes.
+
+The tree builder uses plain buffers only, and no leaf spans more than 110 um,
+less than a macro's height of 118.8 um, so a leaf never has sinks on both
+sides of a macro and no clock net is mended after routing. The clock gates that
+synthesis infers are sinks of the tree like registers, and the builder gives
+each its own small tree. No delay cell stands on a clock net, which the own
+check ``clock_nets`` holds on the final layout.
 
 SRAM clock offset
 ~~~~~~~~~~~~~~~~~
@@ -209,14 +224,22 @@ SRAM clock offset
 The SRAM inputs need hold of about 0.85 to 1.0 ns at the slow corner and 0.3
 to 0.5 ns at the fast corner (clock slew 0.1 to 0.2 ns, kit Liberty of the
 256x64 macro). A register driving a macro input directly gives a minimum delay
-of clock to Q and wire, about 0.35 ns slow and 0.15 ns fast. We tap the macro
-clock pins about 0.8 ns ahead of the register sinks at the slow corner, which
-becomes about 0.35 ns at the fast corner because tree stages scale with the
-corner. That covers most of the hold at both corners. The rest is delay cells,
-which we budget: the BIST data and mask pins of each macro are driven from
-three registers (even data bits, odd data bits, mask) with the delay ahead of
-the fanout, and the functional mask pins are tied. The offset is reported
-beside the register skew, not inside it.
+of clock to Q and wire, about 0.35 ns slow and 0.15 ns fast. We clock the
+macros about 0.6 to 0.8 ns ahead of the register sinks at the slow corner,
+which becomes about 0.3 ns at the fast corner because tree stages scale with
+the corner. That covers most of the hold at both corners, and hold repair adds
+the rest.
+
+The offset comes from the trees' structure. Each macro is tapped straight from
+the output of its root gate by a chain of strong buffers (one ``sg13g2_buf_8``
+at the gate, one ``sg13g2_buf_16`` for each corner of the die and then one
+every 700 um), and every chain of a gate has as many stages as its longest, so
+near and far macros arrive together. Every register branch starts with a
+trunk of ``sg13g2_buf_4`` stages, and the clock stage adds stages to all trunks
+together until the registers' mean latency trails the macros' by 0.62 ns at
+the slow corner. Release 1.0 put a delay cell at the head of each register
+tree instead (27 cells, 0.64 ns of the 2.67 ns insertion delay). The offset is
+reported beside the register skew, not inside it.
 
 Power grid
 ----------
@@ -227,7 +250,10 @@ only at six TopMetal1 pins, at one sixth, one half and five sixths of the width
 on the north and south edges, where the chip's TopMetal2 taps land. The drop
 budget is 2% at 1.25 times the sustained run's power, that is 1.6% at the
 power that sign-off measures. The strap widths and pitches are derived in the
-grid script from the sustained power and these six feed points.
+grid script from the sustained power and these six feed points. The outline
+follows the netlist, so ``make check-feeds`` holds the feed points of the
+sign-off configuration to the routed layout, and ``FEED_WRITE=1`` writes them
+from it.
 
 Scan
 ----
@@ -242,10 +268,45 @@ each group shifts at 25 MHz, 10 ns after the previous one. Chains never cross
 groups, so the quarter-period offset appears only on functional paths between
 groups, which the shift constraints time with the generated group clocks.
 
+An inferred clock gate moves to a scan group together with all of its flops,
+and hangs on that group's copy of its root gate. Where its flops lie in two
+groups, the gate is copied for the second.
+
 The scan enable is held by case analysis in every mode, so the layout's timer
 never sees its nets. The flow builds its tree itself once the chains are
 stitched: one subtree for each corner and channel, clusters of at most eight
-flops by location, buffers sized for 0.35 ns of slew, kept from later repair.
+loads (flops and inferred gates) by location, buffers sized for 0.5 ns of
+slew, kept from later repair. Release 1.0 sized them for 0.35 ns, which no
+timed path needs, and their area was 1.7% of the cells in release 1.1 (run
+r15).
+
+Reset trees
+-----------
+
+The core, APB and TAP resets are buffered by a stage of their own after global
+placement and before timing repair. From each synchronizer's ``test_mode``
+mux, a tree of fanout 8 reaches every clear pin with the same number of
+buffers, each buffer at the centre of its loads and sized for 0.6 ns of slew at
+the slow corner. The tree's cells and nets are kept from repair, while the
+muxes stay free so that repair still buffers the reset ports at their inputs.
+Release 1.0's core reset reached the SRAM capture registers through 28 buffers
+and inverters in series that repair had built, 5.18 ns at the slow corner. The
+own check ``reset_tree`` reports the cells in series, the latency, and the
+recovery and removal slack of each reset at every corner, and fails on any
+cell in a tree that the stage did not build.
+
+Spare cells
+-----------
+
+For metal-only changes after tape-out, the flow places spare cells after global
+placement on an even lattice over the band and the column: at each point two
+``nand2``, two ``nor2``, an ``and2``, an ``or2``, two inverters, a buffer, a
+``mux2`` and two scan flops with set and reset (``sg13g2_sdfbbp_1``). Their
+inputs are tied, eight to a tie cell, and all but the flops are kept from
+repair. The flops are held in reset with their clocks tied low, so they are no
+clock sinks and join no chain. The set is about 1% of the cell area and is
+counted in the area and utilization. ``make handoff`` lists every spare cell
+with its place in ``spares.txt``.
 
 Closing figures
 ---------------
@@ -274,30 +335,32 @@ worst setup, hold (sign-off)                +0.208 ns, +0.105 ns
 capture, shift setup (sign-off, r12)        +0.208 ns, +1.698 ns, with every register clocked
 ==========================================  ====================================================
 
-Known weaknesses of the layout
-------------------------------
+Weaknesses of release 1.0's layout
+----------------------------------
 
-Release 1.0.1 keeps run r11's layout. These are for the next job that lays the
-block out anew:
+Release 1.0.1 keeps run r11's layout, and release 1.1 is an ECO on it. Release
+1.2 lays the block out anew, and each weakness that the README listed for that
+job is designed out as follows (figures of run r16).
 
-* The core reset reaches the SRAM capture registers through 28 buffers and
-  inverters in series that repair built, 5.18 ns at the slow corner from the
-  synchronizer to ``u_state_3.dout[40]``, with a recovery slack of +1.130 ns
-  (sign-off, r11). A planned reset tree would be shorter and balanced.
-* Each register tree starts with a delay cell (``sg13g2_dlygate4sd3_1``) that
-  puts the SRAM clocks ahead of the registers. It takes 0.64 ns of the 2.67 ns
-  insertion delay at the slow corner (r11, worst setup path), and 27 such
-  cells sit on the clock nets. Tapping the SRAMs earlier on a shorter tree
-  would give the same offset with less insertion.
-* Global routing ends at an overflow of 3,102 tracks on 1,031 edges before
-  detailed routing (r11), which the detailed router clears. The channels and
-  mouths have little slack.
-* Clock leaves that serve registers across a macro are mended after routing,
-  by the ECO stage, instead of being clustered by side when the tree is built.
-* Synthesis and the layout flow do not read the test-mode root gate
-  constraints, so the layout's repair never saw the capture and shift paths.
-  Sign-off times them and they pass (+0.208 ns capture and +1.698 ns shift
-  setup, +0.105 ns hold), but the next layout should repair them as well.
+* The core reset reached the SRAM capture registers through 28 buffers and
+  inverters in series that repair built, 5.18 ns at the slow corner (r11).
+  The resets now have trees of their own (see Reset trees).
+* Each register tree started with a delay cell that put the SRAM clocks ahead
+  of the registers, 27 such cells on the clock nets and 0.64 ns of the 2.67 ns
+  insertion delay (r11). The offset now comes from the trees' structure (see
+  SRAM clock offset), and no delay cell stands on a clock net.
+* Global routing ended at an overflow of 3,102 tracks on 1,031 edges before
+  detailed routing (r11), most of it in the die margins beside the east macro
+  stacks and at the channel mouths. The blockages and channel sizes above bring
+  it to a few tracks on a few edges, each inside the edge's real capacity but
+  not yet zero (see the run record).
+* Clock leaves that served registers across a macro were mended after
+  routing. Leaves now span at most 110 um, so none can, and the ECO stage no
+  longer mends them.
+* Synthesis and the layout flow did not read the test-mode root gate
+  constraints. Every layout stage now reads each mode's files in the order
+  that sign-off does, and placement and its repair time all four modes instead
+  of the functional one alone.
 
 Release 1.1: the code ceiling ECO
 ---------------------------------
