@@ -66,6 +66,79 @@ estimate_parasitics -placement
 set ::clock_tree_built 1
 report_clock_skew > $build/reports/4_1_cts/skew_before_sram.txt
 
+# LEAVES ROUND A MACRO
+# The span bound keeps a leaf to one side of a macro's long edges, but a leaf near a macro's corner
+# can still take a sink above the macro and one beside it, and its route then runs round the corner.
+# The sinks that see the leaf's driver, or one of the two sinks, only across a macro get a buffer of
+# their own among them, before any repair and routing. The test is the own check clock_nets's.
+set macro_boxes [lmap inst [sram_instances] { $inst getBBox }]
+proc pin_point {iterm} {
+  set box [[$iterm getInst] getBBox]
+  list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+}
+proc across {from to box} {
+  lassign $from x0 y0
+  lassign $to x1 y1
+  foreach {low high a0 a1 b0 b1 span_low span_high} [list \
+      [$box yMin] [$box yMax] $y0 $y1 $x0 $x1 [$box xMin] [$box xMax] \
+      [$box xMin] [$box xMax] $x0 $x1 $y0 $y1 [$box yMin] [$box yMax]] {
+    if {!(($a0 <= $low && $a1 >= $high) || ($a1 <= $low && $a0 >= $high))} continue
+    set at_low [expr {$b0 + double($b1 - $b0) * ($low - $a0) / ($a1 - $a0)}]
+    set at_high [expr {$b0 + double($b1 - $b0) * ($high - $a0) / ($a1 - $a0)}]
+    if {max(min($at_low, $at_high), $span_low) < min(max($at_low, $at_high), $span_high)} { return 1 }
+  }
+  return 0
+}
+proc hidden {from to} {
+  foreach box $::macro_boxes { if {[across $from $to $box]} { return 1 } }
+  return 0
+}
+proc clock_sinks {net} {
+  set sinks {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] eq "CLK"} { lappend sinks $iterm }
+  }
+  return $sinks
+}
+set split_leaves 0
+set queue [lmap net [$block getNets] { if {[$net getSigType] eq "CLOCK"} { set net } else continue }]
+while {[llength $queue]} {
+  set queue [lassign $queue net]
+  set driver ""
+  foreach iterm [$net getITerms] { if {[$iterm isOutputSignal]} { set driver $iterm } }
+  set sinks [clock_sinks $net]
+  if {$driver eq "" || [llength $sinks] < 2} continue
+  set pins [concat [list $driver] $sinks]
+  set pair {}
+  foreach first $pins {
+    foreach second $pins {
+      if {$first ne $second && [hidden [pin_point $first] [pin_point $second]]} { set pair [list $first $second]; break }
+    }
+    if {[llength $pair]} break
+  }
+  if {![llength $pair]} continue
+  set anchor [pin_point [lindex $pair 0]]
+  set far [lmap iterm $sinks { if {[hidden $anchor [pin_point $iterm]]} { set iterm } else continue }]
+  if {![llength $far] || [llength $far] == [llength $sinks]} { error "cannot split clock leaf [$net getName]" }
+  set xs [lmap iterm $far { lindex [pin_point $iterm] 0 }]
+  set ys [lmap iterm $far { lindex [pin_point $iterm] 1 }]
+  set x [microns [expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2}]]
+  set y [microns [expr {([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2}]]
+  set loads [get_pins [lmap iterm $far { string cat [[$iterm getInst] getName] / [[$iterm getMTerm] getName] }]]
+  insert_buffer -buffer_cell $clock_leaf_buffer -load_pins $loads -location [list $x $y] \
+    -buffer_name clock_leaf_$split_leaves -net_name clock_leaf_net_$split_leaves
+  puts "[llength $far] sinks of [$net getName] across a macro get clock_leaf_$split_leaves"
+  set leaf_net [[lindex $far 0] getNet]
+  $leaf_net setSigType CLOCK
+  lappend queue $net $leaf_net
+  incr split_leaves
+}
+puts "clock leaves split round a macro: $split_leaves"
+if {$split_leaves} {
+  detailed_placement
+  estimate_parasitics -placement
+}
+
 # SRAM CLOCK LEAD
 # The kit's hold tables (scripts/sram_hold.py) ask 0.75 to 1.0 ns of hold on the macros' data and
 # address pins at the slow corner and 0.25 to 0.35 ns at the fast one, against a register's clock to

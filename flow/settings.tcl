@@ -65,6 +65,7 @@ set sram_clock_first_buffer sg13g2_buf_8
 set sram_clock_step 700.0              ;# um between the buffers of a macro's clock chain
 set sram_clock_lead 0.62                ;# ns of the registers' mean latency over the macros', slow corner
 set register_trunk_buffer sg13g2_buf_4
+set clock_leaf_buffer sg13g2_buf_4
 
 # REPAIR AFTER THE TREE
 set setup_margin 0.1
