@@ -298,6 +298,31 @@ while {[mean_clock_arrival clk] - [sram_mean] < $sram_clock_lead} {
   estimate_parasitics -placement
 }
 puts "[llength $trunks] register trunks of $stages stages"
+
+# UNGATED REGISTERS
+# The root gate enables and the stagger counter sit on the ungated clock beside the gates, while the
+# wake logic that loads them starts at registers behind a root gate and the tree below it. Each of
+# them gets a chain of plain buffers of its own, as long as brings its clock to the registers' mean
+# latency, so that those paths keep the whole period.
+set target [mean_clock_arrival clk]
+set chained 0
+foreach register [concat [find_instance "u_clk_rst.enable_*"] [find_instance "u_clk_rst.stagger*"]] {
+  set clock [$register findITerm CLK]
+  set net [$clock getNet]
+  set location [list [[$register getBBox] xMin] [[$register getBBox] yMin]]
+  set pin "[$register getName]/CLK"
+  set links 0
+  while {[rise_arrival $pin] < $target - 0.07} {
+    if {$links >= 16} { error "sixteen stages do not bring $pin to the registers' mean latency" }
+    $clock disconnect
+    set net [new_stage $register_trunk_buffer ungated_clock_${chained}_$links $net $location]
+    $clock connect $net
+    incr links
+    estimate_parasitics -placement
+  }
+  puts [format "%s: %d stages, clock at %.3f ns against the registers' mean %.3f ns" $pin $links [rise_arrival $pin] $target]
+  incr chained
+}
 detailed_placement
 estimate_parasitics -placement
 
