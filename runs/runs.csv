@@ -43,3 +43,16 @@ r12,sign-off (whole run from a clean checkout of r11's layout),0.208,0.208,0.208
 r13,sign-off (whole run from a clean checkout of commit d46e8e8; r11's layout),0.208,0.208,0.208,1.698,0.000,0.105,,0,1275663,53.45,r12_release_1_0_1.rst
 r14,ECO sign-off (code ceiling on r11's layout; whole run),0.140,0.208,0.140,1.700,0.000,0.048,,0,1288420,53.74,r14_code_ceiling_eco.rst
 r15,baseline by class of release 1.1 (run r14 layout; no new layout),,,,,,,3102,,1288420,53.74,r15_baseline_release_1_1.rst
+r16,trial t1: global route,,,,,,,491,,,,r16_release_1_2.rst
+r16,trial t2: ECO stage,0.101,0.252,0.101,1.810,0.000,,352,,,,r16_release_1_2.rst
+r16,trial t2: sign-off (slack and electrical only),0.018,,,,,0.096,,,,,r16_release_1_2.rst
+r16,trial t3: ECO stage,0.171,0.171,0.224,2.052,0.000,,239,,1224705,53.94,r16_release_1_2.rst
+r16,trial t3: sign-off (slack and electrical only),0.233,,,,,0.092,,,,,r16_release_1_2.rst
+r16,trial t4: ECO stage,0.198,0.198,0.198,2.144,0.000,,13,,1211640,52.73,r16_release_1_2.rst
+r16,trial t5: ECO stage,0.208,0.208,0.208,1.494,0.000,,23,,,52.65,r16_release_1_2.rst
+r16,trial t6: ECO stage,0.216,0.216,0.216,1.771,0.000,,9,,1213937,52.78,r16_release_1_2.rst
+r16,trial t7: ECO stage,0.205,0.232,0.205,1.874,0.000,,14,,,52.57,r16_release_1_2.rst
+r16,trial t7: sign-off (whole run),0.149,0.149,,,,0.084,,0,1204800,52.57,r16_release_1_2.rst
+r16,trial t8: ECO stage,0.125,0.125,0.125,1.716,0.000,,13,,,52.56,r16_release_1_2.rst
+r16,ECO stage,0.206,0.489,0.206,1.264,0.000,,10,,,52.70,r16_release_1_2.rst
+r16,sign-off (whole run),0.155,0.416,0.155,1.336,0.000,0.085,,0,1210433,52.70,r16_release_1_2.rst
