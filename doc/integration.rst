@@ -22,7 +22,7 @@ between the inner SRAM rows. AXI and APB use the south end of the central
 column between the SRAM stacks, and sense, test and TAP its north end. Every
 pin keeps the edge, the layer and the place in order along its edge that
 release 1.1's LEF gives it, so the chip's pin map changes only in positions
-(own check ``lef_pins``). The south and north pins are 0.91 times as far apart
+(own check ``lef_pins``). The south and north pins are 0.93 times as far apart
 as in release 1.1, since the column is narrower. Every pin region keeps 20 um
 clear of the macros. The exact places are in the LEF.
 

@@ -8,11 +8,28 @@ samples by recursive least squares. Parameters live in DRAM as tiles and are
 staged in twelve 256x64 SRAMs. The block is built in IHP SG13G2 for 137.5 MHz
 at the slow corner (1.08 V, 125 C).
 
-**Mainline: release 1.2 in progress.** The code ceiling of release 1.1 is now
-part of the RTL, the interface and the testbench, and the block is to be laid
-out anew as release 1.2 (`doc/plan.rst`). Until release 1.2 is declared,
-`make signoff` on the mainline builds and judges that work, which is not
-signed off; releases 1.0.1 and 1.1 are built from their own commits (below).
+**Mainline: release 1.2, laid out anew and judged, not yet released.** The
+code ceiling of release 1.1 is part of the RTL, the interface and the
+testbench, and run r16 lays the block out anew from the mainline
+(`runs/r16_release_1_2.rst`): synthesis gates the clocks of the enable
+registers, the clock tree gives the SRAMs their early clock by its structure
+with no delay cell, the resets have trees of their own, the outline follows
+the netlist at 53%, and spare cells stand over the logic. Its sign-off run
+`signoff run signoff/ocmp.toml --record` on the layout of commit c78e1f1 with
+the views of commit 9df5122 gave SIGNOFF PASS with 31 checks
+(`runs/signoff_excerpt_release_1_2.txt`), and every own check passed. Sustained-run power fell
+from 91.31 to 68.93 mW and standard-cell area from 1,288,420 to
+1,210,433 um2 (run r16 against release 1.1's run r14). The clean-checkout
+`make signoff` and the release run `signoff run signoff/ocmp.toml --release`
+have not been made for release 1.2, so it is not declared; releases 1.0.1 and
+1.1 are built from their own commits (below).
+
+![ocmp by unit, run r16](runs/units_release_1_2.png)
+
+The picture shows run r16's layout: the twelve SRAMs in the four corners, the
+logic spread over the band and the central column, and the placed cells
+coloured by unit (`make unit-picture`). Release 1.0.1's layout, run r11, is
+`runs/units.png`.
 
 **Release 1.1.** Release 1.1 adds a per-color code ceiling (CODE_MAX_W, R, G
 and B), made as an ECO on release 1.0's routed layout: no start cell moves, 800
@@ -41,51 +58,62 @@ commit 9beedfb, gave SIGNOFF PASS with 31 checks, the record 18 of 18
 checkout of commit d46e8e8 with the same result and figures. Release 1.0.1 is
 signed off.
 
-![ocmp by unit, run r11](runs/units.png)
-
-The picture shows run r11's layout: the twelve SRAMs in the four corners, the
-logic channels between the macro rows, and the placed cells coloured by unit
-(`make unit-picture`).
-
 ## Targets and results
 
 The figures of release 1.0.1 come from run r12 (`runs/r12_release_1_0_1.rst`)
 on run r11's layout, and run r13 repeated them. Those of release 1.1 come from
 run r14 (`runs/r14_code_ceiling_eco.rst`) on the ECO layout.
 
-| target (the specification's) | limit | release 1.0.1 (r12) | release 1.1 (r14) | from |
+| target (the specification's) | limit | release 1.0.1 (r12) | release 1.1 (r14) | release 1.2 (r16) | from |
+|---|---|---|---|---|---|
+| clock at the slow corner, 1.08 V, 125 C | 7.272 ns, setup slack >= 0 | +0.208 ns (func, mbist, capture); shift +1.698 | +0.140 ns (func, capture), mbist +0.208; shift +1.700 | +0.155 ns (func, capture), mbist +0.416; shift +1.336 | sign-off |
+| setup and hold in every mode at the slow, typical and fast corners | slack >= 0 with 5% derates | setup +0.208 ns, hold +0.105 ns worst (fast corner); typical +1.399 / +0.182 ns | setup +0.140 ns, hold +0.048 ns worst (fast corner); typical +1.388 / +0.122 ns | setup +0.155 ns, hold +0.085 ns worst (fast corner); typical +1.589 / +0.160 ns | sign-off |
+| shift-mode hold | slack >= 0 | +0.105 ns worst, every corner | +0.048 ns worst, every corner | +0.090 ns worst (fast corner) | sign-off |
+| pixel latency | <= 12 cycles | 11 | 11 | 11 | sign-off bench |
+| pixel stalls in the sustained run | 0 | 0 | 0 | 0 | sign-off bench |
+| batch retire time in the sustained run | <= 2,000 cycles | 1,440 | 1,440 | 1,440 | sign-off bench |
+| cells | lock ceiling 64,000 (32,000 planned) | 60,415 synthesized (56,454 logic), 78,930 placed with the tree, repair, fill-free | 60,774 in the copy's synthesis (56,928 logic), 79,731 placed | 47,891 synthesized, 67,918 placed with the tree, repair and spares, fill-free | sign-off size |
+| die area | <= 4,760,000 um2 | 4,743,333 um2 (2,652.96 x 1,787.94 um) | the same outline | 4,681,696 um2 (2,635.20 x 1,776.60 um) | sign-off goals |
+| utilization (cells and macros over core, routed) | 53.0% +/- 0.5% | 53.45% | **53.74%, missed** (`signoff/pending`) | 52.70% | own utilization, sign-off |
+| static IR drop, sustained run | <= 1.6% per net | 0.479% at 90.1 mW | 0.486% at 91.3 mW | 0.422% at 68.9 mW | sign-off ir |
+| shift-run IR drop at 1.25 times its power | <= 2% per rail | 0.126% VDD, 0.130% VSS at 1.25 x 17.8 mW; maps and pictures of both workloads in the hand-off | 0.128% VDD, 0.131% VSS at 1.25 x 18.0 mW | 0.148% VDD, 0.149% VSS at 1.25 x 19.8 mW | own shift_ir on sign-off's parasitics |
+| clock insertion delay, slow | <= 3.0 ns | 2.758 ns (own, every mode); sign-off 2.67 ns | 2.937 ns (own, every mode); sign-off 2.68 ns | 2.592 ns (own, every mode) | own clock_tree on sign-off's parasitics |
+| register skew, slow | <= 0.6 ns | 0.321 ns (own); sign-off 0.321 ns | 0.485 ns (own); sign-off 0.485 ns | 0.342 ns (own, every mode) | own clock_tree on sign-off's parasitics |
+| clock slew at the clock pins, typical | <= 150 ps | 70.8 ps | 88.7 ps | 71.5 ps | sign-off clocks |
+| slew, capacitance, fanout | kit and SDC limits | met (37 of 37 items) | met (37 of 37 items) | met (37 of 37 items) | sign-off electrical |
+| hold buffers | < 8% of cell area | 1.73% | 1.72% | 0.93% | own hold_buffers |
+| scan chains balanced | within 10% | 16 chains, 1 flop apart (0.16%); groups 2,536, 2,536, 2,535, 2,535 | 16 chains of 638 or 639 (0.16%); groups 2,556, 2,556, 2,556, 2,555 | 16 chains of 638 or 639 (0.16%); groups 2,556, 2,556, 2,556, 2,555 | own chain_balance |
+| flops clocked on one shift or capture edge, from reset | a quarter within one flop | 2,535 or 2,536 on every shift edge, the first included; 2,536 on a capture edge | 2,555 or 2,556 on every shift edge; 2,556 on a capture edge | 2,555 or 2,556 on every shift edge; at most 1,834 on a capture edge (gated flops hold) | own scan_shift |
+| control outputs after reset, four-state | none unknown | none unknown 2 cycles after the resets fall | the same | the same | own reset_x |
+| memory BIST on the final netlist | passes | passes | passes | passes | own bist_netlist; sign-off gatesim |
+| idle standard-cell power | <= 15% of full load | 8.33% (7.00 of 84.04 mW, typical corner) | 9.38% (8.01 of 85.34 mW, typical corner) | 6.71% (4.23 of 63.04 mW, typical corner) | own idle_power on sign-off's parasitics |
+| hand-off abstracts against the flat block | within 5 ps a port | within 4.6 ps over 621 ports, every budgeted port timed, three modes, three corners | within 4.5 ps over 621 ports, the same | within 1.5 ps over 621 ports, the same | own handoff_agreement |
+| LEF antenna areas against the final netlist | within 0.001 um2 | 655 pins agree | 655 pins agree | 655 pins agree | own lef_antenna |
+| LEF pins against release 1.0's | unchanged | | 657 of 657 unchanged | 657 of 657 on release 1.1's edges and in its order | own lef_pins |
+| DRC, LVS, antennas | clean | clean | clean | clean | sign-off |
+| coverage of the RTL by the bench | 90% lines and branches | 98.67% lines, 94.68% branches | 98.69% lines, 94.77% branches | 98.69% lines, 94.77% branches | sign-off coverage |
+| mutants caught | 26 of 30, 14 of 20 in control | 28 of 30, 14 of 20 | 28 of 30, 14 of 20, and the 5 faults planted in the new logic | 28 of 30, 14 of 20, and the 5 faults | sign-off mutants, faults |
+| ECO: start cells moved, cells added, nets routed again | 0, <= 900, <= 1,500 (own goals) | | 0, 800, 1,346 | not an ECO | sign-off frozen, goals |
+
+Release 1.2's own targets stand as goals of `signoff/ocmp.toml` where the
+sign-off command has the figure, and as bars of the own checks where it does
+not. The specification's limits above stay as they are.
+
+| release 1.2 target | bar | release 1.1 (r14) | release 1.2 (r16) | from |
 |---|---|---|---|---|
-| clock at the slow corner, 1.08 V, 125 C | 7.272 ns, setup slack >= 0 | +0.208 ns (func, mbist, capture); shift +1.698 | +0.140 ns (func, capture), mbist +0.208; shift +1.700 | sign-off |
-| setup and hold in every mode at the slow, typical and fast corners | slack >= 0 with 5% derates | setup +0.208 ns, hold +0.105 ns worst (fast corner); typical +1.399 / +0.182 ns | setup +0.140 ns, hold +0.048 ns worst (fast corner); typical +1.388 / +0.122 ns | sign-off |
-| shift-mode hold | slack >= 0 | +0.105 ns worst, every corner | +0.048 ns worst, every corner | sign-off |
-| pixel latency | <= 12 cycles | 11 | 11 | sign-off bench |
-| pixel stalls in the sustained run | 0 | 0 | 0 | sign-off bench |
-| batch retire time in the sustained run | <= 2,000 cycles | 1,440 | 1,440 | sign-off bench |
-| cells | lock ceiling 64,000 (32,000 planned) | 60,415 synthesized (56,454 logic), 78,930 placed with the tree, repair, fill-free | 60,774 in the copy's synthesis (56,928 logic), 79,731 placed | sign-off size |
-| die area | <= 4,760,000 um2 | 4,743,333 um2 (2,652.96 x 1,787.94 um) | the same outline | sign-off goals |
-| utilization (cells and macros over core, routed) | 53.0% +/- 0.5% | 53.45% | **53.74%, missed** (`signoff/pending`) | own utilization, sign-off |
-| static IR drop, sustained run | <= 1.6% per net | 0.479% at 90.1 mW | 0.486% at 91.3 mW | sign-off ir |
-| shift-run IR drop at 1.25 times its power | <= 2% per rail | 0.126% VDD, 0.130% VSS at 1.25 x 17.8 mW; maps and pictures of both workloads in the hand-off | 0.128% VDD, 0.131% VSS at 1.25 x 18.0 mW | own shift_ir on sign-off's parasitics |
-| clock insertion delay, slow | <= 3.0 ns | 2.758 ns (own, every mode); sign-off 2.67 ns | 2.937 ns (own, every mode); sign-off 2.68 ns | own clock_tree on sign-off's parasitics |
-| register skew, slow | <= 0.6 ns | 0.321 ns (own); sign-off 0.321 ns | 0.485 ns (own); sign-off 0.485 ns | own clock_tree on sign-off's parasitics |
-| clock slew at the clock pins, typical | <= 150 ps | 70.8 ps | 88.7 ps | sign-off clocks |
-| slew, capacitance, fanout | kit and SDC limits | met (37 of 37 items) | met (37 of 37 items) | sign-off electrical |
-| hold buffers | < 8% of cell area | 1.73% | 1.72% | own hold_buffers |
-| scan chains balanced | within 10% | 16 chains, 1 flop apart (0.16%); groups 2,536, 2,536, 2,535, 2,535 | 16 chains of 638 or 639 (0.16%); groups 2,556, 2,556, 2,556, 2,555 | own chain_balance |
-| flops clocked on one shift or capture edge, from reset | a quarter within one flop | 2,535 or 2,536 on every shift edge, the first included; 2,536 on a capture edge | 2,555 or 2,556 on every shift edge; 2,556 on a capture edge | own scan_shift |
-| control outputs after reset, four-state | none unknown | none unknown 2 cycles after the resets fall | the same | own reset_x |
-| memory BIST on the final netlist | passes | passes | passes | own bist_netlist; sign-off gatesim |
-| idle standard-cell power | <= 15% of full load | 8.33% (7.00 of 84.04 mW, typical corner) | 9.38% (8.01 of 85.34 mW, typical corner) | own idle_power on sign-off's parasitics |
-| hand-off abstracts against the flat block | within 5 ps a port | within 4.6 ps over 621 ports, every budgeted port timed, three modes, three corners | within 4.5 ps over 621 ports, the same | own handoff_agreement |
-| LEF antenna areas against the final netlist | within 0.001 um2 | 655 pins agree | 655 pins agree | own lef_antenna |
-| LEF pins against release 1.0's | unchanged | | 657 of 657 unchanged | own lef_pins |
-| DRC, LVS, antennas | clean | clean | clean | sign-off |
-| coverage of the RTL by the bench | 90% lines and branches | 98.67% lines, 94.68% branches | 98.69% lines, 94.77% branches | sign-off coverage |
-| mutants caught | 26 of 30, 14 of 20 in control | 28 of 30, 14 of 20 | 28 of 30, 14 of 20, and the 5 faults planted in the new logic | sign-off mutants, faults |
-| ECO: start cells moved, cells added, nets routed again | 0, <= 900, <= 1,500 (own goals) | | 0, 800, 1,346 | sign-off frozen, goals |
+| sustained-run power, typical corner | <= 86.7 mW (5% under release 1.1) | 91.31 mW | 68.93 mW | sign-off power, goals |
+| standard-cell area | <= 1,224,000 um2 (5% under release 1.1) | 1,288,420 um2 | 1,210,433 um2 | sign-off goals |
+| setup slack, func, mbist and capture, slow | >= +0.15 ns | +0.140 ns | +0.155 ns (mbist +0.416 ns) | sign-off goals |
+| hold slack, every mode and corner | >= +0.05 ns | +0.048 ns | +0.085 ns | sign-off goals |
+| clock insertion delay, slow, every mode | <= 2.7 ns | 2.937 ns | 2.592 ns (own, every mode) | own clock_tree |
+| register skew, slow, every mode | <= 0.40 ns | 0.485 ns | 0.342 ns (own, every mode) | own clock_tree |
+| delay cells on clock nets, leaves across a macro | none | 27 cells; leaves mended after routing | none, none | own clock_nets |
+| core reset from its synchronizer, slow | a designed tree | 28 repair cells in series, 5.18 ns (r11) | 6 cells in series, 2.955 ns, recovery +3.160 ns; removal +0.592 ns worst (fast corner) | own reset_tree |
+| global route overflow before detailed routing | none | 3,102 tracks on 1,031 edges (r11) | **10 tracks on 10 edges, missed** | the router's report |
+| spare cells | about 1% of the cell area | none | 833 cells, 1.08% | own area by class |
 
 The ten worst setup paths at the slow corner and hold paths at the fast corner
-are in `runs/worst_paths.txt` (`make worst-paths`).
+are in `runs/worst_paths_release_1_2.txt` (release 1.1's in `runs/worst_paths_code_ceiling.txt`, release 1.0.1's in `runs/worst_paths.txt`) (`make worst-paths`).
 
 ## What is closed and what is open
 
@@ -149,21 +177,48 @@ Open or not run, with the reason:
   netlist passes it, and the equiv check proves the final netlist equal to
   the synthesized one.
 
-Known weaknesses of the layout, kept in release 1.0.1 for the next job that
-lays the block out anew (`doc/plan.rst`):
+Release 1.2 (run r16, `runs/r16_release_1_2.rst`) designs out the weaknesses
+of release 1.0's layout that this list held for the next layout
+(`doc/plan.rst`, "Weaknesses of release 1.0's layout"):
 
-- The core reset reaches the SRAM capture registers through 28 buffers and
-  inverters in series that repair built: 5.18 ns at the slow corner, recovery
-  slack +1.130 ns (r11).
-- Each register tree starts with a delay cell (`sg13g2_dlygate4sd3_1`) that
-  puts the SRAMs' clock ahead: 0.64 ns of the 2.67 ns insertion at the slow
-  corner (r11).
-- Global routing ends at an overflow of 3,102 tracks on 1,031 edges before
-  detailed routing (r11).
-- Clock leaves that serve registers across a macro are mended after routing,
-  by the ECO stage.
-- Synthesis and the layout flow do not read the test-mode root gate
-  constraints, so the layout's repair never saw the capture and shift paths.
+- The resets reach their pins through trees of their own, built before
+  repair: the core reset passes 6 cells in series, 2.955 ns
+  at the slow corner, against 28 repair buffers and 5.18 ns in release 1.0
+  (own `reset_tree`).
+- No delay cell stands on a clock net, and no clock leaf has sinks on both
+  sides of a macro (own `clock_nets`, which fails on a netlist with one delay
+  cell put on a clock net). The SRAMs are clocked ahead of the registers by
+  their own buffer chains and trunks in front of the registers.
+- Every layout stage reads the constraints of all four modes as sign-off does,
+  the test-mode root gate file included.
+- Spare cells, 1% of the cell area, stand over the logic (`spares.txt` in the
+  hand-off).
+
+Open in release 1.2, with the reason:
+
+- Global routing ends at 10 tracks over the router's adjusted capacity on 10
+  edges, each inside its real capacity, against 3,102 tracks in release 1.0;
+  the goal is none. Over the last five trial layouts what is left moved
+  between a few edges from one placement to the next (`runs/r16_release_1_2.rst`).
+- The setup margin is thin: +0.155 ns against the goal of +0.15 ns, on one path
+  from `u_prefetch.fq_count[1]` into `u_tile_w_odd.u_ram`; the next worst is
+  +0.308 ns. The seventh trial missed the goal by 0.7 ps on a wake path into
+  a root gate's enable register, which run r16's clock stage now balances.
+- The scan shift check now lets a capture edge clock fewer than its group's
+  flops, since flops behind an inferred clock gate hold when their enable is
+  low; no case of its own fails on that rule yet.
+- The router's crosstalk estimate flags 25 to 27 of the core reset tree's nets
+  in run r16 as open to a glitch from switching neighbours (up to 0.77 of the
+  supply on `reset_tree_core_2_83_net`). Sign-off has no such check, and
+  double spacing the tree's wires, tried on a trial of the reset stage, did
+  not change the estimate. Stronger drivers or wider spacing are the next
+  step.
+- The own checks ran on the first sign-off run's parasitics of the same
+  layout. Their bad cases (`make check-own-cases`) were not run together on
+  this layout; the new cases of `clock_nets`, `reset_tree` and the feed check
+  were each seen to fail as expected, the feed cases in CI.
+- The clean-checkout `make signoff` and the release run of release 1.2 have
+  not been made.
 
 ## Releases and where they are built
 
@@ -171,6 +226,7 @@ lays the block out anew (`doc/plan.rst`):
 |---|---|---|---|
 | 1.0.1 | d46e8e8 (run r13) | `make layout`, `make handoff` | `signoff run signoff/ocmp.toml`, `make own-checks` |
 | 1.1 | 62d3e46 | `make layout`, then `make eco-ceiling-layout`, `make eco-ceiling-handoff` | `signoff run signoff/ocmp_code_ceiling.toml`, `make eco-ceiling-checks` |
+| 1.2 (not yet declared) | the mainline; run r16 at c78e1f1 with the views of 9df5122 | `make layout`, `make handoff` | `signoff run signoff/ocmp.toml`, `make own-checks` (`make signoff` does all) |
 
 At each commit `make signoff` builds and judges its release from a clean
 checkout; at 62d3e46 it builds release 1.0.1 and then release 1.1 on it. Release
@@ -217,9 +273,10 @@ testbench with its mutants and coverage (`signoff run signoff/ocmp.toml
 --only lock,design,bench,mutants,coverage`), the
 layout flow through global placement with its constraint and supply checks,
 the equivalence check of that netlist against the RTL, the early sign-off on
-the placed DEF, and the floorplan and scan check with its negative case. A
-clean-clone run of commit c01bc1b, which also ran release 1.1's patched copy,
-took 40 minutes (2,418 s) with an empty HOME.
+the placed DEF, the floorplan and scan check with its negative case, and the
+feed check on its two bad layouts. A clean-clone run of commit 16d5212 passed
+all seven steps in 20 minutes (1,215 s) with an empty HOME, and runs the
+second AXI seed with the mutants.
 
 Other targets:
 
@@ -228,7 +285,7 @@ Other targets:
 | `make unit` | unit benches of every unit, in Verilator and in the four-state simulator |
 | `make synth` | synthesis and the cell count by unit |
 | `make place` | floorplan, scan swap, grid and placement |
-| `make layout` | scan chains and the scan enable tree, clock tree, routing, the ECO stage, fill, GDS |
+| `make layout` | spare cells, reset trees, scan chains and the scan enable tree, clock tree, routing, the ECO stage, fill, GDS |
 | `make handoff` | the integrator's views (`doc/integration.rst`) |
 | `make signoff` | everything from a clean checkout to GDS and the views, the sign-off command and the project's own checks; `SIGNOFF_ARGS=--record` or `--release` passes on |
 | `make own-checks` | the project's own checks on the layout as it stands, after a sign-off run of it |
@@ -241,6 +298,10 @@ Other targets:
 | `make congestion-picture` | a map of the global route's overflow from the router's congestion report |
 | `make lef_pins` | the hand-off LEF's pins against release 1.1's LEF (`views/release_1_1`): edge, layer, shape and order (an own check) |
 | `make lef_antenna` | the hand-off LEF's antenna areas against the final netlist (an own check) |
+| `make clock_nets` | no delay cell on a clock net and no clock leaf with sinks on both sides of a macro, on the final layout (an own check) |
+| `make reset_tree` | the reset trees' cells in series, latency, recovery and removal at every corner, after a sign-off run (an own check) |
+| `make check-feeds` | the feed pins at the sixths of the die width and the sign-off configuration's power sources on them; `FEED_WRITE=1` writes the sources from the layout |
+| `make check-feeds-cases` | the feed check on its bad layouts in `tests/cases` (in CI) |
 
 The project needs the IHP SG13G2 kit under `$PDK_ROOT`, OpenROAD, Yosys,
 Verilator, KLayout and the installed `signoff` command. Synthesis, place and
@@ -254,7 +315,7 @@ route, simulation and the equivalence check run on the team's own tools, which
 | `doc/plan.rst` | the plan: sizes, pipeline, floorplan, clock tree, grid, scan |
 | `doc/interface.rst` | ports, registers, DRAM layout, resets and the outcome of every meeting |
 | `doc/units.rst` | signals between the units |
-| `doc/clocking.rst` | root gates, stagger, reset synchronizers |
+| `doc/clocking.rst` | root gates, inferred clock gates, stagger, reset synchronizers |
 | `doc/model_inversion.rst`, `doc/model_update.rst` | the reference model and its word lengths |
 | `doc/mbist.rst` | memory BIST |
 | `doc/verification.rst` | testbench runs, what they cover, and the surviving mutants |
@@ -262,5 +323,5 @@ route, simulation and the equivalence check run on the team's own tools, which
 | `doc/design_review.rst` | review findings, fixes and the runs that cover them |
 | `doc/integration.rst` | notes for the chip integrator |
 | `runs/` | the run table, a record of each run that decided something, and `signoff.csv` |
-| `views/` | the committed hand-off LEF and Liberty abstracts of release 1.0.1 (run r11's layout) |
+| `views/` | the committed hand-off LEF and Liberty abstracts of the mainline's layout (run r16, release 1.2's) |
 | `views/release_1_1/` | release 1.1's LEF (run r14's ECO layout, from commit 62d3e46), the reference of the pin map for `make lef_pins` |
