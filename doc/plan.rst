@@ -152,8 +152,9 @@ horizontal layers Metal3 and Metal5 at a 0.42 um pitch. A channel of height h
 offers 2 h / 0.42 tracks, less the share that the router keeps back on each
 layer and the share of Metal5 that the straps take. The floorplan script counts
 the nets of each pair of macros in the synthesized netlist and sizes the
-channel so that they fill at most 80% of the tracks left. In release 1.2 each
-mouth carries 325 nets, which gives channels of about 113 um. The capture
+channel so that they fill at most 70% of the tracks left. In release 1.2 each
+mouth carries 325 nets, which gives channels of 128.5 um (34 rows), the band
+731 um and the central column 1,006 um (run r16). The capture
 registers and address drivers stand in the channel beside the pins.
 
 The placer is kept out of the rest of each channel by a soft blockage, because
@@ -213,10 +214,16 @@ and 0.40 ns, to leave room for later changes.
 
 The tree builder uses plain buffers only, and no leaf spans more than 110 um,
 less than a macro's height of 118.8 um, so a leaf never has sinks on both
-sides of a macro and no clock net is mended after routing. The clock gates that
-synthesis infers are sinks of the tree like registers, and the builder gives
-each its own small tree. No delay cell stands on a clock net, which the own
-check ``clock_nets`` holds on the final layout.
+sides of a macro's long edges. A leaf near a macro's corner can still take a
+sink above the macro and one beside it, so the clock stage gives the sinks
+that see the leaf's driver only across a macro a buffer of their own, before
+repair and routing (two leaves in run r16), and no clock net is mended after
+routing. The clock gates that synthesis infers are sinks of the tree like
+registers, and the builder gives each its own small tree. The root gate
+enables and the stagger counter get plain buffer chains that bring their
+clock to the registers' mean latency, because the wake logic that loads them
+starts at registers behind the gates. No delay cell stands on a clock net,
+which the own check ``clock_nets`` holds on the final layout.
 
 SRAM clock offset
 ~~~~~~~~~~~~~~~~~
