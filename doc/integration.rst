@@ -62,9 +62,9 @@ on the pin shapes, and the chip may route only TopMetal2 across it.
 
 The block's own drop, from its TopMetal1 pins to its cells, adds to the drop of
 the chip's grid up to the taps. Sign-off holds it within 1.6% of the supply at
-the sustained run's power, which is 2% at 1.25 times that power. Run r11 drew
-90.1 mW on the sustained run at the typical corner, and its drop was 0.479% on
-the worse rail (sign-off figure ``ir_drop_pct``). The scan shift run is held to
+the sustained run's power, which is 2% at 1.25 times that power. Run r16 drew
+68.9 mW on the sustained run at the typical corner, and its drop was 0.422% on
+the worse rail (sign-off figure ``ir_drop_pct``; run r11, 90.1 mW and 0.479%). The scan shift run is held to
 2% on each rail at 1.25 times its own power by ``make shift_ir``.
 
 Clocks and port budgets
@@ -89,7 +89,8 @@ The constraints take 0.22 ns of uncertainty for setup and 0.05 ns for hold,
 5% early and late derates on cells and nets, a ``sg13g2_buf_4`` driving every
 input and 10 fF on every output. The insertion delay of ``clk`` at the slow
 corner must stay under 3.0 ns and the register skew under 0.6 ns, to match the
-other seven slices. Run r11 had 2.67 ns and 0.321 ns (sign-off figures).
+other seven slices. Release 1.2 keeps them under 2.7 ns and 0.40 ns, and run
+r16 has 2.592 ns and 0.342 ns (own ``clock_tree`` on sign-off's parasitics).
 
 A port budget is the chip's share of the period, the external delay set on the
 port. It counts from the mean clock arrival at the block's registers on that
@@ -276,9 +277,10 @@ shift                       every port against ``clk``, the scan ports included
 The shift abstract folds the four group clocks into ``clk``, so a scan port's
 arcs are against the ``clk`` edge that clocks its group, and
 ``scan_protocol.txt`` gives which tester edge that is. The insertion delay of
-``clk`` is the same in every abstract. On run r11's layout it is 1.783 to
+``clk`` is the same in every abstract. On run r11's layout it was 1.783 to
 2.714 ns at the slow corner, 1.150 to 1.766 ns at the typical corner and
-0.778 to 1.216 ns at the fast corner, the earliest being the SRAM clock pins.
+0.778 to 1.216 ns at the fast corner, the earliest being the SRAM clock pins;
+release 1.2's abstracts under ``views/`` give run r16's.
 
 The capture and shift abstracts are written with the root gates' functional
 enables held high (``constraints/test_root_gates.sdc``). The enables are masked
@@ -292,9 +294,9 @@ We check the abstracts with ``make handoff_agreement``. A top that holds
 ``ocmp`` as its LEF and Liberty is timed against the flat block port by port,
 with the same edge at every port, in the three modes at the three corners. A
 port that the mode's constraints give a budget must be timed on both sides, and
-the check prints their count. On run r11's layout all 619 budgeted ports were
+the check prints their count. On run r16's layout all 619 budgeted ports were
 timed on both sides in every mode, and the setup and hold slacks of the 621
-timed ports agreed within 4.6 ps, against 5 ps allowed. A changed setup arc, a
+timed ports agreed within 1.5 ps, against 5 ps allowed (4.6 ps on run r11's). A changed setup arc, a
 missing pin and the capture abstract of release 1.0 each fail the check
 (``tests/cases/handoff_agreement_*``).
 
@@ -412,11 +414,11 @@ chip:
 Known limits
 ------------
 
-* The views under ``views/`` are those of run r11 (release 1.0.1), and those
-  of run r14's ECO layout (release 1.1) are under ``views/code_ceiling/`` at
-  commit 62d3e46. Sign-off holds each set equal to the views that
-  ``make handoff`` and, at that commit, ``make eco-ceiling-handoff`` rebuild
-  from their layouts.
+* The views under ``views/`` are those of run r16's layout (release 1.2, not
+  yet declared). Release 1.0.1's are under ``views/`` at commit d46e8e8, and
+  release 1.1's under ``views/code_ceiling/`` at commit 62d3e46. Sign-off holds
+  each set equal to the views that ``make handoff`` (and, at 62d3e46,
+  ``make eco-ceiling-handoff``) rebuilds from its layout.
 * Some ``pix_data`` inputs carry up to 0.26 pF of wire inside the block, and 28
   inputs carry more than 0.05 pF (run r07). The chip's driver sees each as one
   lumped capacitance.
