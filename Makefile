@@ -450,10 +450,13 @@ reset_x:
 	  $(NETLIST_SIM) $(CELL_MODELS) $(SRAM_MODELS) $(FINAL_NETLIST) scripts/reset_x_tb.sv --top reset_x_tb \
 	  $(if $(RESET_X_CASE),-f $(RESET_X_CASE)))
 
+# A case gives the run a chain description of its own (.txt), or an edit of the layout's (.sed).
+SHIFT_CHAINS = $(if $(filter %.sed,$(SHIFT_CASE)),$(CHECKS)/chains$(CASE_TAG).txt,$(or $(SHIFT_CASE),$(CHAINS)))
 scan_shift:
 	@$(call judge,$@,$(call need,$(FINAL_NETLIST),$@) && $(call need,$(CHAINS),$@) && \
+	  $(if $(filter %.sed,$(SHIFT_CASE)),sed -f $(SHIFT_CASE) $(CHAINS) > $(SHIFT_CHAINS) &&) \
 	  $(NETLIST_SIM) $(CELL_MODELS) $(SRAM_MODELS) $(FINAL_NETLIST) scripts/scan_shift_tb.sv --top scan_shift_tb \
-	  +chains=$(CHAINS))
+	  +chains=$(SHIFT_CHAINS))
 
 # GATE SIMULATION WITH CELLS FROM LIBERTY
 # The testbench runs on the final netlist, with a bound module that can dump its activity.
@@ -625,7 +628,7 @@ congestion-picture:
 CASE_chain_balance = CHAINS
 CASE_utilization = FINAL_DEF
 CASE_hold_buffers = FINAL_DEF
-CASE_scan_shift = CHAINS
+CASE_scan_shift = SHIFT_CASE
 CASE_reset_x = RESET_X_CASE
 CASE_bist_netlist = BIST_CASE
 CASE_clock_tree = CLOCK_TREE_CASE

@@ -285,6 +285,7 @@ module scan_shift_tb;
   int   edge_min  = 1 << 30;
   int   worst_edge = -1;
   int   capture_max = 0;
+  int   capture_strays = 0;
   int   chains_passed = 0;
 
   // SHIFT ACTIVITY
@@ -425,6 +426,7 @@ module scan_shift_tb;
         group_ok = (clocked[g] > 0) && (scanned == clocked[g]);
         $display("capture group %0d, edge %0d: %0d scan flops clocked (groups %0d %0d %0d %0d), %0d held by their enables",
                  g, k, scanned, clocked[0], clocked[1], clocked[2], clocked[3], group_size[g] - clocked[g]);
+        if (!group_ok) capture_strays++;
         if (!group_ok || scanned > quarter + 1.0)
           fail($sformatf("capture group %0d clocks %0d scan flops, %0d of its own %0d", g, scanned, clocked[g], group_size[g]));
       end
@@ -445,6 +447,8 @@ module scan_shift_tb;
     $display("%s scan_shift: %0d to %0d scan flops on a shift edge, %0d on a capture edge, limit a quarter (%0.2f) within one flop",
              (edge_max <= quarter + 1.0 && edge_min >= quarter - 1.0 && capture_max <= quarter + 1.0) ? "PASS" : "FAIL",
              edge_min, edge_max, capture_max, quarter);
+    $display("%s scan_shift: %0d of %0d capture edges clock flops of another group or none of their own",
+             capture_strays == 0 ? "PASS" : "FAIL", capture_strays, 2 * GROUPS);
     $display("%s scan_shift: %0d resets while shifting", resets == 0 ? "PASS" : "FAIL", resets);
     if (errors > 0) $fatal(1, "FAIL scan_shift: %0d errors", errors);
     $display("PASS scan_shift");
