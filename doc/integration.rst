@@ -414,8 +414,8 @@ chip:
 Known limits
 ------------
 
-* The views under ``views/`` are those of run r16's layout (release 1.2, not
-  yet declared). Release 1.0.1's are under ``views/`` at commit d46e8e8, and
+* The views under ``views/`` are those of run r16's layout (release 1.2,
+  rebuilt byte for byte from a clean checkout in run r17). Release 1.0.1's are under ``views/`` at commit d46e8e8, and
   release 1.1's under ``views/code_ceiling/`` at commit 62d3e46. Sign-off holds
   each set equal to the views that ``make handoff`` (and, at 62d3e46,
   ``make eco-ceiling-handoff``) rebuilds from its layout.

@@ -360,7 +360,11 @@ job is designed out as follows (figures of run r16).
   detailed routing (r11), most of it in the die margins beside the east macro
   stacks and at the channel mouths. The blockages and channel sizes above bring
   it to a few tracks on a few edges, each inside the edge's real capacity but
-  not yet zero (see the run record).
+  not yet zero (see the run record). Most of what is left lies under the
+  TopMetal1 strap pairs, whose via stacks down to the rails take the Metal2
+  tracks; a trial after the release that held the placer to 30% density
+  there left 4 tracks at the inner corners of the south macro stacks
+  (run r17's record, trial t9).
 * Clock leaves that served registers across a macro were mended after
   routing. Leaves now span at most 110 um, so none can, and the ECO stage no
   longer mends them.

@@ -56,3 +56,7 @@ r16,trial t7: sign-off (whole run),0.149,0.149,,,,0.084,,0,1204800,52.57,r16_rel
 r16,trial t8: ECO stage,0.125,0.125,0.125,1.716,0.000,,13,,,52.56,r16_release_1_2.rst
 r16,ECO stage,0.206,0.489,0.206,1.264,0.000,,10,,,52.70,r16_release_1_2.rst
 r16,sign-off (whole run),0.155,0.416,0.155,1.336,0.000,0.085,,0,1210433,52.70,r16_release_1_2.rst
+r17,sign-off (whole run; clean checkout of 22fb10e),0.155,0.416,0.155,1.336,0.000,0.085,,0,1210433,52.70,r17_release_1_2_clean.rst
+r17,release run,0.155,0.416,0.155,1.336,0.000,0.085,,0,1210433,52.70,r17_release_1_2_clean.rst
+r17,trial t9: ECO stage,0.209,0.219,0.209,1.705,0.000,,4,,,52.82,r17_release_1_2_clean.rst
+r17,trial t10: ECO stage,0.190,0.209,0.190,1.708,0.000,,5,,,52.95,r17_release_1_2_clean.rst

@@ -8,21 +8,27 @@ samples by recursive least squares. Parameters live in DRAM as tiles and are
 staged in twelve 256x64 SRAMs. The block is built in IHP SG13G2 for 137.5 MHz
 at the slow corner (1.08 V, 125 C).
 
-**Mainline: release 1.2, laid out anew and judged, not yet released.** The
-code ceiling of release 1.1 is part of the RTL, the interface and the
-testbench, and run r16 lays the block out anew from the mainline
-(`runs/r16_release_1_2.rst`): synthesis gates the clocks of the enable
-registers, the clock tree gives the SRAMs their early clock by its structure
-with no delay cell, the resets have trees of their own, the outline follows
-the netlist at 53%, and spare cells stand over the logic. Its sign-off run
-`signoff run signoff/ocmp.toml --record` on the layout of commit c78e1f1 with
-the views of commit 9df5122 gave SIGNOFF PASS with 31 checks
-(`runs/signoff_excerpt_release_1_2.txt`), and every own check passed. Sustained-run power fell
-from 91.31 to 68.93 mW and standard-cell area from 1,288,420 to
-1,210,433 um2 (run r16 against release 1.1's run r14). The clean-checkout
-`make signoff` and the release run `signoff run signoff/ocmp.toml --release`
-have not been made for release 1.2, so it is not declared; releases 1.0.1 and
-1.1 are built from their own commits (below).
+**Release 1.2 (mainline).** The code ceiling of release 1.1 is part of the
+RTL, the interface and the testbench, and run r16 lays the block out anew from
+the mainline (`runs/r16_release_1_2.rst`): synthesis gates the clocks of the
+enable registers, the clock tree gives the SRAMs their early clock by its
+structure with no delay cell, the resets have trees of their own, the outline
+follows the netlist at 53%, and spare cells stand over the logic. Its sign-off
+run `signoff run signoff/ocmp.toml --record` gave SIGNOFF PASS with 31 checks
+(`runs/signoff_excerpt_release_1_2.txt`), and every own check passed.
+Sustained-run power fell from 91.31 to 68.93 mW and standard-cell area from
+1,288,420 to 1,210,433 um2 (run r16 against release 1.1's run r14). Run r17,
+`make signoff SIGNOFF_ARGS=--record` from a clean checkout of commit 22fb10e
+with an empty build folder, rebuilt run r16's layout byte for byte (GDS time
+stamps aside) and its views as committed; its sign-off run gave SIGNOFF PASS
+with 31 checks and the same figures (`runs/signoff_excerpt_release_1_2_clean.txt`),
+and every own check passed. The release run `signoff run signoff/ocmp.toml
+--release` on the same build gave SIGNOFF PASS with 32 checks, the record 19 of
+19 (`runs/release_excerpt_release_1_2.txt`, `runs/r17_release_1_2_clean.rst`).
+Release 1.2 is signed off at commit 22fb10e, with the views of commit 9df5122.
+Global routing still ends at 10 tracks over the router's adjusted capacity,
+not at none (below). Releases 1.0.1 and 1.1 are built from their own commits
+(below).
 
 ![ocmp by unit, run r16](runs/units_release_1_2.png)
 
@@ -62,7 +68,9 @@ signed off.
 
 The figures of release 1.0.1 come from run r12 (`runs/r12_release_1_0_1.rst`)
 on run r11's layout, and run r13 repeated them. Those of release 1.1 come from
-run r14 (`runs/r14_code_ceiling_eco.rst`) on the ECO layout.
+run r14 (`runs/r14_code_ceiling_eco.rst`) on the ECO layout. Those of
+release 1.2 come from run r16 (`runs/r16_release_1_2.rst`), and run r17
+repeated them from a clean checkout (`runs/r17_release_1_2_clean.rst`).
 
 | target (the specification's) | limit | release 1.0.1 (r12) | release 1.1 (r14) | release 1.2 (r16) | from |
 |---|---|---|---|---|---|
@@ -109,7 +117,7 @@ not. The specification's limits above stay as they are.
 | register skew, slow, every mode | <= 0.40 ns | 0.485 ns | 0.342 ns (own, every mode) | own clock_tree |
 | delay cells on clock nets, leaves across a macro | none | 27 cells; leaves mended after routing | none, none | own clock_nets |
 | core reset from its synchronizer, slow | a designed tree | 28 repair cells in series, 5.18 ns (r11) | 6 cells in series, 2.955 ns, recovery +3.160 ns; removal +0.592 ns worst (fast corner) | own reset_tree |
-| global route overflow before detailed routing | none | 3,102 tracks on 1,031 edges (r11) | **10 tracks on 10 edges, missed** | the router's report |
+| global route overflow before detailed routing | none | 3,102 tracks on 1,031 edges (r11) | **10 tracks on 10 edges, missed**; trial t9 after the release, 4 tracks (`runs/r17_release_1_2_clean.rst`) | the router's report |
 | spare cells | about 1% of the cell area | none | 833 cells, 1.08% | own area by class |
 
 The ten worst setup paths at the slow corner and hold paths at the fast corner
@@ -194,31 +202,40 @@ of release 1.0's layout that this list held for the next layout
 - Spare cells, 1% of the cell area, stand over the logic (`spares.txt` in the
   hand-off).
 
+`make check-own-cases` ran all 21 bad cases of the own checks on run r17's
+build, each failing as expected (`runs/r17_release_1_2_clean.rst`). On run
+r16's layout before that, one case, `lef_pins_moved_pin`, had passed, because
+its edit named a coordinate of release 1.1's outline and changed nothing; it
+now finds the pin by name.
+
 Open in release 1.2, with the reason:
 
 - Global routing ends at 10 tracks over the router's adjusted capacity on 10
   edges, each inside its real capacity, against 3,102 tracks in release 1.0;
   the goal is none. Over the last five trial layouts what is left moved
   between a few edges from one placement to the next (`runs/r16_release_1_2.rst`).
+  Seven of the ten edges lie under the TopMetal1 strap pairs, whose via
+  stacks take Metal2's tracks. Two trials after the release
+  (`runs/r17_release_1_2_clean.rst`) held the placer to 30% density under
+  the strap pairs, which left 4 tracks at the south macro stacks' inner
+  corners (trial t9, `runs/trial_t9_strap_shadow.patch`), and also kept the
+  rows further off the stacks' sides, which left 5 (t10). The strap change is
+  for the next layout; the stack corners have no cure yet.
 - The setup margin is thin: +0.155 ns against the goal of +0.15 ns, on one path
   from `u_prefetch.fq_count[1]` into `u_tile_w_odd.u_ram`; the next worst is
   +0.308 ns. The seventh trial missed the goal by 0.7 ps on a wake path into
   a root gate's enable register, which run r16's clock stage now balances.
 - The scan shift check now lets a capture edge clock fewer than its group's
   flops, since flops behind an inferred clock gate hold when their enable is
-  low; no case of its own fails on that rule yet.
+  low. So it does not catch a flop that a capture edge should clock and
+  does not. It still fails a capture edge that clocks another group's flops
+  or none of its own (case `scan_shift_groups_swapped`).
 - The router's crosstalk estimate flags 25 to 27 of the core reset tree's nets
   in run r16 as open to a glitch from switching neighbours (up to 0.77 of the
   supply on `reset_tree_core_2_83_net`). Sign-off has no such check, and
   double spacing the tree's wires, tried on a trial of the reset stage, did
   not change the estimate. Stronger drivers or wider spacing are the next
   step.
-- The own checks ran on the first sign-off run's parasitics of the same
-  layout. Their bad cases (`make check-own-cases`) were not run together on
-  this layout; the new cases of `clock_nets`, `reset_tree` and the feed check
-  were each seen to fail as expected, the feed cases in CI.
-- The clean-checkout `make signoff` and the release run of release 1.2 have
-  not been made.
 
 ## Releases and where they are built
 
@@ -226,7 +243,7 @@ Open in release 1.2, with the reason:
 |---|---|---|---|
 | 1.0.1 | d46e8e8 (run r13) | `make layout`, `make handoff` | `signoff run signoff/ocmp.toml`, `make own-checks` |
 | 1.1 | 62d3e46 | `make layout`, then `make eco-ceiling-layout`, `make eco-ceiling-handoff` | `signoff run signoff/ocmp_code_ceiling.toml`, `make eco-ceiling-checks` |
-| 1.2 (not yet declared) | the mainline; run r16 at c78e1f1 with the views of 9df5122 | `make layout`, `make handoff` | `signoff run signoff/ocmp.toml`, `make own-checks` (`make signoff` does all) |
+| 1.2 | 22fb10e (run r17; layout of run r16 at c78e1f1, views of 9df5122) | `make layout`, `make handoff` | `signoff run signoff/ocmp.toml`, `make own-checks` (`make signoff` does all) |
 
 At each commit `make signoff` builds and judges its release from a clean
 checkout; at 62d3e46 it builds release 1.0.1 and then release 1.1 on it. Release
