@@ -88,3 +88,13 @@ channel mouths and from the inner macros' pins turn north along the stacks' side
 further off the stacks' sides (t10) did not help: the same traffic moved one gcell east. The strap
 pairs' density is the change for the next layout; the stack corners need their own cure, such as a
 route guide for the mouth nets, which was not tried.
+
+Run r18
+-------
+
+``make signoff SIGNOFF_ARGS=--record THREADS=8 PIN_FIRST_CORE=0`` ran again from a clean clone of
+commit d12bddb, the commit that declares release 1.2 (with the own checks' new cases and the scan
+flush's capture line), with an empty build folder and an empty HOME, in 73 minutes beside CI. It
+gave SIGNOFF PASS with 31 checks (rebuilt 10 of 10), the record wrote the same figures, and every
+own check passed with run r16's figures, the scan flush's new line reading 0 of 8 capture edges.
+The final DEF and netlist are byte-identical to run r16's.

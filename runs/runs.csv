@@ -60,3 +60,4 @@ r17,sign-off (whole run; clean checkout of 22fb10e),0.155,0.416,0.155,1.336,0.00
 r17,release run,0.155,0.416,0.155,1.336,0.000,0.085,,0,1210433,52.70,r17_release_1_2_clean.rst
 r17,trial t9: ECO stage,0.209,0.219,0.209,1.705,0.000,,4,,,52.82,r17_release_1_2_clean.rst
 r17,trial t10: ECO stage,0.190,0.209,0.190,1.708,0.000,,5,,,52.95,r17_release_1_2_clean.rst
+r18,sign-off (whole run; clean checkout of d12bddb),0.155,0.416,0.155,1.336,0.000,0.085,,0,1210433,52.70,r17_release_1_2_clean.rst

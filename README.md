@@ -25,7 +25,9 @@ with 31 checks and the same figures (`runs/signoff_excerpt_release_1_2_clean.txt
 and every own check passed. The release run `signoff run signoff/ocmp.toml
 --release` on the same build gave SIGNOFF PASS with 32 checks, the record 19 of
 19 (`runs/release_excerpt_release_1_2.txt`, `runs/r17_release_1_2_clean.rst`).
-Release 1.2 is signed off at commit 22fb10e, with the views of commit 9df5122.
+Release 1.2 is signed off at commit 22fb10e, with the views of commit 9df5122;
+run r18 repeated `make signoff` from a clean checkout of commit d12bddb, which
+declares it, with the same result and figures.
 Global routing still ends at 10 tracks over the router's adjusted capacity,
 not at none (below). Releases 1.0.1 and 1.1 are built from their own commits
 (below).
