@@ -437,6 +437,7 @@ eco-clip-unit: $(ECO_CLIP)/design.json
 # The project's checks run on the ECO layout as FINAL_DEF (eco-clip-checks), which then leaves
 # these rules out.
 ECO_CLIP_AVOID = eco/clip_status/avoided.txt
+ECO_CLIP_RESPACE = $(wildcard eco/clip_status/respaced.txt)
 .PHONY: eco-clip-layout eco-clip-handoff eco-clip-checks eco-clip-signoff
 eco-clip-layout: $(ECO_CLIP_LAYOUT)/ocmp_final.gds $(ECO_CLIP_LAYOUT)/handoff/chains.txt
 
@@ -451,8 +452,8 @@ $(ECO_CLIP_LAYOUT)/plan.tcl: $(ECO_CLIP)/synth/$(TOP).v $(FINAL_NETLIST) $(FINAL
 	grep -E '^(next state|flag|chain|plan)' $(@D)/plan.log
 
 $(ECO_CLIP_LAYOUT)/ocmp_final.def: $(ECO_CLIP_LAYOUT)/plan.tcl $(FINAL_DEF) $(LAYOUT_SETUP) \
-                                   $(call hashed,flow/eco_clip_status.tcl flow/eco_clip_finish.tcl scripts/eco_splice.py)
-	$(call layout,flow/eco_clip_status.tcl,$(@D)/eco.log,START_DEF=$(FINAL_DEF) ECO_OUT=$(@D) ECO_PLAN=$< ECO_AVOID=$(ECO_CLIP_AVOID))
+                                   $(call hashed,flow/eco_clip_status.tcl flow/eco_clip_finish.tcl scripts/eco_splice.py $(ECO_CLIP_RESPACE))
+	$(call layout,flow/eco_clip_status.tcl,$(@D)/eco.log,START_DEF=$(FINAL_DEF) ECO_OUT=$(@D) ECO_PLAN=$< ECO_AVOID=$(ECO_CLIP_AVOID) ECO_RESPACE=$(ECO_CLIP_RESPACE))
 	grep '^ECO:' $(@D)/eco.log | grep -v 'touched net\|branch of'
 	python3 scripts/eco_splice.py $(@D)/ocmp_patched.def $(@D)/ocmp_scratch.def $(@D)/route_list.txt $(@D)/ocmp_spliced.def
 	$(call layout,flow/eco_clip_finish.tcl,$(@D)/check_spliced.log,ECO_OUT=$(@D) ECO_LAYOUT=ocmp_spliced.def)

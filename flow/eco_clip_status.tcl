@@ -87,9 +87,47 @@ set whole [lsort -unique [concat [dict keys $added] [dict keys $losing]]]
 foreach name [dict keys $gaining] {
   if {$name in $whole} { dict unset gaining $name }
 }
+# RESPACED NETS
+# Reset and held nets that the coupling glitch bound finds over its bar are routed anew with a wider
+# spacing rule (ECO_RESPACE, lines "net NAME" and "spacing LAYER MICRONS"). Such a net may have no
+# wire on Metal5 or above, since those masks stay release 1.2's, unless the file says "trial
+# Metal5": a trial layout that is never released, which measures what spacing alone would give.
+set respaced {}
+set respace_spacing {}
+set respace_trial 0
+if {[info exists ::env(ECO_RESPACE)] && $::env(ECO_RESPACE) ne ""} {
+  set respace_file [open $::env(ECO_RESPACE)]
+  foreach line [split [read $respace_file] \n] {
+    if {[string match "#*" $line] || [string trim $line] eq ""} continue
+    switch -- [lindex $line 0] {
+      trial {
+        if {[lindex $line 1] ne "Metal5"} { error "$::env(ECO_RESPACE): not understood: $line" }
+        set respace_trial 1
+        puts "ECO: trial layout: respaced nets may leave Metal5 and Via4"
+      }
+      net {
+        set name [lindex $line 1]
+        set net [find_net $name]
+        foreach layer [layers_of $net] {
+          if {$layer ni {Metal1 Via1 Metal2 Via2 Metal3 Via3 Metal4 Cont GatPoly}} {
+            if {!$respace_trial} { error "the respaced net $name has wires on $layer, a held mask" }
+            puts "ECO: trial: respaced net $name loses its wires on $layer"
+          }
+        }
+        if {$name ni $whole} { lappend whole $name }
+        if {[dict exists $gaining $name]} { dict unset gaining $name }
+        lappend respaced $name
+      }
+      spacing { dict set respace_spacing [lindex $line 1] [lindex $line 2] }
+      default { error "$::env(ECO_RESPACE): not understood: $line" }
+    }
+  }
+  close $respace_file
+}
+
 foreach name [concat $whole [dict keys $gaining]] {
   set net [find_net $name]
-  set kind [expr {$name in $whole ? "rerouted" : "branch"}]
+  set kind [expr {$name in $respaced ? "respaced" : $name in $whole ? "rerouted" : "branch"}]
   puts "ECO: touched net $name ($kind, [llength [$net getITerms]] pins) on layers [layers_of $net]"
 }
 
@@ -228,9 +266,25 @@ foreach {name spacing} {Metal1 0 Metal2 0.56 Metal3 0.44 Metal4 0.56 Metal5 0} {
   $rule setSpacing [expr {$spacing > 0 ? round($spacing * 1000) : [$layer getSpacing]}]
   puts "ECO: routed nets keep [expr {[$rule getSpacing] / 1000.0}] um on $name"
 }
+set guard_rule ""
+if {[llength $respaced]} {
+  set guard_rule [odb::dbTechNonDefaultRule_create $block ECO_GUARD]
+  foreach name {Metal1 Metal2 Metal3 Metal4 Metal5} {
+    set layer [[ord::get_db_tech] findLayer $name]
+    set rule [odb::dbTechLayerRule_create $guard_rule $layer]
+    $rule setWidth [$layer getWidth]
+    set spacing [expr {[dict exists $respace_spacing $name] ? round([dict get $respace_spacing $name] * 1000) : [$layer getSpacing]}]
+    $rule setSpacing $spacing
+    puts "ECO: respaced nets keep [expr {$spacing / 1000.0}] um on $name"
+  }
+}
 foreach net [$block getNets] {
   set name [$net getName]
-  if {$name in $whole || [string match *__eco_branch_* $name]} { $net setNonDefaultRule $eco_rule }
+  if {$name in $respaced} {
+    $net setNonDefaultRule $guard_rule
+  } elseif {$name in $whole || [string match *__eco_branch_* $name]} {
+    $net setNonDefaultRule $eco_rule
+  }
 }
 set_routing_layers -signal Metal2-Metal4
 global_route -verbose
