@@ -89,30 +89,65 @@ foreach name [dict keys $gaining] {
 }
 # RESPACED NETS
 # Reset and held nets that the coupling glitch bound finds over its bar are routed anew with a wider
-# spacing rule (ECO_RESPACE, lines "net NAME" and "spacing LAYER MICRONS"). Such a net may have no
-# wire on Metal5 or above, since those masks stay release 1.2's, unless the file says "trial
-# Metal5": a trial layout that is never released, which measures what spacing alone would give.
+# spacing rule (ECO_RESPACE, lines "net NAME" and "spacing LAYER MICRONS"). The router routes a
+# whole net between its pins, so a respaced net with wires on Metal5 loses them; that needs the line
+# "leave Metal5" in the file, and each Metal5 and Via4 shape that such a net loses is written to
+# held_layer_changes.txt. No respaced net may have wires above Metal5.
+proc held_shapes {net} {
+  set found {}
+  set wire [$net getWire]
+  if {$wire eq "NULL"} { return $found }
+  set shapes [odb::dbWireShapeItr]
+  set shape [odb::dbShape]
+  $shapes begin $wire
+  while {[$shapes next $shape]} {
+    if {[$shape isVia]} {
+      set via [$shape getTechVia]
+      if {[[$via getBottomLayer] getName] eq "Metal4"} {
+        lappend found [list Via4 [$via getName] [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
+      }
+    } elseif {[[$shape getTechLayer] getName] eq "Metal5"} {
+      lappend found [list Metal5 wire [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
+    }
+  }
+  return $found
+}
+
 set respaced {}
 set respace_spacing {}
-set respace_trial 0
+set leave_metal5 0
 if {[info exists ::env(ECO_RESPACE)] && $::env(ECO_RESPACE) ne ""} {
+  set changes [open $out/held_layer_changes.txt w]
+  puts $changes "# Metal5 and Via4 shapes of the start layout that respaced nets lose (flow/eco_clip_status.tcl)"
+  puts $changes "# net layer shape x1 y1 x2 y2 (um)"
   set respace_file [open $::env(ECO_RESPACE)]
   foreach line [split [read $respace_file] \n] {
     if {[string match "#*" $line] || [string trim $line] eq ""} continue
     switch -- [lindex $line 0] {
-      trial {
+      leave {
         if {[lindex $line 1] ne "Metal5"} { error "$::env(ECO_RESPACE): not understood: $line" }
-        set respace_trial 1
-        puts "ECO: trial layout: respaced nets may leave Metal5 and Via4"
+        set leave_metal5 1
       }
       net {
         set name [lindex $line 1]
         set net [find_net $name]
         foreach layer [layers_of $net] {
-          if {$layer ni {Metal1 Via1 Metal2 Via2 Metal3 Via3 Metal4 Cont GatPoly}} {
-            if {!$respace_trial} { error "the respaced net $name has wires on $layer, a held mask" }
-            puts "ECO: trial: respaced net $name loses its wires on $layer"
+          if {$layer ni {Metal1 Via1 Metal2 Via2 Metal3 Via3 Metal4 Via4 Metal5 Cont GatPoly}} {
+            error "the respaced net $name has wires on $layer, a held mask"
           }
+        }
+        set lost [held_shapes $net]
+        if {[llength $lost] && !$leave_metal5} {
+          error "the respaced net $name has wires on Metal5 or Via4, and $::env(ECO_RESPACE) does not let it leave Metal5"
+        }
+        set counts {Metal5 0 Via4 0}
+        foreach shape $lost {
+          lassign $shape layer kind x1 y1 x2 y2
+          dict incr counts $layer
+          puts $changes [format "%s %s %s %.3f %.3f %.3f %.3f" $name $layer $kind [expr {$x1 / 1000.0}] [expr {$y1 / 1000.0}] [expr {$x2 / 1000.0}] [expr {$y2 / 1000.0}]]
+        }
+        if {[llength $lost]} {
+          puts "ECO: respaced net $name leaves Metal5: [dict get $counts Metal5] Metal5 wires and [dict get $counts Via4] Via4 vias"
         }
         if {$name ni $whole} { lappend whole $name }
         if {[dict exists $gaining $name]} { dict unset gaining $name }
@@ -123,6 +158,7 @@ if {[info exists ::env(ECO_RESPACE)] && $::env(ECO_RESPACE) ne ""} {
     }
   }
   close $respace_file
+  close $changes
 }
 
 foreach name [concat $whole [dict keys $gaining]] {

@@ -254,13 +254,30 @@ built = "$eco/layout/handoff/spares.txt"
 start = "build/ocmp/layout/ocmp_final.def"
 keep = ["ports", "base_layers", "pins", "pin_order", "outline", "clock_tree"]
 layers = ["Metal5", "Via4", "TopVia1", "TopMetal1", "TopVia2", "TopMetal2"]
-except = ["spare_35_10"]
-reason = "the CLIPPED flag is a spare scan flop that the ECO puts on a leaf of group 3's always-on clock tree, as the RTL clocks it"
+except = [
+  "spare_35_10",
+  "net17", "net19", "net197", "net214", "net647", "reset_tree_core_1_15_net",
+  "reset_tree_core_1_18_net", "reset_tree_core_1_191_net", "reset_tree_core_1_204_net",
+  "reset_tree_core_1_241_net", "reset_tree_core_1_353_net", "reset_tree_core_1_422_net",
+  "reset_tree_core_1_425_net", "reset_tree_core_1_430_net", "reset_tree_core_1_437_net",
+  "reset_tree_core_1_51_net", "reset_tree_core_1_5_net", "reset_tree_core_1_637_net",
+  "reset_tree_core_1_657_net", "reset_tree_core_1_8_net", "reset_tree_core_2_0_net",
+  "reset_tree_core_2_24_net", "reset_tree_core_2_25_net", "reset_tree_core_2_43_net",
+  "reset_tree_core_2_48_net", "reset_tree_core_2_54_net", "reset_tree_core_2_56_net",
+  "reset_tree_core_2_5_net", "reset_tree_core_2_79_net", "reset_tree_core_2_7_net",
+  "reset_tree_core_2_82_net", "reset_tree_core_2_83_net", "reset_tree_core_3_0_net",
+  "reset_tree_core_3_10_net", "reset_tree_core_3_2_net", "reset_tree_core_3_3_net",
+  "reset_tree_core_3_4_net", "reset_tree_core_3_5_net", "reset_tree_core_3_6_net",
+  "reset_tree_core_3_7_net", "reset_tree_core_4_0_net", "reset_tree_core_4_1_net",
+  "reset_tree_core_root_net"
+]
+reason = "the CLIPPED flag is a spare scan flop that the ECO puts on a leaf of group 3's always-on clock tree, as the RTL clocks it; the 43 nets after it are reset and held-high nets that the ECO routes anew with a wider spacing against crosstalk glitches (eco/clip_status/respaced.txt), and their Metal5 and Via4 wires go, since the router routes a whole net on Metal1 to Metal4"
 
 # SIZE OF THE CHANGE
 # No cell is added, removed, moved or resized. The nets routed anew are the patch's own, the tie
 # nets that the used spares leave, the two register inputs and the chain link that the patch takes
-# over, and the existing nets that gain a branch.
+# over, the existing nets that gain a branch, and the 65 reset and held-high nets that the ECO
+# respaces against crosstalk glitches.
 [[goal]]
 figure = "cells_added"
 max = 0

@@ -4,3 +4,4 @@
 spare spare_14_8
 spare spare_7_8
 spare spare_23_8
+pin u_apb_regs._0676_/Y
