@@ -334,10 +334,14 @@ def main(routed_path, def_path, chains_path, plan_path, roles_path, *rest):
     print(f"flag: {flag} at ({flag_point[0]:.1f}, {flag_point[1]:.1f}), clock leaf {clock_leaf} of group {group}'s "
           f"always-on tree, {tree_root(clock_leaf)[1]} buffers deep ({len(sinks[clock_leaf])} sinks before)")
 
-    def nearest_net(pattern, point, limit):
+    def nearest_net(pattern, point, limit, leaf_pins=None):
+        """The nearest net of a tree with a free load; with leaf_pins, only a leaf whose loads are
+        all such pins, so that the flag sits behind as many cells as the tree's other sinks."""
         found = None
         for net, loads in sinks.items():
             if not re.match(pattern, net) or len(loads) >= limit:
+                continue
+            if leaf_pins is not None and any(pin not in leaf_pins for inst, pin in loads):
                 continue
             cost = min(distance(point, pin) for pin in pins_of(net))
             if found is None or cost < found[0]:
@@ -348,7 +352,9 @@ def main(routed_path, def_path, chains_path, plan_path, roles_path, *rest):
 
     reset_fanout = min(MAX_FANOUT, max(len(loads) for net, loads in sinks.items() if net.startswith("reset_tree_core_")))
     scan_fanout = min(MAX_FANOUT, max(len(loads) for net, loads in sinks.items() if net.startswith("scan_enable_")))
-    reset_net = nearest_net(r"reset_tree_core_", flag_point, reset_fanout)
+    # The reset must come from a leaf of the core reset tree: a net that drives buffers there would
+    # put the flag behind fewer cells than every other reset pin.
+    reset_net = nearest_net(r"reset_tree_core_", flag_point, reset_fanout, leaf_pins={"RESET_B", "SET_B"})
     scan_enable = nearest_net(r"scan_enable_", flag_point, scan_fanout)
     print(f"flag reset from {reset_net} ({len(sinks[reset_net])} sinks, tree's largest {reset_fanout}), "
           f"scan enable from {scan_enable} ({len(sinks[scan_enable])} sinks, tree's largest {scan_fanout})")
