@@ -16,6 +16,23 @@ ocmp,setup_slack_ns,0.155464
 ocmp,synth_cells,47891
 ocmp,timed_endpoints,116590
 ocmp,wire_length_um,7.05988e+06
+ocmp_clip_status,bench_batch_cycles,1440
+ocmp_clip_status,bench_pixel_latency,11
+ocmp_clip_status,bench_pixel_stall_cycles,0
+ocmp_clip_status,cell_area_um2,1.21043e+06
+ocmp_clip_status,core_area_um2,4.41853e+06
+ocmp_clip_status,die_area_um2,4.6817e+06
+ocmp_clip_status,excepted_endpoints,22676
+ocmp_clip_status,exceptions,25
+ocmp_clip_status,hold_slack_ns,0.083618
+ocmp_clip_status,max_delays_ns,87.272
+ocmp_clip_status,period_ns,7.272
+ocmp_clip_status,power_mw,68.9187
+ocmp_clip_status,routed_utilization,0.527008
+ocmp_clip_status,setup_slack_ns,0.282346
+ocmp_clip_status,synth_cells,47679
+ocmp_clip_status,timed_endpoints,116602
+ocmp_clip_status,wire_length_um,7.09692e+06
 ocmp_code_ceiling,bench_batch_cycles,1440
 ocmp_code_ceiling,bench_pixel_latency,11
 ocmp_code_ceiling,bench_pixel_stall_cycles,0
