@@ -139,7 +139,7 @@ before any of it was built.
      - A glitch figure from the driver's holding resistance alone ignores the wire's (about 2 ohm/um), so the far sinks of a long reset net are underestimated, and release 1.2, rebuilt byte for byte, cannot be mended.
      - serious
      - The bound is the smaller of charge sharing and the coupled current through the resistance upstream of each receiver, recorded as a measurement on release 1.2. Nets that need a stronger driver stand in the pending list for the next layout.
-     - Own ``coupling_glitch`` with its no-coupling and added-coupling cases.
+     - Own ``coupling_glitch`` with its no-coupling and added-coupling cases. Release 1.2 measured 65 nets over the bar (run r19); release 1.3 respaces all 65, so no net stands in the pending list.
    * - E-4
      - ``apb_presetn`` leaves the core registers as they are, so a case "each reset clears the flag" fails for an always-on core register.
      - serious
@@ -149,4 +149,4 @@ before any of it was built.
      - The ECO stage destroys every wire of a touched net, and touched nets (clock, reset and scan-enable leaves, chain links, the register bridge's nets) can carry Metal5. Patch nets of a millimetre or more from x1 spares break slew and setup.
      - serious
      - Only changed connections are routed, on Metal1 to Metal4. TopVia1 and above are held, and Metal5 and Via4 unless a touched net's own wiring must change, listed net by net. Spare buffers serve as planned repeaters, and the worst path's nets keep their wiring.
-     - Sign-off's ``frozen`` layers and figures, ``slack`` and ``electrical`` on the ECO layout.
+     - Sign-off's ``frozen`` layers and figures, ``slack`` and ``electrical`` on the ECO layout. The patch's touched nets keep their Metal5; the 43 respaced reset and held-high nets that had Metal5 wires lose them, each shape listed in ``runs/r19_held_layer_changes.txt`` and each net under ``[frozen]`` except.

@@ -423,16 +423,25 @@ it. Firmware that never reads CLIPPED sees release 1.2.
 
 The change is made in metal only on release 1.2's routed layout, from the
 spare cells listed in ``views/spares.txt``. No cell is added, removed, moved
-or resized, and the fill is release 1.2's. For the masks:
+or resized, and the fill is release 1.2's. The same ECO routes anew, at
+1.0 um spacing, the 65 reset and held-high nets whose crosstalk glitch bound
+was over 25% of the supply in release 1.2 (``runs/r19_clip_status_eco.rst``).
+For the masks:
 
 * Changed: Metal1, Via1, Metal2, Via2, Metal3, Via3 and Metal4, where the
-  ECO's new wires run: sign-off's wire length grows by 11.4 mm, from
-  7,059,880 to 7,071,322 um (run r19). The new wires keep 0.56 um from other
-  wires on Metal2 and Metal4 and 0.44 um on Metal3, the clock tree's spacing.
-  1.76 mm of them run on Metal1, where release 1.2 has signal wire only at
-  the pins, so a later ECO finds fewer free Metal1 tracks there.
-* Unchanged: every base layer, Via4, Metal5, TopVia1, TopMetal1, TopVia2 and
-  TopMetal2. Sign-off's frozen check holds them to release 1.2's shapes.
+  ECO's new wires run: sign-off's wire length grows from 7,059,880 um to
+  WIRE_LENGTH (run r19). The patch's wires keep 0.56 um from other wires on
+  Metal2 and Metal4 and 0.44 um on Metal3, the clock tree's spacing, and the
+  respaced nets 1.0 um. About 30 mm of the new wire runs on Metal1 over the
+  cells, where release 1.2 has signal wire only at the pins, so a later ECO
+  finds fewer free Metal1 tracks there.
+* Changed by removal only: Via4 and Metal5. 43 of the respaced nets had
+  wires there and lose them (602 Metal5 wires, 649 Via4 vias, each listed in
+  ``runs/r19_held_layer_changes.txt``); every other shape on these two layers
+  is release 1.2's.
+* Unchanged: every base layer, TopVia1, TopMetal1, TopVia2 and TopMetal2.
+  Sign-off's frozen check holds them, and Metal5 and Via4 but for the 43
+  nets, to release 1.2's shapes.
 
 ``make eco-clip-handoff`` writes release 1.3's views into
 ``build/ocmp/eco/clip_status/layout/handoff/``, and the LEF, the Liberty
@@ -444,8 +453,9 @@ areas and the supplies are those above. What differs for the chip:
   between ``u_slot_mgr.up_wait[11]`` and ``up_wait[10]``. Every chain now holds 639 flops and every group
   2,556, so a load or an unload still takes 2,556 tester edges. The ECO's
   ``chains.txt`` and ``scan_protocol.txt`` give the order.
-* 24 of the 833 spare cells are used and 809 are left
-  (``views/clip_status/spares.txt``):
+* 24 of the 588 spare gates and flops are used and 564 are left, beside the
+  245 spare tie cells, which all stay (``views/clip_status/spares.txt``
+  counts 24 of 833 spare cells used and 809 left):
 
   ==================  ====  ====
   master              used  left
