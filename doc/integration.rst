@@ -430,7 +430,7 @@ For the masks:
 
 * Changed: Metal1, Via1, Metal2, Via2, Metal3, Via3 and Metal4, where the
   ECO's new wires run: sign-off's wire length grows from 7,059,880 um to
-  WIRE_LENGTH (run r19). The patch's wires keep 0.56 um from other wires on
+  7,096,920 um, +37.0 mm (run r19). The patch's wires keep 0.56 um from other wires on
   Metal2 and Metal4 and 0.44 um on Metal3, the clock tree's spacing, and the
   respaced nets 1.0 um. About 30 mm of the new wire runs on Metal1 over the
   cells, where release 1.2 has signal wire only at the pins, so a later ECO
