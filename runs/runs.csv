@@ -61,3 +61,8 @@ r17,release run,0.155,0.416,0.155,1.336,0.000,0.085,,0,1210433,52.70,r17_release
 r17,trial t9: ECO stage,0.209,0.219,0.209,1.705,0.000,,4,,,52.82,r17_release_1_2_clean.rst
 r17,trial t10: ECO stage,0.190,0.209,0.190,1.708,0.000,,5,,,52.95,r17_release_1_2_clean.rst
 r18,sign-off (whole run; clean checkout of d12bddb),0.155,0.416,0.155,1.336,0.000,0.085,,0,1210433,52.70,r17_release_1_2_clean.rst
+r19,trial t11: ECO stage with 22 nets respaced (sign-off parasitics and slack),0.154,,,,,0.085,,,,,r19_clip_status_eco.rst
+r19,trial t12: ECO stage with 65 nets respaced (sign-off parasitics and slack),0.283,,,,,0.084,,,,,r19_clip_status_eco.rst
+r19,sign-off (whole run; ECO layout of release 1.3 at 4d919eb),0.282,0.385,0.282,1.357,0.000,0.084,,0,1210433,52.70,r19_clip_status_eco.rst
+r20,sign-off of release 1.3 (clean checkout of 4d919eb),0.282,0.385,0.282,1.357,0.000,0.084,,0,1210433,52.70,r20_release_1_3_clean.rst
+r19,release run (build of 4d919eb),0.282,0.385,0.282,1.357,0.000,0.084,,0,1210433,52.70,r20_release_1_3_clean.rst

@@ -8,6 +8,37 @@ samples by recursive least squares. Parameters live in DRAM as tiles and are
 staged in twelve 256x64 SRAMs. The block is built in IHP SG13G2 for 137.5 MHz
 at the slow corner (1.08 V, 125 C).
 
+**Release 1.3 (ECO of release 1.2).** Release 1.3 adds CLIPPED, a one-bit
+W1C status register at APB offset 0x034, in metal only on release 1.2's
+routed layout: 23 of the spare gates and a spare scan flop that release 1.2
+placed take the patch, and no cell is added, removed, moved or resized (run
+r19, `runs/r19_clip_status_eco.rst`). The same ECO routes anew, at 1.0 um
+spacing, the 65 reset and held-high nets whose crosstalk glitch bound was over
+25% of the supply in release 1.2; 61 of them and every clock net are now
+within it, but 4 respaced nets read 36.9% to 48.4% on the released layout
+(`signoff/pending`), where the candidate layout before the flag's reset moved
+had none over it; that is not yet diagnosed. The masks that change are Metal1 to Metal4 and
+Via1 to Via3, and Via4 and Metal5 where 43 of the respaced nets lose their
+wires (602 wires and 649 vias, `runs/r19_held_layer_changes.txt`); every base
+layer, TopVia1, TopMetal1, TopVia2 and TopMetal2 keep release 1.2's shapes.
+24 of the 588 spare gates and flops are used and 564 are left. Its sign-off run
+`signoff run signoff/ocmp_clip_status.toml --record` gave SIGNOFF PASS with 32
+checks, with the frozen figures (cells added, removed, moved and resized 0,
+125 nets rerouted against a goal of at most 500) and release 1.2's goals met
+(`runs/signoff_excerpt_release_1_3.txt`). Every own check passes on the ECO
+layout but `coupling_glitch`, which stands in `signoff/pending`, so release
+1.3 is not yet signed off. Run r20, `make signoff SIGNOFF_ARGS=--record` from
+a clean checkout of commit 4d919eb, rebuilt release 1.2's layout and the ECO
+layout byte for byte, and both sign-off runs gave SIGNOFF PASS with the same
+figures (`runs/r20_release_1_3_clean.rst`); its own checks and the release run
+had not ended when these notes were written.
+
+![release 1.3's ECO, run r19](runs/eco_clip_status.png)
+
+The picture shows the ECO on release 1.2's layout: the spares that it takes,
+the flag, and the new wires by layer, the respaced reset nets among them
+(`make eco-clip-picture`).
+
 **Release 1.2 (mainline).** The code ceiling of release 1.1 is part of the
 RTL, the interface and the testbench, and run r16 lays the block out anew from
 the mainline (`runs/r16_release_1_2.rst`): synthesis gates the clocks of the
@@ -73,57 +104,60 @@ on run r11's layout, and run r13 repeated them. Those of release 1.1 come from
 run r14 (`runs/r14_code_ceiling_eco.rst`) on the ECO layout. Those of
 release 1.2 come from run r16 (`runs/r16_release_1_2.rst`), and run r17
 repeated them from a clean checkout (`runs/r17_release_1_2_clean.rst`).
+Those of release 1.3 come from run r19's sign-off of the ECO layout
+(`runs/r19_clip_status_eco.rst`) and from the own checks of run r20, which
+rebuilt that layout from a clean checkout.
 
-| target (the specification's) | limit | release 1.0.1 (r12) | release 1.1 (r14) | release 1.2 (r16) | from |
-|---|---|---|---|---|---|
-| clock at the slow corner, 1.08 V, 125 C | 7.272 ns, setup slack >= 0 | +0.208 ns (func, mbist, capture); shift +1.698 | +0.140 ns (func, capture), mbist +0.208; shift +1.700 | +0.155 ns (func, capture), mbist +0.416; shift +1.336 | sign-off |
-| setup and hold in every mode at the slow, typical and fast corners | slack >= 0 with 5% derates | setup +0.208 ns, hold +0.105 ns worst (fast corner); typical +1.399 / +0.182 ns | setup +0.140 ns, hold +0.048 ns worst (fast corner); typical +1.388 / +0.122 ns | setup +0.155 ns, hold +0.085 ns worst (fast corner); typical +1.589 / +0.160 ns | sign-off |
-| shift-mode hold | slack >= 0 | +0.105 ns worst, every corner | +0.048 ns worst, every corner | +0.090 ns worst (fast corner) | sign-off |
-| pixel latency | <= 12 cycles | 11 | 11 | 11 | sign-off bench |
-| pixel stalls in the sustained run | 0 | 0 | 0 | 0 | sign-off bench |
-| batch retire time in the sustained run | <= 2,000 cycles | 1,440 | 1,440 | 1,440 | sign-off bench |
-| cells | lock ceiling 64,000 (32,000 planned) | 60,415 synthesized (56,454 logic), 78,930 placed with the tree, repair, fill-free | 60,774 in the copy's synthesis (56,928 logic), 79,731 placed | 47,891 synthesized, 67,918 placed with the tree, repair and spares, fill-free | sign-off size |
-| die area | <= 4,760,000 um2 | 4,743,333 um2 (2,652.96 x 1,787.94 um) | the same outline | 4,681,696 um2 (2,635.20 x 1,776.60 um) | sign-off goals |
-| utilization (cells and macros over core, routed) | 53.0% +/- 0.5% | 53.45% | **53.74%, missed** (`signoff/pending`) | 52.70% | own utilization, sign-off |
-| static IR drop, sustained run | <= 1.6% per net | 0.479% at 90.1 mW | 0.486% at 91.3 mW | 0.422% at 68.9 mW | sign-off ir |
-| shift-run IR drop at 1.25 times its power | <= 2% per rail | 0.126% VDD, 0.130% VSS at 1.25 x 17.8 mW; maps and pictures of both workloads in the hand-off | 0.128% VDD, 0.131% VSS at 1.25 x 18.0 mW | 0.148% VDD, 0.149% VSS at 1.25 x 19.8 mW | own shift_ir on sign-off's parasitics |
-| clock insertion delay, slow | <= 3.0 ns | 2.758 ns (own, every mode); sign-off 2.67 ns | 2.937 ns (own, every mode); sign-off 2.68 ns | 2.592 ns (own, every mode) | own clock_tree on sign-off's parasitics |
-| register skew, slow | <= 0.6 ns | 0.321 ns (own); sign-off 0.321 ns | 0.485 ns (own); sign-off 0.485 ns | 0.342 ns (own, every mode) | own clock_tree on sign-off's parasitics |
-| clock slew at the clock pins, typical | <= 150 ps | 70.8 ps | 88.7 ps | 71.5 ps | sign-off clocks |
-| slew, capacitance, fanout | kit and SDC limits | met (37 of 37 items) | met (37 of 37 items) | met (37 of 37 items) | sign-off electrical |
-| hold buffers | < 8% of cell area | 1.73% | 1.72% | 0.93% | own hold_buffers |
-| scan chains balanced | within 10% | 16 chains, 1 flop apart (0.16%); groups 2,536, 2,536, 2,535, 2,535 | 16 chains of 638 or 639 (0.16%); groups 2,556, 2,556, 2,556, 2,555 | 16 chains of 638 or 639 (0.16%); groups 2,556, 2,556, 2,556, 2,555 | own chain_balance |
-| flops clocked on one shift or capture edge, from reset | a quarter within one flop | 2,535 or 2,536 on every shift edge, the first included; 2,536 on a capture edge | 2,555 or 2,556 on every shift edge; 2,556 on a capture edge | 2,555 or 2,556 on every shift edge; at most 1,834 on a capture edge (gated flops hold) | own scan_shift |
-| control outputs after reset, four-state | none unknown | none unknown 2 cycles after the resets fall | the same | the same | own reset_x |
-| memory BIST on the final netlist | passes | passes | passes | passes | own bist_netlist; sign-off gatesim |
-| idle standard-cell power | <= 15% of full load | 8.33% (7.00 of 84.04 mW, typical corner) | 9.38% (8.01 of 85.34 mW, typical corner) | 6.71% (4.23 of 63.04 mW, typical corner) | own idle_power on sign-off's parasitics |
-| hand-off abstracts against the flat block | within 5 ps a port | within 4.6 ps over 621 ports, every budgeted port timed, three modes, three corners | within 4.5 ps over 621 ports, the same | within 1.5 ps over 621 ports, the same | own handoff_agreement |
-| LEF antenna areas against the final netlist | within 0.001 um2 | 655 pins agree | 655 pins agree | 655 pins agree | own lef_antenna |
-| LEF pins against release 1.0's | unchanged | | 657 of 657 unchanged | 657 of 657 on release 1.1's edges and in its order | own lef_pins |
-| DRC, LVS, antennas | clean | clean | clean | clean | sign-off |
-| coverage of the RTL by the bench | 90% lines and branches | 98.67% lines, 94.68% branches | 98.69% lines, 94.77% branches | 98.69% lines, 94.77% branches | sign-off coverage |
-| mutants caught | 26 of 30, 14 of 20 in control | 28 of 30, 14 of 20 | 28 of 30, 14 of 20, and the 5 faults planted in the new logic | 28 of 30, 14 of 20, and the 5 faults | sign-off mutants, faults |
-| ECO: start cells moved, cells added, nets routed again | 0, <= 900, <= 1,500 (own goals) | | 0, 800, 1,346 | not an ECO | sign-off frozen, goals |
+| target (the specification's) | limit | release 1.0.1 (r12) | release 1.1 (r14) | release 1.2 (r16) | release 1.3 (r19) | from |
+|---|---|---|---|---|---|---|
+| clock at the slow corner, 1.08 V, 125 C | 7.272 ns, setup slack >= 0 | +0.208 ns (func, mbist, capture); shift +1.698 | +0.140 ns (func, capture), mbist +0.208; shift +1.700 | +0.155 ns (func, capture), mbist +0.416; shift +1.336 | +0.282 ns (func, capture), mbist +0.385; shift +1.357 | sign-off |
+| setup and hold in every mode at the slow, typical and fast corners | slack >= 0 with 5% derates | setup +0.208 ns, hold +0.105 ns worst (fast corner); typical +1.399 / +0.182 ns | setup +0.140 ns, hold +0.048 ns worst (fast corner); typical +1.388 / +0.122 ns | setup +0.155 ns, hold +0.085 ns worst (fast corner); typical +1.589 / +0.160 ns | setup +0.282 ns, hold +0.084 ns worst (fast corner); typical +1.589 / +0.158 ns | sign-off |
+| shift-mode hold | slack >= 0 | +0.105 ns worst, every corner | +0.048 ns worst, every corner | +0.090 ns worst (fast corner) | +0.090 ns worst (fast corner) | sign-off |
+| pixel latency | <= 12 cycles | 11 | 11 | 11 | 11 | sign-off bench |
+| pixel stalls in the sustained run | 0 | 0 | 0 | 0 | 0 | sign-off bench |
+| batch retire time in the sustained run | <= 2,000 cycles | 1,440 | 1,440 | 1,440 | 1,440 | sign-off bench |
+| cells | lock ceiling 64,000 (32,000 planned) | 60,415 synthesized (56,454 logic), 78,930 placed with the tree, repair, fill-free | 60,774 in the copy's synthesis (56,928 logic), 79,731 placed | 47,891 synthesized, 67,918 placed with the tree, repair and spares, fill-free | 47,679 in the copy's synthesis, 67,918 placed as in release 1.2 (no cell added) | sign-off size |
+| die area | <= 4,760,000 um2 | 4,743,333 um2 (2,652.96 x 1,787.94 um) | the same outline | 4,681,696 um2 (2,635.20 x 1,776.60 um) | release 1.2's outline | sign-off goals |
+| utilization (cells and macros over core, routed) | 53.0% +/- 0.5% | 53.45% | **53.74%, missed** (`signoff/pending`) | 52.70% | 52.70% | own utilization, sign-off |
+| static IR drop, sustained run | <= 1.6% per net | 0.479% at 90.1 mW | 0.486% at 91.3 mW | 0.422% at 68.9 mW | 0.419% at 68.9 mW | sign-off ir |
+| shift-run IR drop at 1.25 times its power | <= 2% per rail | 0.126% VDD, 0.130% VSS at 1.25 x 17.8 mW; maps and pictures of both workloads in the hand-off | 0.128% VDD, 0.131% VSS at 1.25 x 18.0 mW | 0.148% VDD, 0.149% VSS at 1.25 x 19.8 mW | 0.148% VDD, 0.149% VSS at 1.25 x 19.8 mW | own shift_ir on sign-off's parasitics |
+| clock insertion delay, slow | <= 3.0 ns | 2.758 ns (own, every mode); sign-off 2.67 ns | 2.937 ns (own, every mode); sign-off 2.68 ns | 2.592 ns (own, every mode) | 2.592 ns (own, every mode) | own clock_tree on sign-off's parasitics |
+| register skew, slow | <= 0.6 ns | 0.321 ns (own); sign-off 0.321 ns | 0.485 ns (own); sign-off 0.485 ns | 0.342 ns (own, every mode) | 0.342 ns (own, every mode) | own clock_tree on sign-off's parasitics |
+| clock slew at the clock pins, typical | <= 150 ps | 70.8 ps | 88.7 ps | 71.5 ps | 71.5 ps | sign-off clocks |
+| slew, capacitance, fanout | kit and SDC limits | met (37 of 37 items) | met (37 of 37 items) | met (37 of 37 items) | met (37 of 37 items) | sign-off electrical |
+| hold buffers | < 8% of cell area | 1.73% | 1.72% | 0.93% | 0.93% | own hold_buffers |
+| scan chains balanced | within 10% | 16 chains, 1 flop apart (0.16%); groups 2,536, 2,536, 2,535, 2,535 | 16 chains of 638 or 639 (0.16%); groups 2,556, 2,556, 2,556, 2,555 | 16 chains of 638 or 639 (0.16%); groups 2,556, 2,556, 2,556, 2,555 | 16 chains of 639 (0.00%); groups 2,556 each | own chain_balance |
+| flops clocked on one shift or capture edge, from reset | a quarter within one flop | 2,535 or 2,536 on every shift edge, the first included; 2,536 on a capture edge | 2,555 or 2,556 on every shift edge; 2,556 on a capture edge | 2,555 or 2,556 on every shift edge; at most 1,834 on a capture edge (gated flops hold) | 2,556 on every shift edge; at most 1,835 on a capture edge | own scan_shift |
+| control outputs after reset, four-state | none unknown | none unknown 2 cycles after the resets fall | the same | the same | the same | own reset_x |
+| memory BIST on the final netlist | passes | passes | passes | passes | passes | own bist_netlist; sign-off gatesim |
+| idle standard-cell power | <= 15% of full load | 8.33% (7.00 of 84.04 mW, typical corner) | 9.38% (8.01 of 85.34 mW, typical corner) | 6.71% (4.23 of 63.04 mW, typical corner) | 6.72% (4.24 of 63.04 mW, typical corner) | own idle_power on sign-off's parasitics |
+| hand-off abstracts against the flat block | within 5 ps a port | within 4.6 ps over 621 ports, every budgeted port timed, three modes, three corners | within 4.5 ps over 621 ports, the same | within 1.5 ps over 621 ports, the same | within 1.5 ps over 621 ports, the same | own handoff_agreement |
+| LEF antenna areas against the final netlist | within 0.001 um2 | 655 pins agree | 655 pins agree | 655 pins agree | 655 pins agree | own lef_antenna |
+| LEF pins against release 1.0's | unchanged | | 657 of 657 unchanged | 657 of 657 on release 1.1's edges and in its order | 657 of 657 on release 1.1's edges and in its order (LEF byte for byte release 1.2's) | own lef_pins |
+| DRC, LVS, antennas | clean | clean | clean | clean | clean | sign-off |
+| coverage of the RTL by the bench | 90% lines and branches | 98.67% lines, 94.68% branches | 98.69% lines, 94.77% branches | 98.69% lines, 94.77% branches | 98.69% lines, 94.77% branches | sign-off coverage |
+| mutants caught | 26 of 30, 14 of 20 in control | 28 of 30, 14 of 20 | 28 of 30, 14 of 20, and the 5 faults planted in the new logic | 28 of 30, 14 of 20, and the 5 faults | 28 of 30, 14 of 20, and the 10 faults (5 in CLIPPED) | sign-off mutants, faults |
+| ECO: start cells moved, cells added, nets routed again | 0, <= 900, <= 1,500 (own goals) | | 0, 800, 1,346 | not an ECO | 0, 0, 125 (goals 0, 0 and <= 500) | sign-off frozen, goals |
 
 Release 1.2's own targets stand as goals of `signoff/ocmp.toml` where the
 sign-off command has the figure, and as bars of the own checks where it does
 not. The specification's limits above stay as they are.
 
-| release 1.2 target | bar | release 1.1 (r14) | release 1.2 (r16) | from |
-|---|---|---|---|---|
-| sustained-run power, typical corner | <= 86.7 mW (5% under release 1.1) | 91.31 mW | 68.93 mW | sign-off power, goals |
-| standard-cell area | <= 1,224,000 um2 (5% under release 1.1) | 1,288,420 um2 | 1,210,433 um2 | sign-off goals |
-| setup slack, func, mbist and capture, slow | >= +0.15 ns | +0.140 ns | +0.155 ns (mbist +0.416 ns) | sign-off goals |
-| hold slack, every mode and corner | >= +0.05 ns | +0.048 ns | +0.085 ns | sign-off goals |
-| clock insertion delay, slow, every mode | <= 2.7 ns | 2.937 ns | 2.592 ns (own, every mode) | own clock_tree |
-| register skew, slow, every mode | <= 0.40 ns | 0.485 ns | 0.342 ns (own, every mode) | own clock_tree |
-| delay cells on clock nets, leaves across a macro | none | 27 cells; leaves mended after routing | none, none | own clock_nets |
-| core reset from its synchronizer, slow | a designed tree | 28 repair cells in series, 5.18 ns (r11) | 6 cells in series, 2.955 ns, recovery +3.160 ns; removal +0.592 ns worst (fast corner) | own reset_tree |
-| global route overflow before detailed routing | none | 3,102 tracks on 1,031 edges (r11) | **10 tracks on 10 edges, missed**; trial t9 after the release, 4 tracks (`runs/r17_release_1_2_clean.rst`) | the router's report |
-| spare cells | about 1% of the cell area | none | 833 cells, 1.08% | own area by class |
+| release 1.2 target | bar | release 1.1 (r14) | release 1.2 (r16) | release 1.3 (r19) | from |
+|---|---|---|---|---|---|
+| sustained-run power, typical corner | <= 86.7 mW (5% under release 1.1) | 91.31 mW | 68.93 mW | 68.92 mW | sign-off power, goals |
+| standard-cell area | <= 1,224,000 um2 (5% under release 1.1) | 1,288,420 um2 | 1,210,433 um2 | 1,210,433 um2 | sign-off goals |
+| setup slack, func, mbist and capture, slow | >= +0.15 ns | +0.140 ns | +0.155 ns (mbist +0.416 ns) | +0.282 ns (mbist +0.385 ns) | sign-off goals |
+| hold slack, every mode and corner | >= +0.05 ns | +0.048 ns | +0.085 ns | +0.084 ns | sign-off goals |
+| clock insertion delay, slow, every mode | <= 2.7 ns | 2.937 ns | 2.592 ns (own, every mode) | 2.592 ns (own, every mode) | own clock_tree |
+| register skew, slow, every mode | <= 0.40 ns | 0.485 ns | 0.342 ns (own, every mode) | 0.342 ns (own, every mode) | own clock_tree |
+| delay cells on clock nets, leaves across a macro | none | 27 cells; leaves mended after routing | none, none | none, none | own clock_nets |
+| core reset from its synchronizer, slow | a designed tree | 28 repair cells in series, 5.18 ns (r11) | 6 cells in series, 2.955 ns, recovery +3.160 ns; removal +0.592 ns worst (fast corner) | 6 cells in series, 4.585 ns, recovery +0.989 ns; removal +0.663 ns worst (fast corner) | own reset_tree |
+| global route overflow before detailed routing | none | 3,102 tracks on 1,031 edges (r11) | **10 tracks on 10 edges, missed**; trial t9 after the release, 4 tracks (`runs/r17_release_1_2_clean.rst`) | release 1.2's, not routed again; the ECO's routes of 109 nets and 18 branches are clean | the router's report |
+| spare cells | about 1% of the cell area | none | 833 cells, 1.08% | 24 of 588 gates and flops used, 564 left | own area by class |
 
 The ten worst setup paths at the slow corner and hold paths at the fast corner
-are in `runs/worst_paths_release_1_2.txt` (release 1.1's in `runs/worst_paths_code_ceiling.txt`, release 1.0.1's in `runs/worst_paths.txt`) (`make worst-paths`).
+are in `runs/worst_paths_release_1_3.txt` for release 1.3, `runs/worst_paths_release_1_2.txt` for release 1.2 (release 1.1's in `runs/worst_paths_code_ceiling.txt`, release 1.0.1's in `runs/worst_paths.txt`) (`make worst-paths`).
 
 ## What is closed and what is open
 
@@ -239,6 +273,60 @@ Open in release 1.2, with the reason:
   not change the estimate. Stronger drivers or wider spacing are the next
   step.
 
+Closed in release 1.3 (run r19, `runs/r19_clip_status_eco.rst`):
+
+- CLIPPED, a one-bit W1C status register at 0x034, made in metal only from
+  release 1.2's spare cells: no cell added, removed, moved or resized, the
+  equivalence check proving the ECO netlist equal to the patched copy's
+  synthesis, and release 1.2's LEF byte for byte. The patched bench runs
+  every run of release 1.2's bench and the CLIPPED cases, and five faults
+  planted in the new logic each fail it (`tests/cases/clip_fault_*`).
+- Resets and clocks against crosstalk: the own check `coupling_glitch` bounds
+  the glitch at every receiver of the 5,461 reset, held-high and clock nets,
+  at every corner, from sign-off's coupling capacitances. Release 1.2 had 65
+  nets over 25% of the supply (worst 51.5%, a core reset tree net). Release
+  1.3 routes those 65 anew at 1.0 um spacing, and 61 of them fall under the
+  bar; 4 stay open (below). The check fails on parasitics without coupling and
+  on one reset net given more coupling (`tests/cases/coupling_glitch_*`).
+- The scan flush's capture rule: a flop whose clock gate is open on a capture
+  edge must be clocked by it, with the bad case of a flop wrongly held
+  (`tests/cases/scan_shift_held_flop.*`).
+- `spares.txt` is a committed view (`views/spares.txt`, and
+  `views/clip_status/spares.txt` with the roles of the 24 spares used), held
+  equal to the rebuilt one by sign-off.
+
+Open in release 1.3, with the reason:
+
+- `coupling_glitch` fails on the released ECO layout: 4 of the 65 respaced
+  nets read 48.4% (`reset_tree_core_2_25_net`), 47.2%, 44.4% and 36.9% of the
+  supply at the slow corner, with 170 to 320 fF of coupling spread over many
+  signal nets. On the candidate layout before the flag's reset moved from
+  `reset_tree_core_3_5_net` to a leaf, with the same respacing, the same four
+  read 6% or less and the worst receiver 24.5%. Why the rerouted layout lost
+  their spacing is not yet diagnosed; the row stands in `signoff/pending`.
+
+- 43 of the respaced nets had wires on Metal5, which they lose, since the
+  router routes a whole net between its pins and the ECO's routing stays on
+  Metal1 to Metal4. So Metal5 and Via4 change too (602 wires and 649 vias
+  removed, listed in `runs/r19_held_layer_changes.txt`), two masks more than
+  the change itself needs. A respacing that keeps their Metal5 wires was not
+  built; the trial that held Metal5 (t11) left those 43 nets over the bar.
+- 30 mm of the ECO's 91 mm of new wire runs on Metal1 over the cells, where
+  release 1.2 has signal wire only at the pins, so a later ECO finds fewer
+  Metal1 tracks there. Keeping the router off Metal1 left two pins without
+  access (trial t13).
+- The core reset tree's only leaf with a free load is in the south-west
+  corner, so the flag's reset branch runs 2,116 um; a spare buffer as a new
+  leaf would have put a cell that the reset stage did not build into the tree.
+- The respaced reset nets run longer and off Metal5, so the core reset now
+  reaches its farthest pin in 4.585 ns at the slow corner through the same 6
+  cells, against 2.955 ns in release 1.2, and its recovery margin falls from
+  +3.160 ns to +0.989 ns (own `reset_tree`). It meets every bar.
+- The bench patch moves three probes of 0x034 as an unmapped address to
+  0x038 and 0x03C, since 0x034 is now CLIPPED (RTL freeze, below).
+- Release 1.2's open items that need a new placement stand: global route
+  overflow before detailed routing, and the thin setup margin's path.
+
 ## Releases and where they are built
 
 | release | commit | build | sign-off |
@@ -246,6 +334,7 @@ Open in release 1.2, with the reason:
 | 1.0.1 | d46e8e8 (run r13) | `make layout`, `make handoff` | `signoff run signoff/ocmp.toml`, `make own-checks` |
 | 1.1 | 62d3e46 | `make layout`, then `make eco-ceiling-layout`, `make eco-ceiling-handoff` | `signoff run signoff/ocmp_code_ceiling.toml`, `make eco-ceiling-checks` |
 | 1.2 | 22fb10e (run r17; layout of run r16 at c78e1f1, views of 9df5122) | `make layout`, `make handoff` | `signoff run signoff/ocmp.toml`, `make own-checks` (`make signoff` does all) |
+| 1.3 (not yet signed off: `signoff/pending`) | 4d919eb (runs r19 and r20) | `make layout`, then `make eco-clip-layout`, `make eco-clip-handoff` | `signoff run signoff/ocmp_clip_status.toml`, `make eco-clip-checks` (`make signoff` does both releases) |
 
 At each commit `make signoff` builds and judges its release from a clean
 checkout; at 62d3e46 it builds release 1.0.1 and then release 1.1 on it. Release
@@ -281,6 +370,17 @@ ceiling registers CODE_MAX_W, R, G and B with the limit of each code (release
 1.1's function, signed off as an ECO in run r14, taken into the mainline for
 release 1.2).
 
+Release 1.3's CLIPPED register is a change after the freeze, kept out of the
+mainline as patches in `eco/clip_status` (RTL, interface and verification
+notes, bench): a function for the set's firmware, made in metal on release
+1.2's layout for the next mask set. `make eco-clip` applies them to a copy in
+the build folder. The bench patch adds the CLIPPED cases and leaves every
+check of release 1.2's bench, with one exception, since 0x034 is now CLIPPED:
+the probes of 0x034 as an unmapped address move on. The full bench's list of
+unmapped addresses takes 0x03C in its place, its read and write after the last
+register go to 0x038, and the registers' unit bench reads 0x038 as unmapped.
+The probes of unmapped addresses stay as many as before.
+
 ## Building and testing
 
 The test command, which CI runs on every landing:
@@ -295,7 +395,11 @@ the equivalence check of that netlist against the RTL, the early sign-off on
 the placed DEF, the floorplan and scan check with its negative case, and the
 feed check on its two bad layouts. A clean-clone run of commit 16d5212 passed
 all seven steps in 20 minutes (1,215 s) with an empty HOME, and runs the
-second AXI seed with the mutants.
+second AXI seed with the mutants. Since release 1.3 it also builds the ECO's
+patched copy (`make eco-clip`) and runs the sign-off command on its lock,
+design and bench (`signoff run signoff/ocmp_clip_status.toml --only
+lock,design,bench`), which runs release 1.2's bench cases and the new CLIPPED
+cases on the patched RTL.
 
 Other targets:
 
@@ -306,9 +410,17 @@ Other targets:
 | `make place` | floorplan, scan swap, grid and placement |
 | `make layout` | spare cells, reset trees, scan chains and the scan enable tree, clock tree, routing, the ECO stage, fill, GDS |
 | `make handoff` | the integrator's views (`doc/integration.rst`) |
-| `make signoff` | everything from a clean checkout to GDS and the views, the sign-off command and the project's own checks; `SIGNOFF_ARGS=--record` or `--release` passes on |
+| `make signoff` | everything from a clean checkout to GDS and the views, the sign-off command and the project's own checks, for release 1.2 and then for release 1.3's ECO; `SIGNOFF_ARGS=--record` or `--release` passes on |
 | `make own-checks` | the project's own checks on the layout as it stands, after a sign-off run of it |
 | `make check-own-cases` | each own check on its bad inputs in `tests/cases` |
+| `make coupling_glitch` | a bound on the crosstalk glitch at every receiver of the asynchronous reset, held-high and clock nets against 25% of the supply, at every corner, from sign-off's coupling capacitances (an own check) |
+| `make eco-clip` | release 1.3's patched copy of the sources in the build folder (`eco/clip_status/*.patch`) |
+| `make eco-clip-synth`, `make eco-clip-unit` | the copy's synthesis, the reference of the ECO; the registers' unit bench on the copy |
+| `make eco-clip-layout` | the metal-only ECO stage on release 1.2's routed layout, its netlist, GDS and chain description |
+| `make eco-clip-handoff`, `make eco-clip-picture` | release 1.3's views; the picture of the ECO's spares and wires |
+| `make eco-clip-checks` | the own checks on the ECO layout, after `signoff run signoff/ocmp_clip_status.toml` |
+| `make eco-clip-signoff` | the ECO, its views, its sign-off run and its own checks (part of `make signoff`) |
+| `make flow-paths` | the ten worst setup paths on the flow's own extraction, beside sign-off's (`make worst-paths`) |
 | `make model` | the Murphi models of the slot and batch protocol (needs the apt package rumur) |
 | `make unit-picture` | the layout picture by unit |
 | `make worst-paths` | the ten worst setup and hold paths of the last sign-off run |
@@ -343,4 +455,6 @@ route, simulation and the equivalence check run on the team's own tools, which
 | `doc/integration.rst` | notes for the chip integrator |
 | `runs/` | the run table, a record of each run that decided something, and `signoff.csv` |
 | `views/` | the committed hand-off LEF and Liberty abstracts of the mainline's layout (run r16, release 1.2's) |
+| `views/clip_status/` | release 1.3's LEF, Liberty abstracts and spare list, from the ECO layout (`make eco-clip-handoff`) |
+| `eco/clip_status/` | release 1.3's patches to a copy of the sources, and the spares its stage leaves alone |
 | `views/release_1_1/` | release 1.1's LEF (run r14's ECO layout, from commit 62d3e46), the reference of the pin map for `make lef_pins` |
