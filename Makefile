@@ -47,9 +47,7 @@ CI_STEPS = "signoff run -j $(THREADS) signoff/ocmp.toml --only lock,design,bench
            "signoff run -j $(THREADS) signoff/ocmp.toml --early $(GLOBAL_DEF)" \
            "$(MAKE) check-floorplan FLOORPLAN_DEF=$(GLOBAL_DEF)" \
            "$(MAKE) check-floorplan-cases" \
-           "$(MAKE) check-feeds-cases" \
-           "$(MAKE) eco-clip" \
-           "signoff run -j $(THREADS) signoff/ocmp_clip_status.toml --only lock,design,bench"
+           "$(MAKE) check-feeds-cases"
 ci: check-tools
 	@failed=0; passed=0; \
 	for step in $(CI_STEPS); do \
@@ -189,23 +187,14 @@ $(LAYOUT_DIR)/units.png: $(FINAL_DEF) $(call hashed,scripts/unit_picture.py)
 
 # SIGN-OFF
 # Every result is rebuilt from the sources, then the sign-off command and the project's own checks
-# run, on release 1.2's layout and then on release 1.3's ECO layout. Each own check is a make
-# target named in OWN_CHECKS; a failure of either fails the target. On release 1.2 the coupling
-# glitch bound, which came after its release, is a measurement: it runs and prints its figures,
-# and release 1.3 is the layout that must pass it.
-# SIGNOFF_ARGS passes more options to the command, such as --record or --release.
+# run on the layout. Each own check is a make target named in OWN_CHECKS; a failure of either
+# fails the target. SIGNOFF_ARGS passes more options to the command, such as --record or --release.
 OWN_CHECKS ?=
 SIGNOFF_ARGS ?=
-RELEASE_1_2_MEASURED = coupling_glitch
 signoff: layout handoff $(BUILD)/synth/$(TOP).v check-feeds
 	status=0; \
 	signoff run -j $(THREADS) signoff/ocmp.toml $(SIGNOFF_ARGS) || status=1; \
-	$(MAKE) own-checks OWN_CHECKS="$(filter-out $(RELEASE_1_2_MEASURED),$(OWN_CHECKS))" || status=1; \
-	for check in $(RELEASE_1_2_MEASURED); do \
-	  echo "=== $$check (release 1.2: a measurement)"; \
-	  $(MAKE) $$check || echo "MEASURED $$check: release 1.2 misses the bar; release 1.3 is judged by it"; \
-	done; \
-	$(MAKE) eco-clip-signoff || status=1; \
+	$(MAKE) own-checks || status=1; \
 	exit $$status
 
 # The feed pins must stand at the sixths of the die's width, and the power sources of the sign-off
@@ -401,119 +390,6 @@ lef_pins:
 	@$(call judge,$@,$(call need,$(HANDOFF)/ocmp.lef,$@) && \
 	  $(if $(LEF_PINS_CASE),sed -f $(LEF_PINS_CASE) $(HANDOFF)/ocmp.lef > $(CHECKS)/lef_pins$(CASE_TAG).lef &&) \
 	  python3 scripts/lef_pins.py $(LEF_PINS_REFERENCE) $(if $(LEF_PINS_CASE),$(CHECKS)/lef_pins$(CASE_TAG).lef,$(HANDOFF)/ocmp.lef))
-
-# CLIP STATUS ECO
-# Release 1.3's CLIPPED register is a patch set in eco/clip_status, applied to a copy of the sources
-# in the build folder, so that the mainline still builds release 1.2. The copy's synthesized netlist
-# is the change's reference.
-ECO_CLIP = $(BUILD)/eco/clip_status
-ECO_CLIP_LAYOUT = $(ECO_CLIP)/layout
-ECO_CLIP_PATCHES = $(sort $(wildcard eco/clip_status/*.patch))
-ECO_CLIP_RTL = $(addprefix $(ECO_CLIP)/,$(RTL_FILES))
-ECO_CLIP_SOURCES = design.json $(RTL_FILES) $(wildcard tb/*.sv tb/*.f doc/*.rst model/*.py) \
-                   $(wildcard $(addprefix tests/unit/*/,*.sv *.f *.vlt *.py Makefile))
-
-.PHONY: eco-clip eco-clip-synth eco-clip-unit
-eco-clip: $(ECO_CLIP)/design.json
-
-$(ECO_CLIP)/design.json: $(call hashed,$(ECO_CLIP_PATCHES) scripts/eco_copy.py $(ECO_CLIP_SOURCES))
-	python3 scripts/eco_copy.py $(ECO_CLIP) $(ECO_CLIP_PATCHES)
-
-eco-clip-synth: $(ECO_CLIP)/synth/$(TOP).v
-
-# The copy's RTL comes with its design.json, and synthesis follows the copy's RTL by content.
-$(ECO_CLIP_RTL): $(ECO_CLIP)/design.json
-
-$(ECO_CLIP)/synth/$(TOP).v: $(call hashed,$(ECO_CLIP_RTL) $(FLOW_CONSTRAINTS) tools/synth.tcl)
-	mkdir -p $(@D)
-	$(call synthesize,$(@D),$(SYNTH_SDC),$(ECO_CLIP_RTL))
-	tclsh scripts/unit_cells.tcl $@ > $(ECO_CLIP)/unit_cells.txt
-	tail -1 $(ECO_CLIP)/unit_cells.txt
-
-# The register unit bench of the copy, in Verilator and in the four-state simulator. BUILD is given
-# again because the unit bench's own BUILD would otherwise take this one's.
-ECO_CLIP_UNIT = $(MAKE) -C $(ECO_CLIP)/tests/unit/ctl BUILD=$(abspath $(ECO_CLIP))/build/ctl/unit
-eco-clip-unit: $(ECO_CLIP)/design.json
-	$(ECO_CLIP_UNIT)
-	$(ECO_CLIP_UNIT) four_state
-
-# The ECO stage on release 1.2's routed layout. scripts/eco_clip_plan.py maps the change onto spare
-# cells and checks it against the copy's netlist, flow/eco_clip_status.tcl rewires the spares and
-# routes only the changed connections, with every other wire held, scripts/eco_splice.py puts those
-# wires into the patched layout, and flow/eco_clip_finish.tcl checks it and writes its netlist.
-# The project's checks run on the ECO layout as FINAL_DEF (eco-clip-checks), which then leaves
-# these rules out.
-ECO_CLIP_AVOID = eco/clip_status/avoided.txt
-ECO_CLIP_RESPACE = $(wildcard eco/clip_status/respaced.txt)
-.PHONY: eco-clip-layout eco-clip-handoff eco-clip-checks eco-clip-signoff
-eco-clip-layout: $(ECO_CLIP_LAYOUT)/ocmp_final.gds $(ECO_CLIP_LAYOUT)/handoff/chains.txt
-
-ifneq ($(FINAL_DEF),$(ECO_CLIP_LAYOUT)/ocmp_final.def)
-$(ECO_CLIP_LAYOUT)/plan.tcl: $(ECO_CLIP)/synth/$(TOP).v $(FINAL_NETLIST) $(FINAL_DEF) $(CHAINS) \
-                             $(call hashed,scripts/eco_clip_plan.py scripts/eco_netlist.py $(ECO_CLIP_AVOID))
-	mkdir -p $(@D)
-	cd scripts && python3 eco_clip_plan.py $(abspath $(FINAL_NETLIST) $(FINAL_DEF) $(CHAINS) $@ $(@D)/spare_roles.txt) \
-	  $(SLOW_LIBS) --reference $(abspath $(ECO_CLIP)/synth/$(TOP).v) --avoid $(abspath $(ECO_CLIP_AVOID)) \
-	  > $(abspath $(@D))/plan.log 2>&1 \
-	  || (tail -20 $(abspath $(@D))/plan.log; false)
-	grep -E '^(next state|flag|chain|plan)' $(@D)/plan.log
-
-$(ECO_CLIP_LAYOUT)/ocmp_final.def: $(ECO_CLIP_LAYOUT)/plan.tcl $(FINAL_DEF) $(LAYOUT_SETUP) \
-                                   $(call hashed,flow/eco_clip_status.tcl flow/eco_clip_finish.tcl scripts/eco_splice.py $(ECO_CLIP_RESPACE))
-	$(call layout,flow/eco_clip_status.tcl,$(@D)/eco.log,START_DEF=$(FINAL_DEF) ECO_OUT=$(@D) ECO_PLAN=$< ECO_AVOID=$(ECO_CLIP_AVOID) ECO_RESPACE=$(ECO_CLIP_RESPACE))
-	grep '^ECO:' $(@D)/eco.log | grep -v 'touched net\|branch of'
-	python3 scripts/eco_splice.py $(@D)/ocmp_patched.def $(@D)/ocmp_scratch.def $(@D)/route_list.txt $(@D)/ocmp_spliced.def
-	$(call layout,flow/eco_clip_finish.tcl,$(@D)/check_spliced.log,ECO_OUT=$(@D) ECO_LAYOUT=ocmp_spliced.def)
-	python3 scripts/eco_splice.py $(@D)/ocmp_spliced.def $(@D)/ocmp_scratch.def $(@D)/route_list.txt $@.new \
-	  $(@D)/ocmp_spliced_drc.rpt
-	mv $@.new $@
-	$(call layout,flow/eco_clip_finish.tcl,$(@D)/check_final.log,ECO_OUT=$(@D) ECO_LAYOUT=ocmp_final.def ECO_FINAL=1)
-	grep '^ECO:' $(@D)/check_spliced.log $(@D)/check_final.log
-
-$(ECO_CLIP_LAYOUT)/handoff/chains.txt: $(ECO_CLIP_LAYOUT)/plan.tcl $(CHAINS) $(call hashed,scripts/eco_chains.py)
-	mkdir -p $(@D)
-	python3 scripts/eco_chains.py $(CHAINS) $< $@
-endif
-
-$(ECO_CLIP_LAYOUT)/ocmp_final.v: $(ECO_CLIP_LAYOUT)/ocmp_final.def
-
-$(ECO_CLIP_LAYOUT)/ocmp_final.gds: $(ECO_CLIP_LAYOUT)/ocmp_final.def $(call hashed,flow/gds.py)
-	$(PYTHON_EXE) flow/gds.py $< $@ > $(ECO_CLIP_LAYOUT)/gds.log 2>&1 || (tail -20 $(ECO_CLIP_LAYOUT)/gds.log; false)
-	tail -2 $(ECO_CLIP_LAYOUT)/gds.log
-
-# Release 1.3's hand-off views, made by the same rules from the ECO layout, beside its chain
-# description and its list of spares with the roles that the plan gave them.
-ECO_CLIP_HANDOFF = $(ECO_CLIP_LAYOUT)/handoff
-ECO_CLIP_VIEW_VARS = FINAL_DEF=$(ECO_CLIP_LAYOUT)/ocmp_final.def FINAL_GDS=$(ECO_CLIP_LAYOUT)/ocmp_final.gds \
-  FINAL_NETLIST=$(ECO_CLIP_LAYOUT)/ocmp_final.v HANDOFF=$(ECO_CLIP_HANDOFF) HANDOFF_WORK=$(ECO_CLIP)/handoff_work \
-  SPARE_ROLES=$(ECO_CLIP_LAYOUT)/spare_roles.txt
-eco-clip-handoff: eco-clip-layout
-	$(MAKE) handoff $(ECO_CLIP_VIEW_VARS) GIVEN_LAYOUT=1
-
-# Picture of the ECO layout with the spares that it takes and its new wires (runs/ keeps a copy).
-.PHONY: eco-clip-picture
-eco-clip-picture: $(ECO_CLIP_LAYOUT)/eco.png
-
-$(ECO_CLIP_LAYOUT)/eco.png: $(ECO_CLIP_LAYOUT)/ocmp_final.def $(call hashed,scripts/eco_picture.py scripts/unit_picture.py)
-	$(PYTHON_EXE) scripts/eco_picture.py $< $(ECO_CLIP_LAYOUT)/ocmp_scratch.def $(ECO_CLIP_LAYOUT)/route_list.txt \
-	  $(ECO_CLIP_LAYOUT)/spare_roles.txt $@ $(CELL_VIEWS)
-
-# The project's checks on the ECO layout, with the copy's bench and the ECO's sign-off parasitics
-# (signoff run signoff/ocmp_clip_status.toml first).
-ECO_CLIP_CHECK_VARS = FINAL_DEF=$(ECO_CLIP_LAYOUT)/ocmp_final.def FINAL_NETLIST=$(ECO_CLIP_LAYOUT)/ocmp_final.v \
-  CHAINS=$(ECO_CLIP_HANDOFF)/chains.txt CHECKS=$(ECO_CLIP)/checks HANDOFF=$(ECO_CLIP_HANDOFF) \
-  HANDOFF_WORK=$(ECO_CLIP)/handoff_work \
-  SIGNOFF_OUT=build/signoff/ocmp_clip_status SIGNOFF_RUN="signoff run signoff/ocmp_clip_status.toml" \
-  BENCH_FILES="$$(python3 -c 'import json; print(" ".join(json.load(open("$(ECO_CLIP)/design.json"))["bench"]["files"]))')"
-eco-clip-checks:
-	$(MAKE) own-checks $(ECO_CLIP_CHECK_VARS)
-
-# Release 1.3: the ECO on release 1.2's layout, its views, its sign-off and the project's checks.
-eco-clip-signoff: eco-clip-synth eco-clip-handoff
-	status=0; \
-	signoff run -j $(THREADS) signoff/ocmp_clip_status.toml $(SIGNOFF_ARGS) || status=1; \
-	$(MAKE) eco-clip-checks || status=1; \
-	exit $$status
 
 # WORST PATHS OF THE SIGNED-OFF LAYOUT
 # The ten worst setup paths at the slow corner and hold paths at the fast one over every mode, and

@@ -234,8 +234,8 @@ add two edges to each. A TAP reset leaves the APB timing unchanged.
 
 An unmapped address, an address that is
 not a multiple of four, and a write to ID, STATUS or RETIRED end with
-``apb_pslverr`` and have no effect. An error flag raised in the cycle of its
-clear stays set.
+``apb_pslverr`` and have no effect. An error flag or CLIPPED raised in the
+cycle of its clear stays set.
 
 ==========  ============  ======  ======  =================================================
 offset      name          access  reset   fields
@@ -253,12 +253,13 @@ offset      name          access  reset   fields
 0x028       CODE_MAX_R    RW      1023    bits 9:0, ceiling of the R codes
 0x02C       CODE_MAX_G    RW      1023    bits 9:0, ceiling of the G codes
 0x030       CODE_MAX_B    RW      1023    bits 9:0, ceiling of the B codes
+0x034       CLIPPED       W1C     0       bit 0, a code reached its ceiling (see "Code ceilings")
 ==========  ============  ======  ======  =================================================
 
 Bits that no field names read 0 and ignore writes. TILE_BASE, STATE_BASE,
 NUM_LINES and SENSE_V can be written only while CTRL is 0. A write at another
-time has no effect and ends with ``apb_pslverr``. The CODE_MAX registers can be
-written at any time.
+time has no effect and ends with ``apb_pslverr``. The CODE_MAX registers and
+CLIPPED can be written at any time.
 
 Code ceilings
 -------------
@@ -306,6 +307,32 @@ cycles before it completes, so a write completed before edge F applies to the
 line, and so does every write completed while no line is in progress, with the
 display on or off. Note that a write that completes during the first few words
 of a line can already apply to it.
+
+CLIPPED tells the firmware that some code reached its ceiling. Bit 0 is set by
+every code word sampled with ``code_valid`` high in which the code of at least
+one color is at or above the ceiling that limits the line, which is the case
+exactly when that color's code in ``code_data`` equals its ceiling. It stays
+set until a write of 1 to bit 0 or ``rst_n`` clears it. A write of 0 leaves
+it, and ``apb_presetn`` and ``tap_trst_n`` leave it, as they leave ERROR.
+
+The condition is "at or above", not "above", so the bit does not mean that a
+ceiling lowered a code:
+
+* a code equal to its ceiling sets it, although the ceiling leaves that code
+  as it is,
+* with a ceiling of 1023, the reset value, every full-scale code (1023) sets
+  it, so it can be set with every ceiling at reset.
+
+The flag is built from spare cells beside the code register, which have room
+only for the compare that the ceilings already use. One bit serves the four
+colors, because four new flops could not join the four scan groups evenly.
+
+Words that the lanes hold while no pixel moves, with the display off or
+drained for a memory BIST, are not sampled with ``code_valid`` high and never
+set the bit. For a testbench, the bit is set at the rising edge of ``clk``
+before the edge at which its word is sampled, that is at edge k+10 for a pixel
+accepted at edge k. A write of 1 takes effect at the edge at which it is served
+(above), and if a word sets the bit at that same edge the bit stays set.
 
 TAP and memory BIST
 -------------------

@@ -167,6 +167,8 @@ module ocmp
   logic [3:0]      lane_eol;
   logic [3:0][9:0] code_ceiling;   // ceilings of the line at the code register
   logic [3:0][9:0] code_capped;
+  logic [3:0]      code_below;     // code under the ceiling of its color
+  logic            clip_set;
   logic            in_line;
   logic            in_line_next;
   logic            line_stopped;
@@ -377,7 +379,8 @@ module ocmp
     .err_sof        (err_sof),
     .err_eol        (err_eol),
     .err_sense      (err_sense),
-    .err_axi        (err_axi)
+    .err_axi        (err_axi),
+    .clip_set       (clip_set)
   );
 
   // TEST ACCESS
@@ -512,9 +515,15 @@ module ocmp
 
   always_comb begin
     for (int c = 0; c < NUM_COLORS; c++) begin
-      code_capped[c] = (lane_code[c] < code_ceiling[c]) ? lane_code[c] : code_ceiling[c];
+      code_below[c]  = lane_code[c] < code_ceiling[c];
+      code_capped[c] = code_below[c] ? lane_code[c] : code_ceiling[c];
     end
   end
+
+  // The clip flag takes the compare of the mux above, so a code equal to its
+  // ceiling also sets it. The spare cells beside the code register have no
+  // room for a strict compare.
+  assign clip_set = lane_valid[0] && !(&code_below);
 
   // CODE REGISTER
   always_ff @(posedge gclk_pix[0] or negedge core_rst_n) begin

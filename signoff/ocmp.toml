@@ -84,6 +84,8 @@ from = ["rst_n", "apb_presetn", "tap_trst_n"]
 modes = ["capture", "shift"]
 reason = "in test modes a mux after each synchronizer selects the reset port, which the tester holds inactive"
 
+# The clip flag is a core register like ERROR: its clear comes from the held request fields and
+# its value leaves through the held response, both covered below.
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_apb_regs.apb_up", "u_apb_regs.down_seen", "u_apb_regs.request_toggle"]
@@ -145,9 +147,9 @@ top = "ocmp_tb"
 files = ["tb/apb_master.sv", "tb/axi_checker.sv", "tb/axi_dram.sv", "tb/tap_driver.sv", "tb/ocmp_tb.sv"]
 plusargs = ["+test=axi +seed=2"]
 
-# FAULTS IN THE CODE CEILING
-# Sign-off's draw of mutants held none in the code ceiling logic of release 1.1, so these are
-# planted in it and each must fail the bench.
+# FAULTS IN THE CODE CEILINGS AND THE CLIP FLAG
+# Sign-off's draw of mutants held none in the code ceiling logic or in the CLIPPED flag, so these
+# are planted in them and each must fail the bench.
 [[fault]]
 name = "ceilings_loaded_inside_a_line"
 build = "sed -i -f tests/cases/ceiling_fault_loaded_inside_a_line.sed rtl/ocmp.sv"
@@ -171,6 +173,31 @@ fails = "bench"
 [[fault]]
 name = "code_max_w_writes_b"
 build = "sed -i -f tests/cases/ceiling_fault_w_writes_b.sed rtl/apb_regs.sv"
+fails = "bench"
+
+[[fault]]
+name = "clip_set_ignores_valid"
+build = "sed -i -f tests/cases/clip_fault_set_ignores_valid.sed rtl/ocmp.sv"
+fails = "bench"
+
+[[fault]]
+name = "clip_any_write_clears"
+build = "sed -i -f tests/cases/clip_fault_any_write_clears.sed rtl/apb_regs.sv"
+fails = "bench"
+
+[[fault]]
+name = "clip_not_sticky"
+build = "sed -i -f tests/cases/clip_fault_not_sticky.sed rtl/apb_regs.sv"
+fails = "bench"
+
+[[fault]]
+name = "clip_strict_compare"
+build = "sed -i -f tests/cases/clip_fault_strict_compare.sed rtl/ocmp.sv"
+fails = "bench"
+
+[[fault]]
+name = "clip_clear_wins"
+build = "sed -i -f tests/cases/clip_fault_clear_wins.sed rtl/apb_regs.sv"
 fails = "bench"
 
 # RELEASE 1.2 TARGETS

@@ -21,6 +21,7 @@ module ctl_tb;
   localparam logic [11:0] ADDR_CODE_MAX_R = 12'h028;
   localparam logic [11:0] ADDR_CODE_MAX_G = 12'h02C;
   localparam logic [11:0] ADDR_CODE_MAX_B = 12'h030;
+  localparam logic [11:0] ADDR_CLIPPED    = 12'h034;
 
   localparam logic [31:0] ID_VALUE  = 32'h4F43_4D50;
   localparam logic [31:0] IDCODE    = 32'h1000_C0D3;
@@ -57,6 +58,7 @@ module ctl_tb;
   logic        st_batch_open = 1'b0;
   logic        st_retired    = 1'b0;
   logic [3:0]  err_pulse     = '0;   // AXI, SENSE, EOL, SOF
+  logic        clip_set      = 1'b0;
 
   logic        tms       = 1'b1;
   logic        tdi       = 1'b0;
@@ -141,7 +143,8 @@ module ctl_tb;
     .err_sof        (err_pulse[0]),
     .err_eol        (err_pulse[1]),
     .err_sense      (err_pulse[2]),
-    .err_axi        (err_pulse[3])
+    .err_axi        (err_pulse[3]),
+    .clip_set       (clip_set)
   );
 
   tap_ctl u_tap_ctl (
@@ -375,6 +378,13 @@ module ctl_tb;
     err_pulse = 4'd0;
   endtask
 
+  task automatic pulse_clip();
+    @(negedge clk);
+    clip_set = 1'b1;
+    @(negedge clk);
+    clip_set = 1'b0;
+  endtask
+
   task automatic retire_batches(input int count);
     @(negedge clk);
     st_retired = 1'b1;
@@ -534,7 +544,7 @@ module ctl_tb;
     check(cfg_enable === 1'b0 && cfg_update === 1'b0, "cfg_enable and cfg_update reset");
 
     // unmapped and unaligned addresses
-    apb_read(12'h034, 32'd0, 1'b1, "unmapped 0x034 read");
+    apb_read(12'h038, 32'd0, 1'b1, "unmapped 0x038 read");
     apb_read(12'hFFC, 32'd0, 1'b1, "unmapped 0xFFC read");
     apb_read(12'h006, 32'd0, 1'b1, "unaligned 0x006 read");
     apb_write(12'h040, 32'hFFFF_FFFF, 1'b1, "unmapped 0x040 write");
@@ -647,6 +657,77 @@ module ctl_tb;
     check(min_waits == 5 && max_waits == 5,
           $sformatf("handshake wait states %0d to %0d, expected 5", min_waits, max_waits));
     $display("APB handshake: %0d to %0d wait states", min_waits, max_waits);
+  endtask
+
+  // A clear of CLIPPED with clip_set high in the cycle of the write or, early, in the cycle before.
+  task automatic clear_during_clip(input bit early);
+    fork
+      apb_write(ADDR_CLIPPED, 32'h1, 1'b0, early ? "CLIPPED clear after a set" : "CLIPPED clear during a set");
+      begin
+        if (early) @(negedge clk iff u_apb_regs.request_seen !== u_apb_regs.request_late);
+        else @(negedge clk iff u_apb_regs.request === 1'b1);
+        clip_set = 1'b1;
+        @(negedge clk);
+        clip_set = 1'b0;
+      end
+    join
+  endtask
+
+  task automatic test_clipped();
+    apb_read(ADDR_CLIPPED, 32'd0, 1'b0, "CLIPPED reset");
+    apb_write(ADDR_CLIPPED, 32'hFFFF_FFFF, 1'b0, "CLIPPED all ones while clear");
+    apb_read(ADDR_CLIPPED, 32'd0, 1'b0, "CLIPPED bits 31:1");
+
+    // sticky, write 1 to clear
+    pulse_clip();
+    apb_read(ADDR_CLIPPED, 32'd1, 1'b0, "CLIPPED set by one cycle of clip_set");
+    apb_read(ADDR_CLIPPED, 32'd1, 1'b0, "CLIPPED held");
+    apb_write(ADDR_CLIPPED, 32'd0, 1'b0, "CLIPPED write 0");
+    apb_read(ADDR_CLIPPED, 32'd1, 1'b0, "CLIPPED after a write of 0");
+    apb_write(ADDR_CLIPPED, 32'hFFFF_FFFE, 1'b0, "CLIPPED write of bits 31:1");
+    apb_read(ADDR_CLIPPED, 32'd1, 1'b0, "CLIPPED after a write of bits 31:1");
+    apb_write(ADDR_ERROR, 32'hF, 1'b0, "ERROR clear all beside CLIPPED");
+    apb_read(ADDR_CLIPPED, 32'd1, 1'b0, "CLIPPED after an ERROR clear");
+    pulse_errors(4'b0010);
+    apb_write(ADDR_CLIPPED, 32'h1, 1'b0, "CLIPPED clear");
+    apb_read(ADDR_CLIPPED, 32'd0, 1'b0, "CLIPPED after clear");
+    apb_read(ADDR_ERROR, 32'h2, 1'b0, "ERROR after a CLIPPED clear");
+    apb_write(ADDR_ERROR, 32'h2, 1'b0, "ERROR clear EOL");
+
+    // not a configuration register
+    apb_write(ADDR_CTRL, 32'd3, 1'b0, "CTRL set before CLIPPED");
+    pulse_clip();
+    apb_write(ADDR_CLIPPED, 32'h1, 1'b0, "CLIPPED clear while CTRL is set");
+    apb_read(ADDR_CLIPPED, 32'd0, 1'b0, "CLIPPED cleared while CTRL is set");
+    apb_write(ADDR_CTRL, 32'd0, 1'b0, "CTRL off after CLIPPED");
+
+    // clip_set in the very cycle of the clear, then in the cycle before it
+    apb_write(ADDR_CLIPPED, 32'h1, 1'b0, "CLIPPED clear before the same-cycle case");
+    clear_during_clip(0);
+    apb_read(ADDR_CLIPPED, 32'd1, 1'b0, "CLIPPED set wins over clear");
+    clear_during_clip(1);
+    apb_read(ADDR_CLIPPED, 32'd0, 1'b0, "CLIPPED set in the cycle before a clear");
+
+    // the APB and TAP resets leave it, the core reset clears it
+    pulse_clip();
+    @(negedge apb_pclk);
+    apb_presetn = 1'b0;
+    #60;
+    apb_presetn = 1'b1;
+    #100;
+    apb_read(ADDR_CLIPPED, 32'd1, 1'b0, "CLIPPED after APB reset");
+    tap_trst_n = 1'b0;
+    #100;
+    tap_trst_n = 1'b1;
+    tap_idle(3);
+    apb_read(ADDR_CLIPPED, 32'd1, 1'b0, "CLIPPED after TAP reset");
+    @(negedge clk);
+    rst_n = 1'b0;
+    #60;
+    check(u_apb_regs.clipped === 1'b0, "CLIPPED cleared by the core reset");
+    rst_n = 1'b1;
+    #400;
+    apb_read(ADDR_CLIPPED, 32'd0, 1'b0, "CLIPPED after core reset");
   endtask
 
   task automatic test_core_reset();
@@ -1035,6 +1116,17 @@ module ctl_tb;
     apb_read(ADDR_ID, ID_VALUE, 1'b0, "ID after test mode");
   endtask
 
+  // The CLIPPED cases run in an initial block of their own, which the sequence starts and waits
+  // for. Verilator splits a long initial block into functions and then loses the join of a fork.
+  bit clip_start = 1'b0;
+  bit clip_done  = 1'b0;
+
+  initial begin
+    wait (clip_start);
+    test_clipped();
+    clip_done = 1'b1;
+  end
+
   // SEQUENCE
   initial begin
     #1;
@@ -1045,6 +1137,8 @@ module ctl_tb;
     test_reset_release();
     test_gates();
     test_registers();
+    clip_start = 1'b1;
+    wait (clip_done);
     test_core_reset();
     test_apb_reset();
     test_tap();
