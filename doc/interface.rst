@@ -140,6 +140,11 @@ These samples are accepted, discarded and flagged in ERROR.SENSE:
 * a sample whose line or color differs from every batch that owes samples,
 * any sample while CTRL.UPDATE is clear and no batch owes samples.
 
+A held first sample that is discarded because CTRL.UPDATE was cleared opens no
+batch. The block still reads that batch's state, header and tiles from DRAM and
+then drops them. Until then STATUS.BATCH_OPEN stays set and the next first
+sample is held.
+
 A sample with ``sns_skip`` leaves the slope, intercept and tile entry of its
 subpixel as they were. When every sample of a batch has been taken, the block
 writes the state, the header and the tiles of the batch back to DRAM. The

@@ -265,6 +265,7 @@ module batch_ctl
   logic         bf_req_q;
   logic         hw_req_q;
   logic         fetched;            // every beat of the fetch is in the SRAMs
+  logic         o_lost;             // its first sample was discarded
   logic         gained;             // gains of the batch are ready
   logic [1:0]   rot;                // next state SRAM, one lane
   logic [1:0]   rot_hi;             // next state SRAM of each lane, two lanes
@@ -387,6 +388,7 @@ module batch_ctl
       hw_req_q     <= 1'b0;
       fetched      <= 1'b0;
       gained       <= 1'b0;
+      o_lost       <= 1'b0;
       rot          <= '0;
       rot_hi       <= '0;
       dph          <= {4{D_FREE}};
@@ -487,7 +489,7 @@ module batch_ctl
           end
         end
         default: begin
-          if (drain) begin
+          if (drain || o_lost) begin
             ost         <= O_IDLE;
             dph[o_sram] <= D_FREE;
           end else if (!o_lane_busy) begin
@@ -512,6 +514,15 @@ module batch_ctl
           end
         end
       endcase
+
+      // The sample that opens a batch stays first in line, at the port or at the buffer
+      // head, until the batch takes it. If it is discarded instead (CTRL.UPDATE cleared),
+      // the batch is dropped once its reads are in, since its lane would wait for good.
+      if (ost == O_IDLE) begin
+        o_lost <= 1'b0;
+      end else if (cls_discard) begin
+        o_lost <= 1'b1;
+      end
 
       // samples to lanes
       for (int l = 0; l < L; l++) begin

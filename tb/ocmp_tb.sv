@@ -2024,6 +2024,49 @@ module ocmp_tb;
     wait_pixels_done(6000);
   endtask
 
+  // UPDATE_CLEAR
+  // CTRL.UPDATE is cleared while a held first sample waits for the reads of its batch.
+  // The sample is discarded, so no batch may open for it, and later batches must run.
+  task automatic run_update_clear();
+    int unsigned start;
+    watchdog = cycle + 30000;
+    workload_dram();
+    u_dram.read_latency_min = 200;
+    u_dram.read_latency_max = 300;
+    configure(CTRL_UPDATE);
+
+    // a first sample of line 1 color R is held while its state is read
+    stray_word    = {1'b1, 1'b0, 12'(batch_line(B_LOST)), 2'(batch_color(B_LOST)), samples[B_LOST * NUM_COLS][23:0]};
+    stray_taken   = 0;
+    stray_request = 1;
+    start = cycle;
+    while (!(axi_arvalid && axi_arready) && cycle - start < 200) @(posedge clk);
+    if (!(axi_arvalid && axi_arready)) fail("no read for the held first sample within 200 cycles");
+    repeat (20) @(posedge clk);
+    if (stray_taken) fail("the first sample was taken before the reads of its batch returned");
+
+    // clearing CTRL.UPDATE discards it
+    u_apb.write(REG_CTRL, 32'h0);
+    start = cycle;
+    while (!stray_taken && cycle - start < 200) @(posedge clk);
+    if (!stray_taken) fail("the held first sample was not discarded within 200 cycles of clearing CTRL.UPDATE");
+    stray_request = 0;
+    @(posedge clk);
+    expect_error_bits(ERROR_SENSE);
+    u_apb.write(REG_CTRL, CTRL_UPDATE);
+
+    // batches of another color, of the same color and of the same line and color
+    send_batch(B_COLOR_1);
+    wait_retired(B_COLOR_1, 8000);
+    send_batch(B_CHAIN_0);
+    wait_retired(B_CHAIN_0, 8000);
+    send_batch(B_LOST);
+    wait_retired(B_LOST, 8000);
+    u_apb.expect_value(REG_RETIRED, 32'd3);
+    u_apb.expect_value(REG_STATUS, 32'h0);
+    u_apb.expect_value(REG_ERROR, 32'h0);
+  endtask
+
   // CODE CEILINGS
   function automatic logic [11:0] code_max_address(int color);
     return REG_CODE_MAX_W + 12'(4 * color);
@@ -2584,6 +2627,7 @@ module ocmp_tb;
       "reset_core": run_reset_core();
       "reset_apb":  run_reset_apb();
       "reset_tap":  run_reset_tap();
+      "update_clear": run_update_clear();
       "ceiling":        run_ceiling();
       "ceiling_regs":   run_ceiling_regs();
       "ceiling_values": run_ceiling_values();
