@@ -153,7 +153,7 @@ $(LAYOUT_DIR)/5_2_detail_route.odb: $(LAYOUT_DIR)/5_1_global_route.odb $(LAYOUT_
 
 # The last few misses on the extracted wires are mended by an ECO on the routed database.
 $(LAYOUT_DIR)/5_3_eco.odb: $(LAYOUT_DIR)/5_2_detail_route.odb $(LAYOUT_SETUP) $(TIMING_INPUTS) \
-                           $(call hashed,flow/eco.tcl scripts/handoff_spef.py)
+                           $(call hashed,flow/eco.tcl scripts/handoff_spef.py scripts/tapered_nets.py)
 	$(call layout,flow/eco.tcl,$(LAYOUT_DIR)/5_3_eco.log)
 
 ifeq ($(GIVEN_LAYOUT),)

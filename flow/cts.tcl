@@ -161,10 +161,6 @@ proc new_stage {master name input location} {
   [$inst findITerm X] connect $net
   return $net
 }
-proc driver_of {net} {
-  foreach iterm [$net getITerms] { if {[$iterm isOutputSignal]} { return $iterm } }
-  return ""
-}
 proc rise_arrival {pin} {
   with_output_to_variable text [list report_arrival -digits 4 $pin]
   if {![regexp {\(clk \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} { error "no rising clk arrival at $pin:\n$text" }

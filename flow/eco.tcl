@@ -67,11 +67,32 @@ foreach inst [$block getInsts] {
     if {$net ne "NULL" && [$net getSigType] in {SIGNAL CLOCK}} { dict set touched [$net getName] $net }
   }
 }
+
+# QUIET NETS DRAWN AT THE DEFAULT SPACING
+# Where the router had to rip a net with a spacing rule up too often, it draws that part with the
+# default rule (TAPER in the DEF). A quiet net with over quiet_taper_share of its wire so drawn is
+# routed again here, among few nets in flux.
+proc tapered_nets {} {
+  set def $::build/layout/5_3_tapered.def
+  write_def $def
+  set found [exec python3 scripts/tapered_nets.py $def QUIET_SPACING $::quiet_taper_share]
+  file delete $def
+  return $found
+}
+set tapered [tapered_nets]
+foreach {name share} $tapered {
+  set net [$block findNet $name]
+  if {$net eq "NULL"} { error "no net $name in the layout" }
+  dict set touched $name $net
+}
+puts "ECO: [expr {[llength $tapered] / 2}] quiet nets drawn at the default spacing route again: $tapered"
+
 foreach net [dict values $touched] {
   set wire [$net getWire]
   if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
 }
 puts "ECO: $changed cells new, resized or moved, [dict size $touched] nets to route again"
+space_quiet_nets
 global_route -end_incremental
 
 # ROUTE
@@ -79,6 +100,7 @@ detailed_route -output_drc $reports/drc.rpt -verbose 1 {*}$::env(DETAIL_ROUTE_AR
 repair_antennas $antenna_diode -ratio_margin 30
 detailed_route -output_drc $reports/drc.rpt -verbose 1 {*}$::env(DETAIL_ROUTE_ARGS)
 check_antennas -report_file $reports/antenna.txt
+puts "ECO: quiet nets still drawn at the default spacing: [tapered_nets]"
 filler_placement $fill_cells
 global_connect
 check_placement

@@ -56,6 +56,7 @@ puts "SRAM antenna diodes: $diodes"
 foreach {layers adjustment} $routing_adjustments {
   set_global_routing_layer_adjustment $layers $adjustment
 }
+space_quiet_nets
 global_route -congestion_report_file $reports/congestion.rpt -verbose
 
 estimate_parasitics -global_routing
@@ -71,6 +72,7 @@ repair_timing -setup -setup_margin $routed_setup_margin
 repair_design -slew_margin $routed_limit_margin -cap_margin $routed_limit_margin
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
+space_quiet_nets
 global_route -end_incremental
 
 # REPAIR ON THE REROUTED NETS
@@ -81,6 +83,7 @@ estimate_parasitics -global_routing
 global_route -start_incremental
 repair_design -slew_margin $routed_limit_margin -cap_margin $rerouted_cap_margin
 detailed_placement
+space_quiet_nets
 global_route -end_incremental
 
 # ANTENNAS

@@ -75,12 +75,17 @@ set routed_limit_margin 25       ;# percent of the slew and capacitance limits
 set rerouted_cap_margin 35       ;# percent, after the reroute of the repaired nets
 
 # ECO ON THE ROUTED LAYOUT
-set eco_setup_margin 0.2
-set eco_hold_margin 0.05
+# Sign-off's timer reads paths with slews near 1 ns up to 0.2 ns later than the router's timer,
+# so the ECO repairs setup to 0.4 ns for the goal of 0.15 ns, and hold to 0.08 ns for 0.05 ns.
+set eco_setup_margin 0.4
+set eco_hold_margin 0.08
 
 # ROUTING
 set signal_layers {Metal2 Metal5}
 set routing_adjustments {Metal2 0.3 Metal3 0.2 Metal4-Metal5 0.0}
+set quiet_spacing 1.0                   ;# um on Metal2 to Metal5, two free tracks or more a side
+set quiet_net_length 70.0               ;# um of a reset or held net's span
+set quiet_taper_share 0.25              ;# of a quiet net's wire at the default rule, routed again
 set antenna_diode sg13g2_antennanp
 set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 set supply_layers {Metal1 Metal4 Metal5 TopMetal1}
