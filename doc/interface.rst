@@ -356,9 +356,12 @@ FAIL bit order is ``u_tile_w_even``, ``u_tile_w_odd``, ``u_tile_r_even``,
 
 Setting START begins a memory BIST. The block first drains: ``pix_ready`` and
 ``sns_ready`` go low, batches that owe samples or are still fetching are
-dropped without write-back, a batch already writing back finishes, no new
-prefetch burst is issued, and the block waits for every outstanding AXI
-transaction. It then runs March C- on all twelve SRAMs at speed, with an
+dropped without write-back, a batch already writing back finishes, and the
+block waits for every outstanding AXI transaction. The prefetch begins no new
+color, but it reads a color that it has begun to the end (at most four bursts
+of one line and color), because a write-back of that line and color may hold
+its first write until the color is in. It then runs March C- on all twelve
+SRAMs at speed, with an
 all-zero and then an alternating-bit background. At the end DONE is set and
 PASS is set if no macro failed. Clearing START before the end stops the March
 early, and DONE then stays clear. Either way every tile slot and state SRAM is

@@ -118,7 +118,9 @@ module prefetch
   assign sq_begin     = sq_state == SQ_PICK && cfg_enable && !bist_clear && !drain
                         && p_empty[sq_color] && !(sq_hit && cp_busy);
   assign sq_next_line = (sq_line == cfg_num_lines - 12'd1) ? 12'd0 : sq_line + 12'd1;
-  assign disp_arv     = sq_state == SQ_ISSUE && cfg_enable && !drain && dq_count != 4'(DESC_DEPTH);
+  // A drain begins no color but lets the color under way issue its last bursts, because a
+  // write-back of that line and color holds its first write until the whole color is in.
+  assign disp_arv     = sq_state == SQ_ISSUE && cfg_enable && dq_count != 4'(DESC_DEPTH);
   assign sq_advance   = (sq_begin && sq_hit)
                         || (ar_fire && sel_pf && sq_burst == 2'd3);
 
@@ -726,14 +728,14 @@ module prefetch
 
   // IDLE AND WAKE
   assign pf_idle = fq_count == '0 && st_count == '0 && !cp_busy && dq_count == 4'd0 && bf_state == BF_IDLE
-                   && hw_step == 2'd0;
+                   && hw_step == 2'd0 && sq_state != SQ_ISSUE;
 
   assign wake = fq_count != '0 || st_count != '0 || cp_busy || dq_count != 4'd0 || bf_state != BF_IDLE || bf_req || hw_req
                 || hw_step != 2'd0 || hdr_valid_q || bf_done_q || hw_done_q || cp_end_q
                 || (|dram_done) || (|copy_done) || (cfg_enable != en_q)
                 || (cfg_enable && sq_state == SQ_IDLE && !cp_busy)
                 || (sq_state == SQ_PICK && p_empty[sq_color] && !drain)
-                || (sq_state == SQ_ISSUE && !drain);
+                || sq_state == SQ_ISSUE;
 
   // CHECKS
   always_ff @(posedge clk) begin

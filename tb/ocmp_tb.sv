@@ -2024,6 +2024,137 @@ module ocmp_tb;
     wait_pixels_done(6000);
   endtask
 
+  // DRAIN AND DISABLE MEETINGS
+
+  // BIST_HOLD
+  // Memory BIST started while the write-back of a batch holds its first write for the prefetch of
+  // its line and color, which has issued only its first bursts. ARREADY is held low from the burst
+  // ahead of the color on, so those bursts wait at the port and the last one is still to be issued
+  // when the drain begins.
+  typedef struct packed {
+    logic [31:0] cycle;
+    logic [3:0]  id;
+    logic [31:0] addr;
+  } read_request_t;
+
+  read_request_t read_log[$];
+  bit            read_logging = 0;
+
+  always @(posedge clk) begin
+    if (read_logging && axi_arvalid === 1'b1 && axi_arready === 1'b1) read_log.push_back('{cycle, axi_arid, axi_araddr});
+  end
+
+  task automatic bist_meets_hold(int b, bit to_end);
+    int          line;
+    int          color;
+    int          ahead;
+    int          ready_percent;
+    int unsigned start;
+    int unsigned bist_cycle;
+    logic [31:0] first;
+    logic [31:0] ahead_read;
+    logic [31:0] expected;
+    logic [14:0] status;
+    line       = batch_line(b);
+    color      = batch_color(b);
+    first      = TILE_BASE + 32'(line * 4096 + color * 1024);
+    ahead_read = color == 0 ? TILE_BASE + 32'(((line + LINES - 1) % LINES) * 4096 + 3 * 1024 + 3 * 256) : first - 32'd256;
+    ready_percent = u_dram.ar_ready_percent;
+
+    // the last sample waits for the color's prefetch to begin
+    sense_hold_col = NUM_COLS - 1;
+    sense_release  = 0;
+    send_batch(b);
+    wait_until_col(b, NUM_COLS - 1, 8000);
+    read_log.delete();
+    read_logging = 1;
+    start = cycle;
+    while (!(axi_arvalid && axi_arready && axi_arid == 4'd0 && axi_araddr == ahead_read) && cycle - start < 3 * LINES * 509)
+      @(posedge clk);
+    u_dram.ar_ready_percent = 0;
+    while (!(axi_arvalid && axi_arid == 4'd0 && axi_araddr >= first && axi_araddr < first + 32'h400)
+           && cycle - start < 3 * LINES * 509)
+      @(posedge clk);
+    repeat (8) @(posedge clk);
+    if (!(axi_arvalid && axi_arid == 4'd0 && (axi_araddr == first || axi_araddr == first + 32'h100))) begin
+      fail($sformatf("no early burst of the prefetch of line %0d color %0d waits at the port: the hazard was not set up",
+                     line, color));
+      u_dram.ar_ready_percent = ready_percent;
+      return;
+    end
+    sense_release = 1;
+    wait_state(b, SAMPLED, 200);
+    sense_hold_col = -1;
+    sense_release  = 0;
+    repeat (100) @(posedge clk);
+    if (batch_state[b] != SAMPLED)
+      fail($sformatf("batch %0d wrote DRAM before the prefetch of line %0d color %0d was read", b, line, color));
+
+    // START while the first write waits
+    bist_control(1);
+    bist_cycle = cycle;
+    stop_pixels();
+    while (cycle - bist_cycle < 40) @(posedge clk);
+    drain_watch  = 1;
+    sense_closed = 1;
+    u_dram.ar_ready_percent = ready_percent;
+    wait_retired(b, 4000);
+    drain_watch  = 0;
+    sense_closed = 0;
+    if (batch_state[b] != RETIRED) begin
+      fail($sformatf("the write-back of batch %0d, held for the prefetch of line %0d color %0d, did not finish after START",
+                     b, line, color));
+      return;
+    end
+    if (to_end) begin
+      wait_bist_done(60, status);
+      if (status[2:0] !== 3'b110 || status[14:3] !== 12'h0)
+        fail($sformatf("MBIST_STATUS %h after the March, expected DONE and PASS with no FAIL bit", status));
+      bist_control(0);
+    end else begin
+      bist_control(0);
+      wait_bist_idle(60, status);
+      if (status[1] !== 1'b0) fail($sformatf("MBIST_STATUS %h after START was cleared early, expected DONE clear", status));
+    end
+    start_pixels(PIX_LINES, 100000);
+    wait_pix_ready(4000);
+    read_logging = 0;
+
+    // after the burst ahead: the color's four bursts, then the fresh prefetch from line 0
+    ahead = -1;
+    foreach (read_log[i])
+      if (read_log[i].cycle < bist_cycle && read_log[i].id == 4'd0 && read_log[i].addr == ahead_read) ahead = i;
+    if (ahead < 0 || read_log.size() < ahead + 6) begin
+      fail($sformatf("%0d reads logged around the BIST of batch %0d, too few to follow the prefetch of line %0d color %0d",
+                     read_log.size(), b, line, color));
+      return;
+    end
+    for (int k = 1; k <= 5; k++) begin
+      expected = k < 5 ? first + 32'(256 * (k - 1)) : TILE_BASE;
+      if (read_log[ahead + k].id != 4'd0 || read_log[ahead + k].addr != expected)
+        fail($sformatf("read %0d after the burst ahead of line %0d color %0d is ID %0d at %h, expected ID 0 at %h",
+                       k, line, color, read_log[ahead + k].id, read_log[ahead + k].addr, expected));
+    end
+    if (read_log[ahead + 4].cycle < bist_cycle)
+      fail($sformatf("the last burst of line %0d color %0d was read before START: the hazard was not set up", line, color));
+  endtask
+
+  task automatic run_bist_hold();
+    int hold_batches [4] = '{B_COLOR_0, B_CHAIN_0, B_WORK_2, B_BIST};   // line 0, colors 2, 1, 3 and 0
+    watchdog = 60000;
+    configure(CTRL_ENABLE | CTRL_UPDATE);
+    start_pixels(PIX_LINES, 100000);
+    wait_pix_ready(4000);
+    foreach (hold_batches[i]) begin
+      bist_meets_hold(hold_batches[i], i == 0);
+      if (all_errors() != 0) return;
+    end
+    foreach (hold_batches[i]) wait_shown(hold_batches[i], 3 * LINES * 509);
+    finish_lines(2000);
+    u_apb.expect_value(REG_RETIRED, 32'd4);
+    u_apb.expect_value(REG_ERROR, 32'h0);
+  endtask
+
   // CODE CEILINGS
   function automatic logic [11:0] code_max_address(int color);
     return REG_CODE_MAX_W + 12'(4 * color);
@@ -2584,6 +2715,7 @@ module ocmp_tb;
       "reset_core": run_reset_core();
       "reset_apb":  run_reset_apb();
       "reset_tap":  run_reset_tap();
+      "bist_hold":    run_bist_hold();
       "ceiling":        run_ceiling();
       "ceiling_regs":   run_ceiling_regs();
       "ceiling_values": run_ceiling_values();
