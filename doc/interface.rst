@@ -108,7 +108,9 @@ switches it to display, and prefetches line 1. ``pix_ready`` rises when the
 first tiles of line 0 are decoded. Clearing CTRL.ENABLE closes ``pix_ready``
 within four cycles of the register write completing. Pixels already accepted
 still produce their codes, prefetch reads already issued complete, and every
-tile slot is then marked empty, so a new enable starts again at line 0.
+tile slot is then marked empty, so a new enable starts again at line 0. A copy
+from a writing-back slot stops at the disable, and the slot is then released
+once its writes are acknowledged.
 
 Sense samples and batches
 -------------------------

@@ -143,12 +143,9 @@ module prefetch
       end else begin
         case (sq_state)
           SQ_IDLE: begin
-            // a copy left over from before the restart must end first
-            if (!cp_busy) begin
-              sq_state <= SQ_PICK;
-              sq_line  <= '0;
-              sq_color <= '0;
-            end
+            sq_state <= SQ_PICK;
+            sq_line  <= '0;
+            sq_color <= '0;
           end
           SQ_PICK: begin
             if (sq_begin && !sq_hit) begin
@@ -696,6 +693,10 @@ module prefetch
         cp_busy             <= 1'b0;
         cp_end_q            <= 1'b1;
         copy_done[cp_color] <= 1'b1;
+      end else if (cp_busy && !cfg_enable) begin
+        // a disable empties the prefetched slot, so the copy ends there
+        cp_busy  <= 1'b0;
+        cp_end_q <= 1'b1;
       end else if (cp_busy) begin
         for (int p = 0; p < 2; p++) begin
           if (cr_gnt[{cp_color, 1'(p)}]) begin
@@ -733,7 +734,7 @@ module prefetch
   assign wake = fq_count != '0 || st_count != '0 || cp_busy || dq_count != 4'd0 || bf_state != BF_IDLE || bf_req || hw_req
                 || hw_step != 2'd0 || hdr_valid_q || bf_done_q || hw_done_q || cp_end_q
                 || (|dram_done) || (|copy_done) || (cfg_enable != en_q)
-                || (cfg_enable && sq_state == SQ_IDLE && !cp_busy)
+                || (cfg_enable && sq_state == SQ_IDLE)
                 || (sq_state == SQ_PICK && p_empty[sq_color] && !drain)
                 || sq_state == SQ_ISSUE;
 

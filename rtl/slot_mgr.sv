@@ -588,7 +588,7 @@ module slot_mgr
           else $error("two grants on tile SRAM %0d", m);
         assert (!(fl_req[m] && !fl_uslot && !(p_state[m/2] == P_DRAM)))
           else $error("fill write of tile SRAM %0d outside a prefetch", m);
-        assert (!(cw_req[m] && p_state[m/2] != P_COPY && p_state[m/2] != P_DRAM && cfg_enable))
+        assert (!(cw_req[m] && p_state[m/2] != P_COPY && p_state[m/2] != P_DRAM))
           else $error("copy port write of tile SRAM %0d outside a prefetch", m);
         assert (!((wr_req[m] || cr_req[m]) && !w_busy_q[m/2]))
           else $error("read of a free writing-back slot on tile SRAM %0d", m);

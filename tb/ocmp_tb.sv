@@ -2155,6 +2155,56 @@ module ocmp_tb;
     u_apb.expect_value(REG_ERROR, 32'h0);
   endtask
 
+  // COPY_DISABLE
+  // The prefetch of line 1 copies color 0 from the slot of a batch whose write responses are held,
+  // and CTRL.ENABLE is cleared and set again while the copy runs. Every enable prefetches line 1
+  // anew, so each trial meets a new copy. A copy of 60 beats reads and writes each SRAM 60 times,
+  // so it runs for at least 120 cycles.
+  task automatic run_copy_disable();
+    int          delays [3] = '{0, 20, 40};
+    int unsigned start;
+    int unsigned copy_cycle;
+    logic [31:0] next_color_read;
+    watchdog = 60000;
+    configure(CTRL_ENABLE | CTRL_UPDATE);
+    start_pixels(PIX_LINES, 100000);
+    wait_pix_ready(4000);
+    u_dram.b_valid_percent = 0;
+    send_batch(B_WORK_0);
+    wait_state(B_WORK_0, WRITING, 8000);
+    next_color_read = TILE_BASE + 32'(batch_line(B_WORK_0) * 4096 + (batch_color(B_WORK_0) + 1) * 1024);
+    foreach (delays[i]) begin
+      // the prefetch asks for the next color once the copy has begun
+      start = cycle;
+      while (!(axi_arvalid && axi_arready && axi_arid == 4'd0 && axi_araddr == next_color_read)
+             && cycle - start < 3 * LINES * 509)
+        @(posedge clk);
+      if (cycle - start >= 3 * LINES * 509 || batch_state[B_WORK_0] != WRITING) begin
+        fail("no prefetch of line 1 copied color 0 while batch work 0 waited for its write responses: the hazard was not set up");
+        return;
+      end
+      copy_cycle = cycle;
+      repeat (delays[i]) @(posedge clk);
+      u_apb.write(REG_CTRL, CTRL_UPDATE);
+      stop_pixels();
+      wait_pixels_done(100);
+      u_apb.write(REG_CTRL, CTRL_ENABLE | CTRL_UPDATE);
+      if (cycle - copy_cycle >= 110)
+        fail($sformatf("the display was enabled again %0d cycles after the copy began, when the copy may have ended",
+                       cycle - copy_cycle));
+      start_pixels(PIX_LINES, 100000);
+      wait_pix_ready(4000);
+    end
+
+    // the write responses come, and line 1 shows the new tiles
+    u_dram.b_valid_percent = 90;
+    wait_retired(B_WORK_0, 8000);
+    wait_shown(B_WORK_0, 3 * LINES * 509);
+    finish_lines(2000);
+    u_apb.expect_value(REG_RETIRED, 32'd1);
+    u_apb.expect_value(REG_ERROR, 32'h0);
+  endtask
+
   // CODE CEILINGS
   function automatic logic [11:0] code_max_address(int color);
     return REG_CODE_MAX_W + 12'(4 * color);
@@ -2716,6 +2766,7 @@ module ocmp_tb;
       "reset_apb":  run_reset_apb();
       "reset_tap":  run_reset_tap();
       "bist_hold":    run_bist_hold();
+      "copy_disable": run_copy_disable();
       "ceiling":        run_ceiling();
       "ceiling_regs":   run_ceiling_regs();
       "ceiling_values": run_ceiling_values();
