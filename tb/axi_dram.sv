@@ -60,6 +60,7 @@ module axi_dram #(
   int slow_first        = -1;   // reads that touch beats slow_first to slow_last
   int slow_last         = -1;
   int slow_delay        = 0;    // wait this much longer
+  int held_index        = -1;   // a read burst from this beat waits until this is -1 again
   int read_errors       = 0;    // this many read bursts to come answer SLVERR
   int write_errors      = 0;    // this many write bursts to come answer SLVERR
 
@@ -258,7 +259,8 @@ module axi_dram #(
           foreach (reads[i]) begin
             if (!taken[reads[i].id]) begin
               taken[reads[i].id] = 1;
-              if (reads[i].due <= cycle) candidates.push_back(i);
+              if (reads[i].due <= cycle && !(reads[i].beat == 0 && int'(reads[i].index) == held_index))
+                candidates.push_back(i);
             end
           end
           if (candidates.size() > 0) current = candidates[next_random() % candidates.size()];

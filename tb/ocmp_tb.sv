@@ -2024,6 +2024,208 @@ module ocmp_tb;
     wait_pixels_done(6000);
   endtask
 
+  // DRAINS AND DISABLES AT A LINE SWITCH
+  // The DRAM holds back the last prefetch burst of line 1 (color 3, beats 48 to
+  // 59), so the display waits at the end of line 0. A stop (the Update-DR that
+  // sets START, or a write that clears CTRL.ENABLE) comes at a known time, the
+  // mark, and the burst is let go at a chosen core cycle around it. The switch
+  // to line 1 follows the release by about 18 cycles, and the drain starts 3 or
+  // 4 cycles after the mark. The switch trials thus move the switch from about
+  // 8 cycles before the drain to 12 cycles into it, and the disable trials from
+  // about 12 cycles before a disable to just after it. The line end trials move
+  // the drain around the last pixel of line 0, with the switch a few cycles
+  // into the drain. Every drain must end, and the display must restart at
+  // line 0 with correct codes.
+  localparam int SWITCH_BURST      = TILE_INDEX + 256 + 3 * 64 + 48;
+  localparam int SWITCH_FIRST      = -22;   // release, in cycles after the mark
+  localparam int SWITCH_LAST       = -2;
+  localparam int SWITCH_MARCH      = -17;   // the trial that runs the whole March, switch just before the drain
+  localparam int SWITCH_STOP_AFTER = 300;   // cycles from the mark to clearing START
+  localparam int DISABLE_FIRST     = -27;
+  localparam int DISABLE_LAST      = -13;
+  localparam int DISABLE_STEP      = 2;
+  localparam int DISABLE_LEAD      = 16;    // APB cycles from the mark's planning to the write
+  localparam int LINE_END_FIRST    = -8;    // last pixel of line 0, in cycles after the mark
+  localparam int LINE_END_LAST     = 7;
+  localparam int LINE_END_STEP     = 3;
+  localparam int LINE_END_RELEASE  = -10;
+  localparam int LINE_END_LEAD     = 480;   // cycles from the start of the source to the last pixel
+
+  realtime     mark_time     = 0;
+  int unsigned mark_cycle    = 0;
+  int          switch_trials = 0;
+
+  // Shift START = 1 and wait in Pause-DR.
+  task automatic start_to_pause();
+    bit tdo;
+    u_tap.load(IR_MBIST_CTRL);
+    u_tap.step(1, 0, tdo);
+    u_tap.step(0, 0, tdo);
+    u_tap.step(0, 0, tdo);
+    u_tap.step(1, 1, tdo);
+    u_tap.step(0, 0, tdo);
+  endtask
+
+  // Mark the Update-DR that leaves Pause-DR after steps more TCK cycles there.
+  // START changes at the falling TCK edge in Update-DR.
+  task automatic plan_update(int steps);
+    @(posedge tap_tck);
+    mark_time = $realtime + 50.0 * (steps + 2) + 25.0;
+  endtask
+
+  task automatic pause_to_update(int steps);
+    bit tdo;
+    repeat (steps) u_tap.step(0, 0, tdo);
+    u_tap.step(1, 0, tdo);
+    u_tap.step(1, 0, tdo);
+    u_tap.step(0, 0, tdo);
+  endtask
+
+  // Wait until a given number of core cycles after the mark, then act at the
+  // next falling clock edge, which the DRAM model sees at the rising one.
+  task automatic wait_after_mark(int cycles);
+    realtime at;
+    at = mark_time + cycles * period_ns;
+    if (at > $realtime) #(at - $realtime);
+    @(negedge clk);
+  endtask
+
+  task automatic take_mark_cycle();
+    wait_after_mark(0);
+    mark_cycle = cycle;
+  endtask
+
+  // Display line 0 after an enable or a drain, while line 1's last burst is held.
+  task automatic switch_restart(int lines);
+    start_pixels(PIX_LINES, lines);
+    wait_pix_ready(4000);
+    if (fresh_watch) fail("the display restarted without a fresh prefetch");
+    drain_watch = 0;
+    fresh_watch = 0;
+  endtask
+
+  // Let the source go on with line 1 and the DRAM with its last burst.
+  task automatic release_line_1(int release_after);
+    wait_after_mark(-40);
+    pix_lines_left = 1;
+    pix_mode       = PIX_LINES;
+    wait_after_mark(release_after);
+    u_dram.held_index = -1;
+  endtask
+
+  // Close a BIST trial: clear START early or after the whole March, and wait
+  // for the drain to end.
+  task automatic switch_finish(string name, bit whole_march, bit last);
+    logic [14:0] status;
+    while (int'(cycle - mark_cycle) < 8) @(posedge clk);
+    stop_pixels();
+    while (int'(cycle - mark_cycle) < 40) @(posedge clk);
+    drain_watch = 1;
+    fresh_watch = 1;
+    if (!last) u_dram.held_index = SWITCH_BURST;
+    if (whole_march) begin
+      wait_bist_done(60, status);
+      if (status[2:0] !== 3'b110 || status[14:3] !== 12'h0)
+        fail($sformatf("%s: MBIST_STATUS %h after the March, expected DONE and PASS with no FAIL bit", name, status));
+    end else begin
+      while (int'(cycle - mark_cycle) < SWITCH_STOP_AFTER) @(posedge clk);
+    end
+    bist_control(0);
+    wait_bist_idle(30, status);
+    if (status[0]) begin
+      fail($sformatf("%s: the BIST drain never ended, so the block hangs until rst_n", name));
+      finish_run();
+    end
+    if (!whole_march && status[1] !== 1'b0)
+      fail($sformatf("%s: MBIST_STATUS %h after an early stop, expected DONE clear", name, status));
+    switch_trials++;
+  endtask
+
+  // The switch to line 1 at a chosen cycle around the update.
+  task automatic switch_trial(int release_after, bit last);
+    switch_restart(1);
+    wait_pixels_done(2000);
+    start_to_pause();
+    plan_update(4);
+    fork
+      pause_to_update(4);
+      release_line_1(release_after);
+      take_mark_cycle();
+    join
+    switch_finish($sformatf("switch trial, burst let go %0d cycles after the update", release_after),
+                  release_after == SWITCH_MARCH, last);
+  endtask
+
+  // The switch to line 1 at a chosen cycle around a disable. The mark is the
+  // end of the write's setup phase.
+  task automatic disable_trial(int release_after);
+    switch_restart(1);
+    wait_pixels_done(2000);
+    @(posedge apb_pclk);
+    mark_time = $realtime + 20.0 * (DISABLE_LEAD + 1);
+    fork
+      begin
+        repeat (DISABLE_LEAD) @(posedge apb_pclk);
+        u_apb.write(REG_CTRL, CTRL_UPDATE);
+      end
+      release_line_1(release_after);
+      take_mark_cycle();
+    join
+    stop_pixels();
+    while (int'(cycle - mark_cycle) < 40) @(posedge clk);
+    fresh_watch = 1;
+    u_dram.held_index = SWITCH_BURST;
+    u_apb.write(REG_CTRL, CTRL_ENABLE | CTRL_UPDATE);
+  endtask
+
+  // The drain around the last pixel of line 0, with line 1 still held.
+  task automatic line_end_trial(int end_after, bit last);
+    int steps;
+    switch_restart(0);
+    start_to_pause();
+    steps = int'((LINE_END_LEAD + 40) * period_ns / 50.0);
+    plan_update(steps);
+    fork
+      pause_to_update(steps);
+      begin
+        wait_after_mark(end_after - LINE_END_LEAD);
+        start_pixels(PIX_LINES, 1);
+        wait_after_mark(LINE_END_RELEASE);
+        u_dram.held_index = -1;
+      end
+      take_mark_cycle();
+    join
+    switch_finish($sformatf("line end trial, last pixel %0d cycles after the update", end_after), 0, last);
+  endtask
+
+  task automatic run_bist_switch();
+    watchdog = 120000;
+    u_dram.read_latency_min = 40;
+    u_dram.read_latency_max = 60;
+    u_dram.ar_ready_percent = 100;
+    u_dram.r_valid_percent  = 100;
+    u_dram.max_reads        = 16;
+    u_dram.held_index       = SWITCH_BURST;
+    configure(CTRL_ENABLE | CTRL_UPDATE);
+    for (int release_after = SWITCH_FIRST; release_after <= SWITCH_LAST; release_after++)
+      switch_trial(release_after, 0);
+    for (int release_after = DISABLE_FIRST; release_after <= DISABLE_LAST; release_after += DISABLE_STEP)
+      disable_trial(release_after);
+    for (int end_after = LINE_END_FIRST; end_after <= LINE_END_LAST; end_after += LINE_END_STEP)
+      line_end_trial(end_after, end_after + LINE_END_STEP > LINE_END_LAST);
+
+    // a batch after the drains, and the display over a whole frame
+    switch_restart(0);
+    start_pixels(PIX_LINES, 100000);
+    send_batch(B_WORK_0);
+    wait_retired(B_WORK_0, 8000);
+    wait_shown(B_WORK_0, 3 * LINES * 509);
+    finish_lines(2000);
+    u_apb.expect_value(REG_RETIRED, 32'd1);
+    u_apb.expect_value(REG_ERROR, 32'h0);
+    $display("bist_switch: %0d drains ended", switch_trials);
+  endtask
+
   // CODE CEILINGS
   function automatic logic [11:0] code_max_address(int color);
     return REG_CODE_MAX_W + 12'(4 * color);
@@ -2584,6 +2786,7 @@ module ocmp_tb;
       "reset_core": run_reset_core();
       "reset_apb":  run_reset_apb();
       "reset_tap":  run_reset_tap();
+      "bist_switch": run_bist_switch();
       "ceiling":        run_ceiling();
       "ceiling_regs":   run_ceiling_regs();
       "ceiling_values": run_ceiling_values();
