@@ -404,6 +404,7 @@ Batch of (L, c) while an earlier batch of (L, c) writes back    The new batch is
 Two batches of one line, different colors                       Independent.
 BIST start during a write-back                                  The write-back completes, then the March runs. DRAM holds that batch's results.
 BIST start during a prefetch                                    Outstanding reads complete, the data is dropped, and display restarts at line 0 after the March.
+BIST start while the display waits for a line's tiles           The line is not shown, even if its last tiles arrive during the drain. Display restarts at line 0 after the March.
 Core reset during a write-back burst                            The batch is lost. Each beat in DRAM is old or new and whole.
 TAP reset during the March                                      The March stops early with the macros idle for a cycle on each side of the BIST enable edge.
 ==============================================================  ==========================================================

@@ -464,6 +464,7 @@ module ocmp
       .clk     (gclk_pix[0]),
       .rst_n   (core_rst_n),
       .disp_go (disp_go),
+      .drain   (drain),
       .rd_req  (rd_req[c]),
       .rd_par  (rd_par[c]),
       .rd_word (rd_word[c]),

@@ -41,7 +41,7 @@ module pix_in #(
   logic        await_line;    // no line ready in the lanes since the last one ended
   logic [3:0]  flush;         // cycles until the lanes are empty
   logic        stop;          // display disabled or drained
-  logic        enable_q;
+  logic        stop_q;
 
   assign accept = pix_valid && pix_ready;
   assign stop   = drain || !cfg_enable;
@@ -131,17 +131,19 @@ module pix_in #(
   // WAKE AND IDLE
   // The pixel clock runs from the cycle of an accept until the code register
   // has returned to invalid, and while the lanes wait for the next line so
-  // that they see disp_go and fetch its first tiles. A disable also runs it
-  // for a flush, so that reads the lanes have in flight settle before the
-  // clock stops.
+  // that they see disp_go and fetch its first tiles. A disable or the start of
+  // a drain also runs it for a flush, so that the tile reads of a line that
+  // has just started, or that the lanes have in flight, settle before the
+  // clock stops. The wait term ends a cycle after the stop, when the flush
+  // has taken over, so that the clock has no gap.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       flush    <= '0;
       pix_idle <= 1'b1;
-      enable_q <= 1'b0;
+      stop_q   <= 1'b1;
     end else begin
-      enable_q <= cfg_enable;
-      if (px_valid || (enable_q && !cfg_enable)) begin
+      stop_q <= stop;
+      if (px_valid || (stop && !stop_q)) begin
         flush <= 4'(PIPE_DEPTH);
       end else if (flush != 4'd0) begin
         flush <= flush - 4'd1;
@@ -150,6 +152,6 @@ module pix_in #(
     end
   end
 
-  assign wake_pix = accept || px_valid || (flush != 4'd0) || (await_line && cfg_enable && !drain);
+  assign wake_pix = accept || px_valid || (flush != 4'd0) || (await_line && !stop_q);
 
 endmodule

@@ -4,6 +4,7 @@ module tile_dec (
   input  logic        rst_n,
 
   input  logic        disp_go,
+  input  logic        drain,
   output logic        rd_req,
   output logic        rd_par,
   output logic [5:0]  rd_word,
@@ -36,6 +37,7 @@ module tile_dec (
   logic [63:0] words [DEPTH];
 
   // NEXT STATE
+  logic       line_start;
   logic       all_requested;
   logic       tile_done;
   logic       request;
@@ -47,6 +49,9 @@ module tile_dec (
   logic       requested_next;
   logic       filled_next;
 
+  // A switch during a drain is not taken, because the display restarts at
+  // line 0 afterwards and the pixel clock may stop before the first reads.
+  assign line_start     = disp_go && !drain;
   assign all_requested  = (next_tile == 7'(NUM_TILES));
   assign tile_done      = pop && (column == 2'd3);
   assign request        = active && !all_requested && ((occupancy - 2'(tile_done)) < 2'(DEPTH));
@@ -77,7 +82,7 @@ module tile_dec (
       head      <= '0;
       tail      <= '0;
       column    <= '0;
-    end else if (disp_go) begin
+    end else if (line_start) begin
       // A new line drops whatever is held, reads in flight included.
       active    <= 1'b1;
       next_tile <= '0;
@@ -137,7 +142,7 @@ module tile_dec (
     if (!rst_n) begin
       filled <= 1'b0;
       ready  <= 1'b0;
-    end else if (disp_go) begin
+    end else if (line_start) begin
       filled <= 1'b0;
       ready  <= 1'b0;
     end else begin
@@ -206,7 +211,7 @@ module tile_dec (
 
   // CHECKS
   always_ff @(posedge clk) begin
-    if (pop && !disp_go) begin
+    if (pop && !line_start) begin
       assert (stored != 2'd0)
         else $error("tile_dec: pop with no tile held");
       assert ((column != 2'd3) || line_done || (stored >= 2'd2))

@@ -221,6 +221,7 @@ module pix_tb;
       .clk     (gclk),
       .rst_n   (rst_n),
       .disp_go (disp_go),
+      .drain   (drain),
       .rd_req  (rd_req[c]),
       .rd_par  (rd_par[c]),
       .rd_word (rd_word[c]),
