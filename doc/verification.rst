@@ -143,91 +143,111 @@ accepting edge to the edge at which ``code_valid`` is seen).
 Runs
 ----
 
-==============  =========================================================================================
-run             what it does and checks
-==============  =========================================================================================
-``workload``    Full-rate 4K120 lines with three batches back to back and the prefetch streaming, against a
-                fabric that answers reads after 40 to 60 cycles and writes after 20 to 40, with no
-                back-pressure. Codes, DRAM, latency, no stall, ``batch_cycles`` within 2,000, RETIRED 3,
-                ERROR clear. ``reset_apb`` and ``reset_tap`` use the same fabric.
-``idle``        Enable, wait for the prefetch of lines 0 and 1 (exactly 480 read beats), then 3,000 cycles in
-                which no output port may change. Afterwards single pixels after gaps of 0 to 4 cycles.
-``regs``        Reset value and field width of every register, unmapped addresses, writes to read-only
-                registers, configuration locked while CTRL is not 0, ERROR.SOF, EOL, SENSE and AXI set and
-                cleared one bit at a time, STATUS.RUNNING and BATCH_OPEN, RETIRED, ``pix_ready`` low within
-                four cycles of clearing CTRL.ENABLE and a restart at line 0. TAP: IDCODE after a TAP reset and
-                by instruction, instruction capture 0001, BYPASS for undefined instructions, CAPTURE_GROUP
-                reset and read back, MBIST_STATUS and MBIST_CTRL at rest.
-``ranges``      The clamped tiles and extreme drive codes of line 3 (codes 0 and 1023 must be seen), and a
-                batch of extreme samples (currents 0 and 4095) whose results reach Vth 0, gain 4095 and the
-                delta limits.
-``sense``       Samples discarded and flagged: with CTRL.UPDATE clear, without ``sns_first`` when no batch is
-                open, of another line, of another color, a first sample of another color and of the same
-                color while a batch owes samples. A batch with gaps of 0 to 4 cycles in turn and at random,
-                and a batch with skipped subpixels (a whole tile and the last column among them), whose header
-                keeps the old P and count.
-``axi``         Read latency 20 to 260 cycles, write responses 10 to 150, ready and valid held low about half
-                the time on every channel, AWREADY only while WVALID is high, beats of different IDs
-                interleaved, one read and one write answered with SLVERR (ERROR.AXI set, data used as it
-                came). Bursty pixels, two batches.
-``hazards``     Three batches of line 2 color B each completing 1, 5 and 10 cycles after the prefetch read of
-                their line and color is accepted, with that read returning 300 cycles late. A batch whose
-                write-back is met by the prefetch of its line (line 1 color G), with the next batch of the
-                color waiting. The DRAM model holds WREADY low from before the batch writes until that line
-                is displayed, so DRAM still has the old tiles and the line must show the new ones. The write
-                responses are then held until the next prefetch of the line reads the next color, so its
-                copy has begun, and are given at once. The slot is acknowledged during that copy while the
-                next batch of the color waits for it, and the line must again show the new tiles in every
-                column. The same meeting of a copy and the acknowledge of its slot is then set up for colors
-                W and R, with WREADY free: a batch of line 1 holds its write responses while the next batch
-                of the color, on another line, waits for the slot, and the responses are given when the
-                prefetch of line 1 reads the next color. A first sample of a second batch of one color while
-                the first owes samples, then that batch queued behind it. A batch of a line and color offered
-                while the earlier one still writes back, which must wait for the retirement.
-``bist``        MBIST started through the TAP while a batch writes back and another owes samples. Ports close,
-                the write-back finishes and DRAM holds its results, the other batch is dropped and its later
-                samples are discarded and flagged, no read is issued until a fresh prefetch of line 0 and no
-                write at all, DONE and PASS with no FAIL bit, no second March while START stays set, display
-                from line 0, and a batch after the March. A second March with CTRL.ENABLE clear must drain
-                and end with DONE and PASS.
-``reset_core``  ``rst_n`` pulsed while a prefetch burst is half returned and while a write burst of a batch has
-                taken six beats. Ports closed during reset and for two edges after it, an APB access during
-                the reset ending with ``apb_pslverr`` and reading 0, an APB access and a waiting pixel and
-                sample on the first cycle after release, after the second pulse an APB access set up at edge
-                5, and after each an access set up at edge 7 that must be served with five wait states,
-                registers back at reset values.
-                Every beat of the lost batch must be wholly old or wholly new. The batch then runs again from
-                the old data.
-``reset_apb``   ``apb_presetn`` pulsed during a read and during a write while pixels and a batch run. Pixels
-                are never stalled, an access on the first cycle after release completes normally within the
-                bound, and the register values survive. Then eight more pulses, each released at another
-                phase of ``clk``, with a read set up 1 to 8 edges after the release.
-``reset_tap``   ``tap_trst_n`` pulsed during a data shift with the display running, and during the March. An
-                IDCODE shift starting on the first TCK cycle after release must read 0x1000C0D3, an APB read
-                set up in the first APB cycle after release takes five wait states,
-                CAPTURE_GROUP returns to 0, a March stopped by the TAP reset or by clearing START leaves DONE
-                clear, and the display restarts at line 0.
-``ceiling``     Code ceilings, in five parts that also run alone as ``ceiling_regs``, ``ceiling_values``,
-                ``ceiling_line``, ``ceiling_resets`` and ``ceiling_clip``. Reset value 1023 of
-                CODE_MAX_W, R, G and B, bits 31:10 read 0, a distinct value in each register, 0x038
-                unmapped, and writes accepted while CTRL is not 0. Lines 0 to 2 with ceilings 400 for W
-                (below most codes), an R code that occurs, one above every G code of those lines and 0
-                for B, then 1023, 0, 512 and 1022 written between lines for lines 3 and 0. Writes of all
-                four ceilings that complete between columns 150 and 330 of a line, at 4K120 timing and
-                with random gaps, must leave that line at the old ceilings and give the next line the new
-                ones. A write just after the last word of a line must reach the line after next.
-                ``apb_presetn`` and ``tap_trst_n`` leave the ceilings as written and the codes limited,
-                and after ``rst_n`` they read 1023 and no code is lowered. CLIPPED: accesses without
-                ``apb_pslverr``, bits 31:1 read 0, and on lines 0 and 2 each color alone with its largest
-                code one below (not set), at and one above its ceiling (set), the others at 1023. Line 1,
-                whose one R code of 1023 sets the flag under the reset ceilings, and line 3 with all four
-                ceilings at 1022. The flag holds through a line that reaches no ceiling and after writes
-                of 0 and of 0xFFFFFFFE, and a write of 1 clears it. Words held in the lanes at the B
-                ceiling of 0 set nothing, with the display idle, off, or drained for a March that is then
-                stopped. A clear served at the edge of the last word at a ceiling leaves the flag set,
-                one served an edge later clears it. ``apb_presetn`` and ``tap_trst_n`` leave it set and
-                ``rst_n`` clears it.
-==============  =========================================================================================
+==================  =======================================================================================
+run                 what it does and checks
+==================  =======================================================================================
+``workload``        Full-rate 4K120 lines with three batches back to back and the prefetch streaming, against a
+                    fabric that answers reads after 40 to 60 cycles and writes after 20 to 40, with no
+                    back-pressure. Codes, DRAM, latency, no stall, ``batch_cycles`` within 2,000, RETIRED 3,
+                    ERROR clear. ``reset_apb`` and ``reset_tap`` use the same fabric.
+``idle``            Enable, wait for the prefetch of lines 0 and 1 (exactly 480 read beats), then 3,000 cycles in
+                    which no output port may change. Afterwards single pixels after gaps of 0 to 4 cycles.
+``regs``            Reset value and field width of every register, unmapped addresses, writes to read-only
+                    registers, configuration locked while CTRL is not 0, ERROR.SOF, EOL, SENSE and AXI set and
+                    cleared one bit at a time, STATUS.RUNNING and BATCH_OPEN, RETIRED, ``pix_ready`` low within
+                    four cycles of clearing CTRL.ENABLE and a restart at line 0. TAP: IDCODE after a TAP reset and
+                    by instruction, instruction capture 0001, BYPASS for undefined instructions, CAPTURE_GROUP
+                    reset and read back, MBIST_STATUS and MBIST_CTRL at rest.
+``ranges``          The clamped tiles and extreme drive codes of line 3 (codes 0 and 1023 must be seen), and a
+                    batch of extreme samples (currents 0 and 4095) whose results reach Vth 0, gain 4095 and the
+                    delta limits.
+``sense``           Samples discarded and flagged: with CTRL.UPDATE clear, without ``sns_first`` when no batch is
+                    open, of another line, of another color, a first sample of another color and of the same
+                    color while a batch owes samples. A batch with gaps of 0 to 4 cycles in turn and at random,
+                    and a batch with skipped subpixels (a whole tile and the last column among them), whose header
+                    keeps the old P and count.
+``axi``             Read latency 20 to 260 cycles, write responses 10 to 150, ready and valid held low about half
+                    the time on every channel, AWREADY only while WVALID is high, beats of different IDs
+                    interleaved, one read and one write answered with SLVERR (ERROR.AXI set, data used as it
+                    came). Bursty pixels, two batches.
+``hazards``         Three batches of line 2 color B each completing 1, 5 and 10 cycles after the prefetch read of
+                    their line and color is accepted, with that read returning 300 cycles late. A batch whose
+                    write-back is met by the prefetch of its line (line 1 color G), with the next batch of the
+                    color waiting. The DRAM model holds WREADY low from before the batch writes until that line
+                    is displayed, so DRAM still has the old tiles and the line must show the new ones. The write
+                    responses are then held until the next prefetch of the line reads the next color, so its
+                    copy has begun, and are given at once. The slot is acknowledged during that copy while the
+                    next batch of the color waits for it, and the line must again show the new tiles in every
+                    column. The same meeting of a copy and the acknowledge of its slot is then set up for colors
+                    W and R, with WREADY free: a batch of line 1 holds its write responses while the next batch
+                    of the color, on another line, waits for the slot, and the responses are given when the
+                    prefetch of line 1 reads the next color. A first sample of a second batch of one color while
+                    the first owes samples, then that batch queued behind it. A batch of a line and color offered
+                    while the earlier one still writes back, which must wait for the retirement.
+``bist``            MBIST started through the TAP while a batch writes back and another owes samples. Ports close,
+                    the write-back finishes and DRAM holds its results, the other batch is dropped and its later
+                    samples are discarded and flagged, no read is issued until a fresh prefetch of line 0 and no
+                    write at all, DONE and PASS with no FAIL bit, no second March while START stays set, display
+                    from line 0, and a batch after the March. A second March with CTRL.ENABLE clear must drain
+                    and end with DONE and PASS.
+``reset_core``      ``rst_n`` pulsed while a prefetch burst is half returned and while a write burst of a batch has
+                    taken six beats. Ports closed during reset and for two edges after it, an APB access during
+                    the reset ending with ``apb_pslverr`` and reading 0, an APB access and a waiting pixel and
+                    sample on the first cycle after release, after the second pulse an APB access set up at edge
+                    5, and after each an access set up at edge 7 that must be served with five wait states,
+                    registers back at reset values.
+                    Every beat of the lost batch must be wholly old or wholly new. The batch then runs again from
+                    the old data.
+``reset_apb``       ``apb_presetn`` pulsed during a read and during a write while pixels and a batch run. Pixels
+                    are never stalled, an access on the first cycle after release completes normally within the
+                    bound, and the register values survive. Then eight more pulses, each released at another
+                    phase of ``clk``, with a read set up 1 to 8 edges after the release.
+``reset_tap``       ``tap_trst_n`` pulsed during a data shift with the display running, and during the March. An
+                    IDCODE shift starting on the first TCK cycle after release must read 0x1000C0D3, an APB read
+                    set up in the first APB cycle after release takes five wait states,
+                    CAPTURE_GROUP returns to 0, a March stopped by the TAP reset or by clearing START leaves DONE
+                    clear, and the display restarts at line 0.
+``ceiling``         Code ceilings, in five parts that also run alone as ``ceiling_regs``, ``ceiling_values``,
+                    ``ceiling_line``, ``ceiling_resets`` and ``ceiling_clip``. Reset value 1023 of
+                    CODE_MAX_W, R, G and B, bits 31:10 read 0, a distinct value in each register, 0x038
+                    unmapped, and writes accepted while CTRL is not 0. Lines 0 to 2 with ceilings 400 for W
+                    (below most codes), an R code that occurs, one above every G code of those lines and 0
+                    for B, then 1023, 0, 512 and 1022 written between lines for lines 3 and 0. Writes of all
+                    four ceilings that complete between columns 150 and 330 of a line, at 4K120 timing and
+                    with random gaps, must leave that line at the old ceilings and give the next line the new
+                    ones. A write just after the last word of a line must reach the line after next.
+                    ``apb_presetn`` and ``tap_trst_n`` leave the ceilings as written and the codes limited,
+                    and after ``rst_n`` they read 1023 and no code is lowered. CLIPPED: accesses without
+                    ``apb_pslverr``, bits 31:1 read 0, and on lines 0 and 2 each color alone with its largest
+                    code one below (not set), at and one above its ceiling (set), the others at 1023. Line 1,
+                    whose one R code of 1023 sets the flag under the reset ceilings, and line 3 with all four
+                    ceilings at 1022. The flag holds through a line that reaches no ceiling and after writes
+                    of 0 and of 0xFFFFFFFE, and a write of 1 clears it. Words held in the lanes at the B
+                    ceiling of 0 set nothing, with the display idle, off, or drained for a March that is then
+                    stopped. A clear served at the edge of the last word at a ceiling leaves the flag set,
+                    one served an edge later clears it. ``apb_presetn`` and ``tap_trst_n`` leave it set and
+                    ``rst_n`` clears it.
+``update_clear``    A first sample of line 1 color R waits at the port while its batch is fetched with reads
+                    answered 200 to 300 cycles after AR, and CTRL.UPDATE is cleared. The sample must be
+                    discarded within 200 cycles with ERROR.SENSE, and three later batches must retire, one of
+                    another color, one of the same color and one of the same line and color. RETIRED 3, STATUS
+                    and ERROR clear.
+``bist_switch``     The DRAM holds back the last prefetch burst of line 1, so the display waits at the end of
+                    line 0, and releases it at a chosen cycle around a stop. 21 drains move the switch to
+                    line 1 from about 8 cycles before the drain to 12 cycles into it (one runs the whole
+                    March), 8 disables do the same around a disable, and 6 drains fall around the last pixel
+                    of line 0. Each drain must end, ``pix_ready`` stays low until a fresh prefetch of line 0,
+                    and the codes after each restart are checked. A batch retires afterwards.
+``bist_hold``       For colors 2, 1, 3 and 0 of line 0 in turn, a batch's write-back holds its first write for
+                    the prefetch of its line and color, which has issued only its first bursts (ARREADY held
+                    low), when START arrives. The batch must retire, the March end (DONE and PASS, or BUSY
+                    clear after an early stop), the drain read exactly the color's four bursts and then a
+                    fresh prefetch of line 0, and RETIRED reach 4 with ERROR clear.
+``copy_disable``    With write responses held, CTRL.ENABLE is cleared 0, 20 and 40 cycles after the prefetch of
+                    line 1 begins to copy color 0 from the writing-back slot, and set again within 110 cycles
+                    of that, before a copy could end. No assertion may fire, the batch retires, and line 1
+                    shows its new tiles.
+==================  =======================================================================================
 
 Design review coverage
 ----------------------
@@ -400,9 +420,11 @@ The run list for the sign-off configuration is:
 Sign-off takes twelve runs at most, so the ``ceiling`` run takes the place of
 the second ``axi`` run of release 1.0, which repeated the first with other
 random latencies, ready patterns and pixel gaps. That run,
-``+test=axi +seed=2``, stays beside the twelve as an ``[[extra_bench]]`` of
-``signoff/ocmp.toml``, which the sign-off command runs with the mutants and
-coverage (in CI on every landing) but not in its bench check or at a release.
+``+test=axi +seed=2``, and the runs ``update_clear``, ``bist_switch``,
+``bist_hold`` and ``copy_disable`` stand beside the twelve as an
+``[[extra_bench]]`` of ``signoff/ocmp.toml``, which the sign-off command runs
+with the mutants and coverage (in CI on every landing) but not in its bench
+check or at a release.
 
 ``tb/ocmp_tb.f`` lists the bench files. A simulator takes the RTL files and
 the kit's SRAM models first, then this list, with ``ocmp_tb`` as the top and

@@ -1156,6 +1156,7 @@ module ocmp_tb;
   int          copy_batch_watch = -1;   // batch whose write-back a prefetch of its line must meet
   bit          copy_seen        = 0;
   bit          fresh_watch      = 0;    // the next read must be a prefetch of line 0
+  logic [31:0] prefetch_read    = '0;   // address of the last prefetch read
   bit          drain_watch      = 0;    // pix_ready stays low
   bit          sense_closed     = 0;    // sns_ready stays low
 
@@ -1163,12 +1164,17 @@ module ocmp_tb;
     if (pix_valid && pix_ready === 1'b1 && pix_col == NUM_COLS - 1 && copy_batch_watch >= 0
         && batch_state[copy_batch_watch] == WRITING && (pix_line + 2) % LINES == batch_line(copy_batch_watch))
       copy_seen = 1;
+    // A drain lets the prefetch read the color that it has begun to the end.
     if (fresh_watch && axi_arvalid && axi_arready) begin
-      if (axi_arid != 4'd0 || axi_araddr < TILE_BASE || axi_araddr >= TILE_BASE + 32'h1000)
+      if (axi_arid == 4'd0 && axi_araddr[31:10] == prefetch_read[31:10] && axi_araddr > prefetch_read) begin
+      end else if (axi_arid != 4'd0 || axi_araddr < TILE_BASE || axi_araddr >= TILE_BASE + 32'h1000) begin
         fail($sformatf("read ID %0d at %h after the BIST drain, expected a fresh prefetch of line 0", axi_arid, axi_araddr));
-      fresh_watch = 0;
-      drain_watch = 0;
+      end else begin
+        fresh_watch = 0;
+        drain_watch = 0;
+      end
     end
+    if (axi_arvalid && axi_arready && axi_arid == 4'd0) prefetch_read = axi_araddr;
     if (drain_watch && pix_ready !== 1'b0) fail("pix_ready high during the BIST drain or March");
     if (sense_closed && sns_ready !== 1'b0) fail("sns_ready high during the BIST drain");
   end
