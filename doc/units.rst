@@ -79,12 +79,15 @@ signal             dir  width  meaning
 =================  ===  =====  ==================================================
 
 ``tile_dec`` c (``gclk_pix``) reads tiles of color c from the displayed slot,
-starting at tile 0 on ``disp_go``, at least two tiles ahead of the pixels.
+starting at tile 0 on ``disp_go``, at least two tiles ahead of the pixels. A
+``disp_go`` during a drain starts no line, since the display restarts at line 0
+after the March and the pixel clock may stop before the first reads.
 
 ==================  ===  =====  ==================================================
 signal              dir  width  meaning
 ==================  ===  =====  ==================================================
 ``disp_go``         in   1      pulse: every color's displayed slot holds the next line
+``drain``           in   1      the block drains for a memory BIST
 ``rd_req``          out  1      display read of the displayed slot (always granted)
 ``rd_par``          out  1      SRAM parity of the read (tile index bit 0)
 ``rd_word``         out  6      word (tile index bits 6:1)
