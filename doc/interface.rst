@@ -27,8 +27,8 @@ The three clocks are asynchronous to each other. Each reset is asserted
 asynchronously and released through a synchronizer in its own domain, so the
 logic leaves reset two or three edges of its clock after the port rises. A reset
 of one domain leaves the other two running. While a domain is in reset no port
-that it serves accepts a transfer: ``pix_ready``, ``sns_ready`` and
-``apb_pready`` are low and no AXI request is made.
+that it serves accepts or sends a transfer: ``pix_ready``, ``sns_ready``,
+``code_valid`` and ``apb_pready`` are low and no AXI request is made.
 
 Ports
 -----
@@ -106,9 +106,11 @@ starts the next line early is stalled for those cycles.
 Setting CTRL.ENABLE starts the display at line 0. The block prefetches line 0,
 switches it to display, and prefetches line 1. ``pix_ready`` rises when the
 first tiles of line 0 are decoded. Clearing CTRL.ENABLE closes ``pix_ready``
-within four cycles of the register write completing. Pixels already accepted
-still produce their codes, prefetch reads already issued complete, and every
-tile slot is then marked empty, so a new enable starts again at line 0.
+within four cycles of the ``clk`` edge that serves the register write (see
+"Code ceilings"). Pixels already accepted still produce their codes, prefetch
+reads already issued or queued in the AXI port complete, and every displayed
+and prefetched tile slot is then marked empty, so a new enable starts again at
+line 0. The updating and writing-back slots and their batches go on.
 
 Sense samples and batches
 -------------------------
@@ -119,35 +121,44 @@ because the block reads a first sample before it accepts it.
 
 A batch is the 480 samples of one color of one line, in column order, sensed at
 the two drive codes V1 and V2 of SENSE_V. The first sample carries
-``sns_first``, and every sample carries the batch's line and color. The block
-holds a first sample at the port (``sns_ready`` low) until the batch can start.
-It then reads the batch's state, header and old tiles from DRAM and computes
-the batch's gains, and only then accepts the first sample. The other 479
-samples are accepted at up to one a cycle.
+``sns_first``, and every sample carries the batch's line and color. Samples
+pass through a three-sample input buffer, and the rules of this section apply
+when a sample reaches its head. A first sample that can start a batch waits
+there, with the samples behind it, until the batch's state, header and old
+tiles have been read from DRAM and its gains computed. While no batch owes
+samples it waits at the port with ``sns_ready`` low. The other 479 samples are
+accepted at up to one a cycle.
 
 A batch can start when CTRL.UPDATE is set, no batch of its color still owes
 samples, fewer than UPDATE_LANES batches owe samples, the color's updating slot
 is free, a state SRAM is free, and no earlier batch of the same line and color
-is still writing back. The block never refuses for good: a held first sample is
-taken once those conditions hold.
+is still writing back. The block never refuses for good: a waiting first sample
+is taken once those conditions hold.
 
 These samples are accepted, discarded and flagged in ERROR.SENSE:
 
-* a first sample that arrives while a batch of its color still owes samples, or
-  while UPDATE_LANES batches owe samples,
+* a first sample that reaches the head while a batch of its color still owes
+  samples, or while UPDATE_LANES batches owe samples,
 * a sample without ``sns_first`` when no batch of its line and color owes
   samples,
-* a sample whose line or color differs from every batch that owes samples,
+* a sample without ``sns_first`` whose line or color differs from every batch
+  that owes samples,
 * any sample while CTRL.UPDATE is clear and no batch owes samples.
 
-A sample with ``sns_skip`` leaves the slope, intercept and tile entry of its
-subpixel as they were. When every sample of a batch has been taken, the block
-writes the state, the header and the tiles of the batch back to DRAM. The
-header carries the new covariance P and the batch count plus one, unless some
-sample of the batch was skipped, in which case it carries the old P and count
-unchanged. P therefore counts only batches in which every subpixel was
-measured. A batch retires when the last write response of its write-back has
-arrived, and RETIRED then counts up by one.
+With two lanes, a first sample that reaches the head while CTRL.UPDATE is clear
+and another batch owes samples is neither started nor discarded. It waits until
+UPDATE is set, and the other batch's samples behind it wait too.
+
+A sample with ``sns_skip`` leaves the slope and intercept of its subpixel as
+they were, and its Vth and gain in the tile up to the quantization of the
+tile's new base ("Update model and word lengths"). When every sample of a batch
+has been taken, the block writes the state, the header and the tiles of the
+batch back to DRAM. The header carries the new covariance P and the batch count
+plus one, unless some sample of the batch was skipped, in which case it carries
+the old P and count unchanged. P therefore counts only batches in which every
+subpixel was measured. A batch retires when the last write response of its
+write-back has arrived, and RETIRED counts up by one at the third rising edge
+of ``clk`` after the edge that takes that response.
 
 With the planned single update lane, a batch of the sustained workload retires
 within 2,000 cycles of its first sample being offered while pixels run at full
@@ -215,15 +226,17 @@ APB registers
 -------------
 
 An access is an APB3 transfer. The registers live in the core domain, so every
-access crosses to ``clk`` and back, and a served access takes five wait states.
-While the APB side sees the core in reset, an access ends at once, without wait
-states, with ``apb_pslverr`` high, reads 0 and has no effect.
+access crosses to ``clk`` and back. A served access takes five wait states at
+the periods of the clock table, and four or five at other periods with ``clk``
+more than 2.5 times as fast as ``apb_pclk``. While the APB side sees the core
+in reset, an access ends at once, without wait states, with ``apb_pslverr``
+high, reads 0 and has no effect.
 
 After ``apb_presetn`` or ``rst_n`` rises, the bridge first rebuilds its link to
 the core through the reset synchronizer and the two-flop synchronizers of the
 handshake. We count the first rising edge of ``apb_pclk`` after the reset port
 rises as edge 1. An access whose setup phase is sampled at edge 7 or later
-takes the usual five wait states. An access set up earlier is held with
+takes the usual wait states. An access set up earlier is held with
 ``apb_pready`` low and completes by edge 13, that is within 13 APB cycles of
 the release. After ``rst_n`` it may instead end at once with ``apb_pslverr``,
 as long as the APB side still sees the core in reset, which is never the case
@@ -232,9 +245,9 @@ more than 2.5 times as fast as ``apb_pclk``. After ``rst_n`` they assume that
 the reset was held low for at least three APB cycles, and a shorter pulse can
 add two edges to each. A TAP reset leaves the APB timing unchanged.
 
-An unmapped address, an address that is
-not a multiple of four, and a write to ID, STATUS or RETIRED end with
-``apb_pslverr`` and have no effect. An error flag or CLIPPED raised in the
+An unmapped address, an address that is not a multiple of four, and a write to
+ID, STATUS or RETIRED end with ``apb_pslverr`` and have no effect. Every access
+that ends with ``apb_pslverr`` reads 0. An error flag or CLIPPED raised in the
 cycle of its clear stays set.
 
 ==========  ============  ======  ======  =================================================
@@ -242,11 +255,11 @@ offset      name          access  reset   fields
 ==========  ============  ======  ======  =================================================
 0x000       ID            RO      \       0x4F434D50
 0x004       CTRL          RW      0       bit 0 ENABLE (display), bit 1 UPDATE (sense batches)
-0x008       STATUS        RO      0       bit 0 RUNNING (a line is displayed), bit 1 BATCH_OPEN
+0x008       STATUS        RO      0       bit 0 RUNNING, bit 1 BATCH_OPEN
 0x00C       ERROR         W1C     0       bit 0 SOF, bit 1 EOL, bit 2 SENSE, bit 3 AXI
 0x010       TILE_BASE     RW      0       bits 31:12, bits 11:0 read 0
 0x014       STATE_BASE    RW      0       bits 31:11, bits 10:0 read 0
-0x018       NUM_LINES     RW      2160    bits 11:0
+0x018       NUM_LINES     RW      2160    bits 11:0, lines in a frame, 1 to 4,095
 0x01C       SENSE_V       RW      \       bits 9:0 V1 (reset 400), bits 25:16 V2 (reset 700)
 0x020       RETIRED       RO      0       bits 15:0, retired batches, wraps
 0x024       CODE_MAX_W    RW      1023    bits 9:0, ceiling of the W codes
@@ -258,8 +271,23 @@ offset      name          access  reset   fields
 
 Bits that no field names read 0 and ignore writes. TILE_BASE, STATE_BASE,
 NUM_LINES and SENSE_V can be written only while CTRL is 0. A write at another
-time has no effect and ends with ``apb_pslverr``. The CODE_MAX registers and
-CLIPPED can be written at any time.
+time has no effect and ends with ``apb_pslverr``. TILE_BASE and STATE_BASE must
+also not be written while STATUS.BATCH_OPEN is set, because the fetch and the
+write-back of a batch read the bases burst by burst. A batch takes SENSE_V when
+its header arrives. The CODE_MAX registers and CLIPPED can be written at any
+time. NUM_LINES must not be 0, which would make the block count 4,096 lines.
+
+RUNNING is set when the first line after an enable or after a memory BIST
+starts. It stays set between lines and through the drain and the March, and it
+is cleared when CTRL.ENABLE is cleared or the March ends. BATCH_OPEN is set
+while any batch is open, from the start of its fetch until it retires or is
+dropped.
+
+For a testbench, ERROR.SOF and ERROR.EOL are set at the first rising edge of
+``clk`` after the edge that takes the pixel, and ERROR.AXI at the first edge
+after the edge that takes the response. ERROR.SENSE is set at the second edge
+after the edge at which the sample reaches the head of the input buffer, which
+for a sample taken into an empty buffer is the edge that takes it.
 
 Code ceilings
 -------------
@@ -350,22 +378,38 @@ IR      instruction      bits   data register
 other   BYPASS           1      \
 ======  ===============  =====  =========================================================
 
-FAIL bit order is ``u_tile_w_even``, ``u_tile_w_odd``, ``u_tile_r_even``,
+Capture-DR of MBIST_CTRL and CAPTURE_GROUP loads their current values. FAIL
+bit order is ``u_tile_w_even``, ``u_tile_w_odd``, ``u_tile_r_even``,
 ``u_tile_r_odd``, ``u_tile_g_even``, ``u_tile_g_odd``, ``u_tile_b_even``,
 ``u_tile_b_odd``, ``u_state_0`` to ``u_state_3``, from bit 3 up.
 
-Setting START begins a memory BIST. The block first drains: ``pix_ready`` and
-``sns_ready`` go low, batches that owe samples or are still fetching are
-dropped without write-back, a batch already writing back finishes, no new
-prefetch burst is issued, and the block waits for every outstanding AXI
-transaction. It then runs March C- on all twelve SRAMs at speed, with an
+Setting START begins a memory BIST. The block first drains. ``pix_ready`` and
+``sns_ready`` go low, batches that owe samples are dropped without write-back,
+and a batch that is still fetching issues the rest of its reads and is then
+dropped. A batch that has all its samples is written back before the March, or
+finishes its write-back. No new prefetch burst is issued, but one read request
+that the AXI port had already queued behind the address on the AR channel may
+still be presented, as after a disable. The block waits for every outstanding
+AXI transaction. It then runs March C- on all twelve SRAMs at speed, with an
 all-zero and then an alternating-bit background. At the end DONE is set and
 PASS is set if no macro failed. Clearing START before the end stops the March
 early, and DONE then stays clear. Either way every tile slot and state SRAM is
 marked empty afterwards, and the display restarts at line 0 as after an enable,
-with a fresh prefetch. START must be cleared and set again for another run.
-The samples of a dropped batch that arrive later are discarded and flagged as
-in the batch rules.
+with a fresh prefetch. START must be cleared and set again for another run. The
+samples of a dropped batch that arrive later are discarded and flagged as in
+the batch rules. A first sample that waits at the head of the input buffer
+through the drain is kept, and its batch starts after the March.
+
+For a testbench, ``pix_ready`` and ``sns_ready`` are low from the fifth rising
+edge of ``clk`` after the falling edge of ``tap_tck`` in Update-DR that sets
+START, or from the sixth when the change is too close to a ``clk`` edge for the
+first synchronizer stage. With CTRL.ENABLE set and START held until DONE, the
+first read after the March (``axi_arvalid`` first sampled high) comes 5,136 to
+5,638 ``clk`` cycles after the edge that takes the drain's last AXI response.
+If no response arrives after the edge at which the drain lowers ``pix_ready``
+and ``sns_ready``, it comes 5,133 to 5,638 cycles after that edge. The longest
+case is a batch that is dropped just after it starts, for which the lane still
+takes 480 skipped samples before the March.
 
 Resets in mid-traffic
 ---------------------
@@ -384,9 +428,10 @@ land or not. ``apb_pready`` is low during the reset, and the first access after
 it completes normally, within the bound given under "APB registers".
 
 ``tap_trst_n`` alone resets the TAP: the instruction becomes IDCODE, START and
-CAPTURE_GROUP become 0. A BIST that was running stops early, as when START is
-cleared. The core and the APB side keep running otherwise, and an APB access
-made during or right after the TAP reset takes five wait states.
+CAPTURE_GROUP become 0. Test-Logic-Reset does the same when it is reached with
+TMS. A BIST that was running stops early, as when START is cleared. The core
+and the APB side keep running otherwise, and an APB access made during or right
+after the TAP reset takes five wait states.
 
 Meetings on one address or resource
 -----------------------------------
@@ -398,9 +443,9 @@ Display, fill, update and write-back on one tile SRAM           All are served. 
 Line L displayed while a batch of (L, c) updates it             The displayed slot keeps the tiles that were prefetched. The batch works in its own updating slot.
 Prefetch of (L, c) while a batch of (L, c) updates              The prefetch reads DRAM and gets the old tiles.
 Prefetch of (L, c) while a batch of (L, c) writes back          The prefetch copies the new tiles from the writing-back slot. That slot is released only when its writes are acknowledged and every copy that selected it has finished.
-Batch of (L, c) ends while a prefetch reads (L, c)              The batch's first write waits until every prefetch read of (L, c) that was selected from DRAM has returned. Every color of a displayed line is therefore wholly old or wholly new.
-Two batches of one color                                        The second first sample is held at the port until the first batch has left the updating slot. With one update lane, a first sample that arrives while the first batch still owes samples is discarded and flagged.
-Batch of (L, c) while an earlier batch of (L, c) writes back    The new batch is held at the port until the earlier one has retired, and then starts from its results.
+Batch of (L, c) ends while a prefetch reads (L, c)              While the display stays enabled, the batch's first write waits until every prefetch read of (L, c) that was selected from DRAM has returned. Every color of a displayed line is therefore wholly old or wholly new. A disable drops that prefetch's data, and the write goes ahead.
+Two batches of one color                                        The second first sample waits until the first batch has left the updating slot. With one update lane, a first sample that arrives while the first batch still owes samples is discarded and flagged.
+Batch of (L, c) while an earlier batch of (L, c) writes back    The new batch waits until the earlier one has retired, and then starts from its results.
 Two batches of one line, different colors                       Independent.
 BIST start during a write-back                                  The write-back completes, then the March runs. DRAM holds that batch's results.
 BIST start during a prefetch                                    Outstanding reads complete, the data is dropped, and display restarts at line 0 after the March.
