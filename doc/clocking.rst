@@ -153,14 +153,17 @@ Clock domain crossings
 
 Every level that crosses into another clock goes through a ``sync_cell``. The
 request fields and the response of ``apb_regs`` cross without one, because the
-handshake holds them still while they are sampled.
+handshake holds them still while they are sampled. In the functional and
+memory BIST modes the constraints bound every path between the APB or TAP side
+and the core, in either direction, to one core period (7.272 ns) and take no
+hold check on it.
 
 ==============================================  ==========  ==================================================
 path                                            into        rule
 ==============================================  ==========  ==================================================
-``sync_cell`` first stages                      any domain  asynchronous, max delay of one destination period
-``apb_regs`` request fields                     core        stable two ``clk`` cycles before use, max delay 14.5 ns
-``apb_regs`` response                           APB         stable two APB cycles before use, max delay 20 ns
+``sync_cell`` first stages                      any domain  asynchronous, max delay 7.272 ns
+``apb_regs`` request fields                     core        stable two ``clk`` cycles before use, max delay 7.272 ns
+``apb_regs`` response                           APB         stable two APB cycles before use, max delay 7.272 ns
 ``capture_group``                               root gates  static in test modes
 ``bist_busy``, ``bist_done``, ``bist_fail``     TAP         ``sync_cell``, fail bits read after done
 ``bist_start``                                  core        ``sync_cell`` on ``gclk_aon[0]`` ahead of ``mbist``

@@ -167,11 +167,13 @@ the TAP described in "Interface of ocmp". Memory BIST needs ``test_mode`` and
 ``scan_en`` low, the resets high and ``clk`` at 137.5 MHz:
 
 1. Load MBIST_CTRL (IR 0x8) with 1. The block drains its ports and AXI traffic
-   and then runs March C- on all twelve SRAMs. From the end of the drain the
-   core stays drained for 5,129 cycles (37.3 us).
+   and then runs March C- on all twelve SRAMs. The first AXI read after the
+   March comes at most 41.0 us after the drain's last AXI response ("TAP and
+   memory BIST" in "Interface of ocmp" gives the bounds in cycles).
 2. Poll MBIST_STATUS (IR 0x9) until DONE, then read PASS and the FAIL bits.
-3. Load MBIST_CTRL with 0. The display restarts at line 0, and the frame
-   should restart with it.
+   The display restarts at line 0 when the March ends, with START still set,
+   and the frame should restart with it.
+3. Load MBIST_CTRL with 0, so that another run can start.
 
 In the scan test every flop but the TAP, the root gate enable registers and the
 stagger counter is on one of 16 chains, four in each of four scan groups.
