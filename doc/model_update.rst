@@ -24,8 +24,11 @@ We run the RLS on the normalized regressor (V/1024, 1), so P is the covariance
 of (1024 a, b), and both 1024 a and b then carry 8 fraction bits in the state
 formats below. The forgetting factor is 1 and the measurement noise variance is
 1 in sqrt-current units, so P is relative to one observation. A line that was
-never sensed should start with P = diag(64, 64), which lets the first batch
-follow the data closely. Entries of P must stay below 128 in magnitude.
+never sensed should start with P = diag(64, 64). From the nominal state (a =
+0.08, Vth = 200 codes) and noise-free currents at V1 = 400 and V2 = 700, the
+model's first batch then closes 92 to 96% of a Vth error of 10 to 40 codes
+(``batch_gain`` and ``update`` of ``model/rls.py``). Entries of P must stay
+below 128 in magnitude.
 
 Gains of a batch
 ----------------
@@ -97,7 +100,8 @@ A subpixel whose sample was skipped takes its old decoded Vth and gain. The
 four pairs are encoded again with ``encode()`` of ``model/tile.py`` and
 written back. A skipped subpixel therefore keeps its old values up to the
 quantization of the new base, which the shared base makes unavoidable. A tile
-whose four samples were all skipped is not written.
+whose four samples were all skipped is not written in the updating slot. The
+write-back still writes all 60 tile beats, with that tile's word unchanged.
 
 State word w holds columns 2w (bits 31:0) and 2w+1 (bits 63:32), each half
 with A in its low and B in its high 16 bits. A skipped subpixel's half is
