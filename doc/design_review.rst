@@ -139,7 +139,7 @@ before any of it was built.
      - A glitch figure from the driver's holding resistance alone ignores the wire's (about 2 ohm/um), so the far sinks of a long reset net are underestimated, and release 1.2, rebuilt byte for byte, cannot be mended.
      - serious
      - The bound is the smaller of charge sharing and the coupled current through the resistance upstream of each receiver, recorded as a measurement on release 1.2. Nets that need a stronger driver stand in the pending list for the next layout.
-     - Own ``coupling_glitch`` with its no-coupling and added-coupling cases. Release 1.2 measured 65 nets over the bar (run r19); release 1.3 respaces all 65, and 4 of them, still over it on the released layout, stand in the pending list.
+     - Own ``coupling_glitch`` with its no-coupling and added-coupling cases. Release 1.2 measured 65 nets over the bar (run r19), and release 1.3 left 4 of them over it. Release 1.4 routes every reset and held net that spans over 70 um at 1.0 um spacing and routes again those that the router drew at the default rule, and every receiver stays within the bar (run r21, worst 24.2%).
    * - E-4
      - ``apb_presetn`` leaves the core registers as they are, so a case "each reset clears the flag" fails for an always-on core register.
      - serious
