@@ -66,3 +66,13 @@ r19,trial t12: ECO stage with 65 nets respaced (sign-off parasitics and slack),0
 r19,sign-off (whole run; ECO layout of release 1.3 at 4d919eb),0.282,0.385,0.282,1.357,0.000,0.084,,0,1210433,52.70,r19_clip_status_eco.rst
 r20,sign-off of release 1.3 (clean checkout of 4d919eb),0.282,0.385,0.282,1.357,0.000,0.084,,0,1210433,52.70,r20_release_1_3_clean.rst
 r19,release run (build of 4d919eb),0.282,0.385,0.282,1.357,0.000,0.084,,0,1210433,52.70,r20_release_1_3_clean.rst
+r21,trial t15: release 1.2's flow on the mainline with CLIPPED (sign-off parasitics and slack),0.007,0.146,0.007,1.870,,0.083,10,,,,r21_release_1_4.rst
+r21,trial t16: quiet nets over 100 um at 1.0 um (sign-off parasitics and slack),0.111,0.111,0.112,1.840,,0.071,9,,,,r21_release_1_4.rst
+r21,trial t17: t16 with the strap shadow and an ECO setup margin of 0.4 ns (sign-off parasitics and slack),0.401,0.401,0.401,1.694,,0.074,98,,,,r21_release_1_4.rst
+r21,trial t18: quiet nets over 50 um (sign-off parasitics and slack),0.232,0.232,0.232,1.869,,0.078,192,,,,r21_release_1_4.rst
+r21,trial t19: quiet nets over 70 um (sign-off parasitics and slack),0.261,0.261,0.262,1.940,,0.072,7,,,,r21_release_1_4.rst
+r21,trial t20: t19 with the rule again after each repair (sign-off parasitics and slack),0.169,0.169,0.170,1.914,,0.055,17,,,,r21_release_1_4.rst
+r21,trial t21: t20 with tapered quiet nets routed again and an ECO hold margin of 0.08 ns (sign-off parasitics and slack),0.188,0.188,0.188,1.921,,0.095,17,,,,r21_release_1_4.rst
+r21,global route (layout of release 1.4 at 26ab8e6),,,,,,,49,,,,r21_release_1_4.rst
+r21,ECO stage (the router's timer),0.427,,,,0.000,,,,,,r21_release_1_4.rst
+r21,sign-off (whole run; layout of release 1.4 at 26ab8e6),0.389,0.389,0.389,1.766,0.000,0.095,,0,1217210,52.85,r21_release_1_4.rst
