@@ -344,8 +344,9 @@ Surviving mutants
 
 The sign-off mutant check, run on this bench together with the bench and
 coverage checks, catches 28 of 30 mutants over all modules and 14 of 20 in
-control logic. Coverage in the same run is 98.7% of lines and 94.7% of
-branches, and the twelve runs take 2.1 s of simulation. Mutant 30 of the
+control logic (run r21). Coverage in the same run is 98.9% of lines and 95.4%
+of branches with the runs beside the twelve, and 98.5% and 94.7% by the twelve
+alone. Mutant 30 of the
 draw, which holds the copy select of color R at 0, is caught by the
 ``hazards`` run since the copy meeting is set up for color R. The mutants
 below stay alive, and none is answered by a change to the design. The batch
@@ -387,9 +388,8 @@ mutant              change                                        why no run cat
 Planted faults
 --------------
 
-The sign-off configuration of the clip flag plants these faults in the
-patched RTL, the five of the code ceilings and five in the clip flag, and each
-must fail the bench.
+``signoff/ocmp.toml`` plants these faults in the RTL, five in the code
+ceilings and five in the clip flag, and each must fail the bench.
 
 ==================================  =========================================================================
 fault                               change

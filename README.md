@@ -8,36 +8,48 @@ samples by recursive least squares. Parameters live in DRAM as tiles and are
 staged in twelve 256x64 SRAMs. The block is built in IHP SG13G2 for 137.5 MHz
 at the slow corner (1.08 V, 125 C).
 
-**Release 1.3 (ECO of release 1.2).** Release 1.3 adds CLIPPED, a one-bit
-W1C status register at APB offset 0x034, in metal only on release 1.2's
-routed layout: 23 of the spare gates and a spare scan flop that release 1.2
-placed take the patch, and no cell is added, removed, moved or resized (run
-r19, `runs/r19_clip_status_eco.rst`). The same ECO routes anew, at 1.0 um
-spacing, the 65 reset and held-high nets whose crosstalk glitch bound was over
-25% of the supply in release 1.2; 61 of them and every clock net are now
-within it, but 4 respaced nets read 36.9% to 48.4% on the released layout
-(`signoff/pending`), where the candidate layout before the flag's reset moved
-had none over it; that is not yet diagnosed. The masks that change are Metal1 to Metal4 and
-Via1 to Via3, and Via4 and Metal5 where 43 of the respaced nets lose their
-wires (602 wires and 649 vias, `runs/r19_held_layer_changes.txt`); every base
-layer, TopVia1, TopMetal1, TopVia2 and TopMetal2 keep release 1.2's shapes.
-24 of the 588 spare gates and flops are used and 564 are left. Its sign-off run
-`signoff run signoff/ocmp_clip_status.toml --record` gave SIGNOFF PASS with 32
-checks, with the frozen figures (cells added, removed, moved and resized 0,
-125 nets rerouted against a goal of at most 500) and release 1.2's goals met
-(`runs/signoff_excerpt_release_1_3.txt`). Every own check passes on the ECO
-layout but `coupling_glitch`, which stands in `signoff/pending`, so release
-1.3 is not yet signed off. Run r20, `make signoff SIGNOFF_ARGS=--record` from
-a clean checkout of commit 4d919eb, rebuilt release 1.2's layout and the ECO
-layout byte for byte, and both sign-off runs gave SIGNOFF PASS with the same
-figures (`runs/r20_release_1_3_clean.rst`); its own checks and the release run
-had not ended when these notes were written.
+**Release 1.4 (mainline, laid out anew).** Release 1.4 takes CLIPPED, the
+one-bit W1C status register at APB offset 0x034 that release 1.3 made as an
+ECO, into the mainline, and mends four defects of the RTL that top-level
+simulation found: a first sample discarded while its batch was fetched left
+the batch open for good, a memory BIST started at a late line switch or while
+a write-back waited for a prefetch hung the block until `rst_n`, and a copy
+cut by a disable fired the copy-port assertion after the next enable. Each
+mend has a bench run that fails on the RTL before it (`update_clear`,
+`bist_switch`, `bist_hold`, `copy_disable`). Run r21 lays the block out anew
+from the mainline (`runs/r21_release_1_4.rst`): the reset and held-high nets
+whose pins span over 70 um are routed at 1.0 um spacing, and the ECO stage
+routes again those that the router drew at the default rule, so that every
+receiver of the reset, held and clock nets stays within 25% of the supply
+(worst 24.2%, a held net at the slow corner). Its sign-off run `signoff run
+signoff/ocmp.toml --record` gave SIGNOFF PASS with 31 checks, with setup
++0.389 ns and hold +0.095 ns, 68.51 mW and 1,217,210 um2 of standard cells
+(`runs/signoff_excerpt_release_1_4.txt`), and every own check passes but
+`clock_tree`: the core clock's register skew is 0.467 ns at the slow corner
+against release 1.2's bar of 0.40 ns (the specification's 0.6 ns is met),
+which stands in `signoff/pending`, so release 1.4 is not yet signed off.
 
-![release 1.3's ECO, run r19](runs/eco_clip_status.png)
+![ocmp by unit, run r21](runs/units_release_1_4.png)
 
-The picture shows the ECO on release 1.2's layout: the spares that it takes,
-the flag, and the new wires by layer, the respaced reset nets among them
-(`make eco-clip-picture`).
+The picture shows run r21's layout: the twelve SRAMs in the four corners, the
+logic spread over the band and the central column, and the placed cells
+coloured by unit (`make unit-picture`).
+
+**Release 1.3 (ECO of release 1.2, not signed off).** Release 1.3 added
+CLIPPED in metal only on release 1.2's routed layout, from 24 of its spare
+cells, and routed anew at 1.0 um spacing the 65 reset and held-high nets whose
+crosstalk glitch bound was over 25% of the supply (run r19,
+`runs/r19_clip_status_eco.rst`). Its sign-off run gave SIGNOFF PASS with 32
+checks, and run r20 rebuilt it from a clean checkout of commit 4d919eb with
+the same figures (`runs/r20_release_1_3_clean.rst`), but 4 of the respaced
+nets stayed at 36.9% to 48.4% in the own check `coupling_glitch`, so it was
+never signed off. Release 1.4's trials found the likely cause: the router
+draws parts of a net with a spacing rule at the default rule where it had to
+rip the net up too often; the ECO layout was not checked for it. Release 1.4
+replaces release 1.3. Its patches (`eco/clip_status`), scripts
+(`scripts/eco_*.py`, `flow/eco_clip_*.tcl`), configuration
+(`signoff/ocmp_clip_status.toml`) and views (`views/clip_status`) stay in the
+tree outside the build and CI, and run at commit 3f81f6f.
 
 **Release 1.2 (mainline).** The code ceiling of release 1.1 is part of the
 RTL, the interface and the testbench, and run r16 lays the block out anew from
@@ -99,65 +111,62 @@ signed off.
 
 ## Targets and results
 
-The figures of release 1.0.1 come from run r12 (`runs/r12_release_1_0_1.rst`)
-on run r11's layout, and run r13 repeated them. Those of release 1.1 come from
-run r14 (`runs/r14_code_ceiling_eco.rst`) on the ECO layout. Those of
-release 1.2 come from run r16 (`runs/r16_release_1_2.rst`), and run r17
-repeated them from a clean checkout (`runs/r17_release_1_2_clean.rst`).
+The figures of release 1.2 come from run r16 (`runs/r16_release_1_2.rst`),
+and run r17 repeated them from a clean checkout (`runs/r17_release_1_2_clean.rst`).
 Those of release 1.3 come from run r19's sign-off of the ECO layout
-(`runs/r19_clip_status_eco.rst`) and from the own checks of run r20, which
-rebuilt that layout from a clean checkout.
+(`runs/r19_clip_status_eco.rst`), and those of release 1.4 from run r21
+(`runs/r21_release_1_4.rst`). Releases 1.0.1 and 1.1 are in runs r12 and r14.
 
-| target (the specification's) | limit | release 1.0.1 (r12) | release 1.1 (r14) | release 1.2 (r16) | release 1.3 (r19) | from |
-|---|---|---|---|---|---|---|
-| clock at the slow corner, 1.08 V, 125 C | 7.272 ns, setup slack >= 0 | +0.208 ns (func, mbist, capture); shift +1.698 | +0.140 ns (func, capture), mbist +0.208; shift +1.700 | +0.155 ns (func, capture), mbist +0.416; shift +1.336 | +0.282 ns (func, capture), mbist +0.385; shift +1.357 | sign-off |
-| setup and hold in every mode at the slow, typical and fast corners | slack >= 0 with 5% derates | setup +0.208 ns, hold +0.105 ns worst (fast corner); typical +1.399 / +0.182 ns | setup +0.140 ns, hold +0.048 ns worst (fast corner); typical +1.388 / +0.122 ns | setup +0.155 ns, hold +0.085 ns worst (fast corner); typical +1.589 / +0.160 ns | setup +0.282 ns, hold +0.084 ns worst (fast corner); typical +1.589 / +0.158 ns | sign-off |
-| shift-mode hold | slack >= 0 | +0.105 ns worst, every corner | +0.048 ns worst, every corner | +0.090 ns worst (fast corner) | +0.090 ns worst (fast corner) | sign-off |
-| pixel latency | <= 12 cycles | 11 | 11 | 11 | 11 | sign-off bench |
-| pixel stalls in the sustained run | 0 | 0 | 0 | 0 | 0 | sign-off bench |
-| batch retire time in the sustained run | <= 2,000 cycles | 1,440 | 1,440 | 1,440 | 1,440 | sign-off bench |
-| cells | lock ceiling 64,000 (32,000 planned) | 60,415 synthesized (56,454 logic), 78,930 placed with the tree, repair, fill-free | 60,774 in the copy's synthesis (56,928 logic), 79,731 placed | 47,891 synthesized, 67,918 placed with the tree, repair and spares, fill-free | 47,679 in the copy's synthesis, 67,918 placed as in release 1.2 (no cell added) | sign-off size |
-| die area | <= 4,760,000 um2 | 4,743,333 um2 (2,652.96 x 1,787.94 um) | the same outline | 4,681,696 um2 (2,635.20 x 1,776.60 um) | release 1.2's outline | sign-off goals |
-| utilization (cells and macros over core, routed) | 53.0% +/- 0.5% | 53.45% | **53.74%, missed** (`signoff/pending`) | 52.70% | 52.70% | own utilization, sign-off |
-| static IR drop, sustained run | <= 1.6% per net | 0.479% at 90.1 mW | 0.486% at 91.3 mW | 0.422% at 68.9 mW | 0.419% at 68.9 mW | sign-off ir |
-| shift-run IR drop at 1.25 times its power | <= 2% per rail | 0.126% VDD, 0.130% VSS at 1.25 x 17.8 mW; maps and pictures of both workloads in the hand-off | 0.128% VDD, 0.131% VSS at 1.25 x 18.0 mW | 0.148% VDD, 0.149% VSS at 1.25 x 19.8 mW | 0.148% VDD, 0.149% VSS at 1.25 x 19.8 mW | own shift_ir on sign-off's parasitics |
-| clock insertion delay, slow | <= 3.0 ns | 2.758 ns (own, every mode); sign-off 2.67 ns | 2.937 ns (own, every mode); sign-off 2.68 ns | 2.592 ns (own, every mode) | 2.592 ns (own, every mode) | own clock_tree on sign-off's parasitics |
-| register skew, slow | <= 0.6 ns | 0.321 ns (own); sign-off 0.321 ns | 0.485 ns (own); sign-off 0.485 ns | 0.342 ns (own, every mode) | 0.342 ns (own, every mode) | own clock_tree on sign-off's parasitics |
-| clock slew at the clock pins, typical | <= 150 ps | 70.8 ps | 88.7 ps | 71.5 ps | 71.5 ps | sign-off clocks |
-| slew, capacitance, fanout | kit and SDC limits | met (37 of 37 items) | met (37 of 37 items) | met (37 of 37 items) | met (37 of 37 items) | sign-off electrical |
-| hold buffers | < 8% of cell area | 1.73% | 1.72% | 0.93% | 0.93% | own hold_buffers |
-| scan chains balanced | within 10% | 16 chains, 1 flop apart (0.16%); groups 2,536, 2,536, 2,535, 2,535 | 16 chains of 638 or 639 (0.16%); groups 2,556, 2,556, 2,556, 2,555 | 16 chains of 638 or 639 (0.16%); groups 2,556, 2,556, 2,556, 2,555 | 16 chains of 639 (0.00%); groups 2,556 each | own chain_balance |
-| flops clocked on one shift or capture edge, from reset | a quarter within one flop | 2,535 or 2,536 on every shift edge, the first included; 2,536 on a capture edge | 2,555 or 2,556 on every shift edge; 2,556 on a capture edge | 2,555 or 2,556 on every shift edge; at most 1,834 on a capture edge (gated flops hold) | 2,556 on every shift edge; at most 1,835 on a capture edge | own scan_shift |
-| control outputs after reset, four-state | none unknown | none unknown 2 cycles after the resets fall | the same | the same | the same | own reset_x |
-| memory BIST on the final netlist | passes | passes | passes | passes | passes | own bist_netlist; sign-off gatesim |
-| idle standard-cell power | <= 15% of full load | 8.33% (7.00 of 84.04 mW, typical corner) | 9.38% (8.01 of 85.34 mW, typical corner) | 6.71% (4.23 of 63.04 mW, typical corner) | 6.72% (4.24 of 63.04 mW, typical corner) | own idle_power on sign-off's parasitics |
-| hand-off abstracts against the flat block | within 5 ps a port | within 4.6 ps over 621 ports, every budgeted port timed, three modes, three corners | within 4.5 ps over 621 ports, the same | within 1.5 ps over 621 ports, the same | within 1.5 ps over 621 ports, the same | own handoff_agreement |
-| LEF antenna areas against the final netlist | within 0.001 um2 | 655 pins agree | 655 pins agree | 655 pins agree | 655 pins agree | own lef_antenna |
-| LEF pins against release 1.0's | unchanged | | 657 of 657 unchanged | 657 of 657 on release 1.1's edges and in its order | 657 of 657 on release 1.1's edges and in its order (LEF byte for byte release 1.2's) | own lef_pins |
-| DRC, LVS, antennas | clean | clean | clean | clean | clean | sign-off |
-| coverage of the RTL by the bench | 90% lines and branches | 98.67% lines, 94.68% branches | 98.69% lines, 94.77% branches | 98.69% lines, 94.77% branches | 98.69% lines, 94.77% branches | sign-off coverage |
-| mutants caught | 26 of 30, 14 of 20 in control | 28 of 30, 14 of 20 | 28 of 30, 14 of 20, and the 5 faults planted in the new logic | 28 of 30, 14 of 20, and the 5 faults | 28 of 30, 14 of 20, and the 10 faults (5 in CLIPPED) | sign-off mutants, faults |
-| ECO: start cells moved, cells added, nets routed again | 0, <= 900, <= 1,500 (own goals) | | 0, 800, 1,346 | not an ECO | 0, 0, 125 (goals 0, 0 and <= 500) | sign-off frozen, goals |
+| target (the specification's) | limit | release 1.2 (r16) | release 1.3 (r19) | release 1.4 (r21) | from |
+| --- | --- | --- | --- | --- | --- |
+| clock at the slow corner, 1.08 V, 125 C | 7.272 ns, setup slack >= 0 | +0.155 ns (func, capture), mbist +0.416; shift +1.336 | +0.282 ns (func, capture), mbist +0.385; shift +1.357 | +0.389 ns (func, mbist, capture); shift +1.766 | sign-off |
+| setup and hold in every mode at the slow, typical and fast corners | slack >= 0 with 5% derates | setup +0.155 ns, hold +0.085 ns worst (fast corner); typical +1.589 / +0.160 ns | setup +0.282 ns, hold +0.084 ns worst (fast corner); typical +1.589 / +0.158 ns | setup +0.389 ns, hold +0.095 ns worst (fast corner); typical +1.549 / +0.175 ns | sign-off |
+| shift-mode hold | slack >= 0 | +0.090 ns worst (fast corner) | +0.090 ns worst (fast corner) | +0.100 ns worst (fast corner) | sign-off |
+| pixel latency | <= 12 cycles | 11 | 11 | 11 | sign-off bench |
+| pixel stalls in the sustained run | 0 | 0 | 0 | 0 | sign-off bench |
+| batch retire time in the sustained run | <= 2,000 cycles | 1,440 | 1,440 | 1,440 | sign-off bench |
+| cells | lock ceiling 64,000 (32,000 planned) | 47,891 synthesized, 67,918 placed with the tree, repair and spares, fill-free | 47,679 in the copy's synthesis, 67,918 placed as in release 1.2 (no cell added) | 47,772 synthesized, 68,083 placed with the tree, repair and spares, fill-free | sign-off size |
+| die area | <= 4,760,000 um2 | 4,681,696 um2 (2,635.20 x 1,776.60 um) | release 1.2's outline | 4,681,696 um2, release 1.2's outline | sign-off goals |
+| utilization (cells and macros over core, routed) | 53.0% +/- 0.5% | 52.70% | 52.70% | 52.85% | own utilization, sign-off |
+| static IR drop, sustained run | <= 1.6% per net | 0.422% at 68.9 mW | 0.419% at 68.9 mW | 0.455% at 68.5 mW | sign-off ir |
+| shift-run IR drop at 1.25 times its power | <= 2% per rail | 0.148% VDD, 0.149% VSS at 1.25 x 19.8 mW | 0.148% VDD, 0.149% VSS at 1.25 x 19.8 mW | 0.130% VDD, 0.140% VSS at 1.25 x 19.2 mW | own shift_ir on sign-off's parasitics |
+| clock insertion delay, slow | <= 3.0 ns | 2.592 ns (own, every mode) | 2.592 ns (own, every mode) | 2.616 ns (own, every mode) | own clock_tree on sign-off's parasitics |
+| register skew, slow | <= 0.6 ns | 0.342 ns (own, every mode) | 0.342 ns (own, every mode) | 0.467 ns (own, every mode); sign-off 0.467 ns | own clock_tree on sign-off's parasitics |
+| clock slew at the clock pins, typical | <= 150 ps | 71.5 ps | 71.5 ps | 73.4 ps | sign-off clocks |
+| slew, capacitance, fanout | kit and SDC limits | met (37 of 37 items) | met (37 of 37 items) | met (37 of 37 items) | sign-off electrical |
+| hold buffers | < 8% of cell area | 0.93% | 0.93% | 1.30% | own hold_buffers |
+| scan chains balanced | within 10% | 16 chains of 638 or 639 (0.16%); groups 2,556, 2,556, 2,556, 2,555 | 16 chains of 639 (0.00%); groups 2,556 each | 16 chains of 639 or 640 (0.16%); groups 2,557, 2,556, 2,556, 2,556 | own chain_balance |
+| flops clocked on one shift or capture edge, from reset | a quarter within one flop | 2,555 or 2,556 on every shift edge; at most 1,834 on a capture edge (gated flops hold) | 2,556 on every shift edge; at most 1,835 on a capture edge | 2,556 or 2,557 on every shift edge; at most 1,736 on a capture edge | own scan_shift |
+| control outputs after reset, four-state | none unknown | the same | the same | the same | own reset_x |
+| memory BIST on the final netlist | passes | passes | passes | passes | own bist_netlist; sign-off gatesim |
+| idle standard-cell power | <= 15% of full load | 6.71% (4.23 of 63.04 mW, typical corner) | 6.72% (4.24 of 63.04 mW, typical corner) | 6.35% (3.98 of 62.64 mW, typical corner) | own idle_power on sign-off's parasitics |
+| hand-off abstracts against the flat block | within 5 ps a port | within 1.5 ps over 621 ports, the same | within 1.5 ps over 621 ports, the same | within 1.2 ps over 621 ports, the same | own handoff_agreement |
+| LEF antenna areas against the final netlist | within 0.001 um2 | 655 pins agree | 655 pins agree | 655 pins agree | own lef_antenna |
+| LEF pins against release 1.0's | unchanged | 657 of 657 on release 1.1's edges and in its order | 657 of 657 on release 1.1's edges and in its order (LEF byte for byte release 1.2's) | 657 of 657 on release 1.1's edges and in its order | own lef_pins |
+| DRC, LVS, antennas | clean | clean | clean | clean | sign-off |
+| coverage of the RTL by the bench | 90% lines and branches | 98.69% lines, 94.77% branches | 98.69% lines, 94.77% branches | 98.86% lines, 95.39% branches (98.5% and 94.7% by the twelve runs) | sign-off coverage |
+| mutants caught | 26 of 30, 14 of 20 in control | 28 of 30, 14 of 20, and the 5 faults | 28 of 30, 14 of 20, and the 10 faults (5 in CLIPPED) | 28 of 30, 14 of 20, and the 10 faults | sign-off mutants, faults |
+| ECO: start cells moved, cells added, nets routed again | 0, <= 900, <= 1,500 (own goals) | not an ECO | 0, 0, 125 (goals 0, 0 and <= 500) | not an ECO | sign-off frozen, goals |
 
 Release 1.2's own targets stand as goals of `signoff/ocmp.toml` where the
 sign-off command has the figure, and as bars of the own checks where it does
 not. The specification's limits above stay as they are.
 
-| release 1.2 target | bar | release 1.1 (r14) | release 1.2 (r16) | release 1.3 (r19) | from |
-|---|---|---|---|---|---|
-| sustained-run power, typical corner | <= 86.7 mW (5% under release 1.1) | 91.31 mW | 68.93 mW | 68.92 mW | sign-off power, goals |
-| standard-cell area | <= 1,224,000 um2 (5% under release 1.1) | 1,288,420 um2 | 1,210,433 um2 | 1,210,433 um2 | sign-off goals |
-| setup slack, func, mbist and capture, slow | >= +0.15 ns | +0.140 ns | +0.155 ns (mbist +0.416 ns) | +0.282 ns (mbist +0.385 ns) | sign-off goals |
-| hold slack, every mode and corner | >= +0.05 ns | +0.048 ns | +0.085 ns | +0.084 ns | sign-off goals |
-| clock insertion delay, slow, every mode | <= 2.7 ns | 2.937 ns | 2.592 ns (own, every mode) | 2.592 ns (own, every mode) | own clock_tree |
-| register skew, slow, every mode | <= 0.40 ns | 0.485 ns | 0.342 ns (own, every mode) | 0.342 ns (own, every mode) | own clock_tree |
-| delay cells on clock nets, leaves across a macro | none | 27 cells; leaves mended after routing | none, none | none, none | own clock_nets |
-| core reset from its synchronizer, slow | a designed tree | 28 repair cells in series, 5.18 ns (r11) | 6 cells in series, 2.955 ns, recovery +3.160 ns; removal +0.592 ns worst (fast corner) | 6 cells in series, 4.585 ns, recovery +0.989 ns; removal +0.663 ns worst (fast corner) | own reset_tree |
-| global route overflow before detailed routing | none | 3,102 tracks on 1,031 edges (r11) | **10 tracks on 10 edges, missed**; trial t9 after the release, 4 tracks (`runs/r17_release_1_2_clean.rst`) | release 1.2's, not routed again; the ECO's routes of 109 nets and 18 branches are clean | the router's report |
-| spare cells | about 1% of the cell area | none | 833 cells, 1.08% | 24 of 588 gates and flops used, 564 left | own area by class |
+| release 1.2 target | bar | release 1.2 (r16) | release 1.3 (r19) | release 1.4 (r21) | from |
+| --- | --- | --- | --- | --- | --- |
+| sustained-run power, typical corner | <= 86.7 mW (5% under release 1.1) | 68.93 mW | 68.92 mW | 68.51 mW | sign-off power, goals |
+| standard-cell area | <= 1,224,000 um2 (5% under release 1.1) | 1,210,433 um2 | 1,210,433 um2 | 1,217,210 um2 | sign-off goals |
+| setup slack, func, mbist and capture, slow | >= +0.15 ns | +0.155 ns (mbist +0.416 ns) | +0.282 ns (mbist +0.385 ns) | +0.389 ns (mbist +0.389 ns) | sign-off goals |
+| hold slack, every mode and corner | >= +0.05 ns | +0.085 ns | +0.084 ns | +0.095 ns | sign-off goals |
+| clock insertion delay, slow, every mode | <= 2.7 ns | 2.592 ns (own, every mode) | 2.592 ns (own, every mode) | 2.616 ns (own, every mode) | own clock_tree |
+| register skew, slow, every mode | <= 0.40 ns | 0.342 ns (own, every mode) | 0.342 ns (own, every mode) | **0.467 ns (own, every mode), missed** (`signoff/pending`) | own clock_tree |
+| delay cells on clock nets, leaves across a macro | none | none, none | none, none | none, none | own clock_nets |
+| core reset from its synchronizer, slow | a designed tree | 6 cells in series, 2.955 ns, recovery +3.160 ns; removal +0.592 ns worst (fast corner) | 6 cells in series, 4.585 ns, recovery +0.989 ns; removal +0.663 ns worst (fast corner) | 7 cells in series, 4.074 ns, recovery +2.257 ns; removal +0.655 ns worst (fast corner) | own reset_tree |
+| global route overflow before detailed routing | none | **10 tracks on 10 edges, missed**; trial t9 after the release, 4 tracks (`runs/r17_release_1_2_clean.rst`) | release 1.2's, not routed again; the ECO's routes of 109 nets and 18 branches are clean | **49 tracks on 45 edges, missed** | the router's report |
+| spare cells | about 1% of the cell area | 833 cells, 1.08% | 24 of 588 gates and flops used, 564 left | 833 cells, 13,069 um2 (1.07%, `views/spares.txt`) | own area by class; the spare list |
 
 The ten worst setup paths at the slow corner and hold paths at the fast corner
-are in `runs/worst_paths_release_1_3.txt` for release 1.3, `runs/worst_paths_release_1_2.txt` for release 1.2 (release 1.1's in `runs/worst_paths_code_ceiling.txt`, release 1.0.1's in `runs/worst_paths.txt`) (`make worst-paths`).
+are in `runs/worst_paths_release_1_4.txt` for release 1.4, `runs/worst_paths_release_1_3.txt` for release 1.3, `runs/worst_paths_release_1_2.txt` for release 1.2 (release 1.1's in `runs/worst_paths_code_ceiling.txt`, release 1.0.1's in `runs/worst_paths.txt`) (`make worst-paths`).
 
 ## What is closed and what is open
 
@@ -300,10 +309,10 @@ Open in release 1.3, with the reason:
 - `coupling_glitch` fails on the released ECO layout: 4 of the 65 respaced
   nets read 48.4% (`reset_tree_core_2_25_net`), 47.2%, 44.4% and 36.9% of the
   supply at the slow corner, with 170 to 320 fF of coupling spread over many
-  signal nets. On the candidate layout before the flag's reset moved from
-  `reset_tree_core_3_5_net` to a leaf, with the same respacing, the same four
-  read 6% or less and the worst receiver 24.5%. Why the rerouted layout lost
-  their spacing is not yet diagnosed; the row stands in `signoff/pending`.
+  signal nets, so release 1.3 was never signed off. Release 1.4's trials
+  found the likely cause, the router drawing parts of a net with a spacing
+  rule at the default rule (`runs/r21_release_1_4.rst`); the ECO layout was
+  not checked for it.
 
 - 43 of the respaced nets had wires on Metal5, which they lose, since the
   router routes a whole net between its pins and the ECO's routing stays on
@@ -327,6 +336,75 @@ Open in release 1.3, with the reason:
 - Release 1.2's open items that need a new placement stand: global route
   overflow before detailed routing, and the thin setup margin's path.
 
+Closed in release 1.4 (run r21, `runs/r21_release_1_4.rst`):
+
+- CLIPPED in the mainline: the RTL, the interface, the bench cases and the
+  five faults planted in the flag (`tests/cases/clip_fault_*`), which are
+  `[[fault]]` entries of `signoff/ocmp.toml`.
+- Four defects of the RTL, each mended with a bench run that fails on the RTL
+  before the mend: a first sample discarded while its batch is fetched opens
+  no batch (`update_clear`), the tile readers are idle before the pixel gate
+  closes at a drain and start no line during it (`bist_switch`), a drain reads
+  a prefetch color that it has begun to the end so that a write-back waiting
+  for it finishes (`bist_hold`), and a disable ends a copy from the
+  writing-back slot (`copy_disable`). "Interface of ocmp" states each outcome.
+- Resets and clocks against crosstalk, open in release 1.3: every receiver of
+  the 5,362 reset, held and clock nets stays within 25% of the supply at
+  every corner (own `coupling_glitch`, worst 24.2%, a held net at the slow corner).
+- Release 1.2's thin setup margin: the worst setup path has +0.389 ns at
+  the slow corner (goal +0.15 ns), since the ECO stage repairs to 0.4 ns.
+- The documents' statements that were false of the design and the gaps of the
+  interface (the sense buffer, the drain, STATUS, port latencies, NUM_LINES,
+  configuration writes, the BIST bounds), and the crossing figures of
+  "Clocking and resets", which give the constrained 7.272 ns.
+
+Open in release 1.4, with the reason:
+
+- The own `clock_tree` check misses release 1.2's skew bar: the core clock's
+  register skew at the slow corner is 0.467 ns in every mode against 0.40 ns,
+  from `u_batch_ctl.fetched` at 2.149 ns to the stagger counter's
+  `u_clk_rst.stagger[1]` at 2.616 ns. The clock stage put the stagger
+  counter's buffer chain at 2.339 ns, and the routed layout brought it to
+  2.616 ns. The specification's 0.6 ns is met, as are the insertion bar of
+  2.7 ns and sign-off's goals. It stands in `signoff/pending`, so release 1.4
+  is not yet signed off; a clock stage that holds the chain to the registers'
+  latency after routing needs a new layout.
+- Global routing ends at 49 tracks over the router's adjusted capacity on 45
+  edges (release 1.2: 10), since the 901 quiet nets at 1.0 um spacing take
+  more tracks; trials t19 and t21 ended at 7 and 17 with the same rule. The
+  detailed router left no marker.
+- One quiet net, `reset_tree_core_1_351_net`, still has 26.7% of its wire at
+  the default rule after the ECO stage routed it again; it stays within the
+  coupling bar.
+- The core reset passes 7 cells in series (release 1.2: 6), because its 5,345
+  pins need five levels of buffers at a fanout of 8; it reaches its farthest
+  pin in 4.074 ns at the slow corner, with recovery +2.257 ns and removal
+  +0.655 ns worst (fast corner), within every bar.
+- A probe of the drain found that with the pixel path idle the drain can end
+  one cycle after it starts, so the March begins about four cycles after the
+  drain while the flush, and the first-tile reads of a line that started just
+  before the drain, run for up to ten. The `ram_port` checks of A_BIST_EN did
+  not fire in `bist_switch` in the four-state simulator, and the codes after
+  every restart are right, but no run proves that no display read reaches a
+  macro in the cycle around A_BIST_EN. Not mended in this release.
+- If the sender lowers `sns_valid` while a first sample waits for its batch's
+  fetch, the lane waits for good, as it did for a discarded sample before the
+  mend. The interface neither allows nor forbids a withdrawn sample, and no run
+  sets one up.
+- A dropped opening still reads its batch's state, header and tiles and
+  computes its gains before it lets go, which holds the next batch back by up
+  to about 1,300 cycles at 200 to 300 cycles of read latency.
+- The four new runs stand beside the twelve as an `[[extra_bench]]`, so the
+  sign-off command runs them with its mutants and coverage but not in its
+  bench check or at a release. The mends were tried with two update lanes only
+  in copies of the bench made for the purpose, which the repository does not
+  hold.
+- The release run (`--release`) and a clean-checkout run of `make signoff`
+  were not made for release 1.4; run r21 is one build in the working folder.
+- Release 1.2's open items on the layout that stand: the strap shadow of
+  trial t9 was tried again (t17) and raised the overflow to 98 tracks, so it
+  stays out.
+
 ## Releases and where they are built
 
 | release | commit | build | sign-off |
@@ -334,10 +412,12 @@ Open in release 1.3, with the reason:
 | 1.0.1 | d46e8e8 (run r13) | `make layout`, `make handoff` | `signoff run signoff/ocmp.toml`, `make own-checks` |
 | 1.1 | 62d3e46 | `make layout`, then `make eco-ceiling-layout`, `make eco-ceiling-handoff` | `signoff run signoff/ocmp_code_ceiling.toml`, `make eco-ceiling-checks` |
 | 1.2 | 22fb10e (run r17; layout of run r16 at c78e1f1, views of 9df5122) | `make layout`, `make handoff` | `signoff run signoff/ocmp.toml`, `make own-checks` (`make signoff` does all) |
-| 1.3 (not yet signed off: `signoff/pending`) | 4d919eb (runs r19 and r20) | `make layout`, then `make eco-clip-layout`, `make eco-clip-handoff` | `signoff run signoff/ocmp_clip_status.toml`, `make eco-clip-checks` (`make signoff` does both releases) |
+| 1.3 (not signed off) | 4d919eb (runs r19 and r20); the same at 3f81f6f | `make layout`, then `make eco-clip-layout`, `make eco-clip-handoff` | `signoff run signoff/ocmp_clip_status.toml`, `make eco-clip-checks` (`make signoff` does both releases) |
+| 1.4 (not yet signed off: `signoff/pending`) | 26ab8e6 (run r21; views of ebbf2ca) | `make layout`, `make handoff` | `signoff run signoff/ocmp.toml`, `make own-checks` (`make signoff` does all) |
 
 At each commit `make signoff` builds and judges its release from a clean
-checkout; at 62d3e46 it builds release 1.0.1 and then release 1.1 on it. Release
+checkout; at 62d3e46 it builds release 1.0.1 and then release 1.1 on it, and
+at 3f81f6f release 1.2 and then release 1.3 on it. Release
 1.1's change was a set of patches (`eco/code_ceiling` at 62d3e46) applied to a
 copy of the sources in the build folder, whose synthesized netlist was the
 reference of the ECO stage (`scripts/eco_patch.py` and `flow/eco_ceiling.tcl`
@@ -346,18 +426,21 @@ scripts and configuration, and release 1.1's committed views, are left at that
 commit.
 
 The sign-off runs of those commits judge the testbench of their time. The
-lock check compares a checkout with today's locked testbench, which is release
-1.1's (the ceiling cases in `tb/ocmp_tb.sv`); at d46e8e8 and at 62d3e46,
-`tb/ocmp_tb.sv` is release 1.0's bench, so a sign-off run there now fails the
-lock item on that file, and release 1.1's bench at 62d3e46 is the one that
-`make eco-ceiling` patches into its copy.
+lock check compares a checkout with today's locked bench files
+(`tb/apb_master.sv`, `tb/axi_checker.sv`, `tb/ocmp_tb.f` and `tb/vectors`);
+`tb/ocmp_tb.sv`, `tb/axi_dram.sv` and `tb/tap_driver.sv` are the project's
+since release 1.4. Release 1.1's bench at 62d3e46 is the one that `make
+eco-ceiling` patches into its copy.
 
 Sign-off's bench holds twelve runs at most. The `ceiling` run took the place of
 the second `axi` run (`+test=axi +seed=2`), which stays as an `[[extra_bench]]`
-of `signoff/ocmp.toml`: the sign-off command runs it with the mutants and the
-coverage, in CI on every landing. Sign-off's draw of mutants held none in the
-ceiling logic, so five faults planted in it (`tests/cases/ceiling_fault_*.sed`)
-are `[[fault]]` entries, and each must fail the bench.
+of `signoff/ocmp.toml` with release 1.4's runs `update_clear`, `bist_switch`,
+`bist_hold` and `copy_disable`: the sign-off command runs them with the
+mutants and the coverage, in CI on every landing, but not in its bench check
+or at a release. Sign-off's draw of mutants held none in the ceiling logic or
+in CLIPPED, so ten faults planted in them (`tests/cases/ceiling_fault_*.sed`,
+`tests/cases/clip_fault_*.sed`) are `[[fault]]` entries, and each must fail
+the bench.
 
 ## RTL freeze
 
@@ -370,16 +453,22 @@ ceiling registers CODE_MAX_W, R, G and B with the limit of each code (release
 1.1's function, signed off as an ECO in run r14, taken into the mainline for
 release 1.2).
 
-Release 1.3's CLIPPED register is a change after the freeze, kept out of the
-mainline as patches in `eco/clip_status` (RTL, interface and verification
-notes, bench): a function for the set's firmware, made in metal on release
-1.2's layout for the next mask set. `make eco-clip` applies them to a copy in
-the build folder. The bench patch adds the CLIPPED cases and leaves every
-check of release 1.2's bench, with one exception, since 0x034 is now CLIPPED:
-the probes of 0x034 as an unmapped address move on. The full bench's list of
-unmapped addresses takes 0x03C in its place, its read and write after the last
-register go to 0x038, and the registers' unit bench reads 0x038 as unmapped.
-The probes of unmapped addresses stay as many as before.
+Release 1.3's CLIPPED register is a change after the freeze: a function for
+the set's firmware, made first in metal on release 1.2's layout from patches
+(`eco/clip_status` at 3f81f6f) and taken into the mainline for release 1.4.
+Its bench cases leave every check of release 1.2's bench, with one exception,
+since 0x034 is now CLIPPED: the probes of 0x034 as an unmapped address move
+on. The full bench's list of unmapped addresses takes 0x03C in its place, its
+read and write after the last register go to 0x038, and the registers' unit
+bench reads 0x038 as unmapped. The probes of unmapped addresses stay as many
+as before.
+
+Release 1.4 changes four units to mend defects that top-level simulation
+found, each with a bench run that fails before the mend: `batch_ctl` (an
+opening whose first sample was discarded), `pix_in` and `tile_dec` (the tile
+readers when a drain starts), `prefetch` (a drain during a write-back that
+waits for the prefetch, and a copy cut by a disable) and the copy-port check
+of `slot_mgr` (`runs/r21_release_1_4.rst`).
 
 ## Building and testing
 
@@ -388,18 +477,16 @@ The test command, which CI runs on every landing:
     make ci
 
 It runs the sign-off command on the lock, the design description and the
-testbench with its mutants and coverage (`signoff run signoff/ocmp.toml
---only lock,design,bench,mutants,coverage`), the
-layout flow through global placement with its constraint and supply checks,
-the equivalence check of that netlist against the RTL, the early sign-off on
-the placed DEF, the floorplan and scan check with its negative case, and the
-feed check on its two bad layouts. A clean-clone run of commit 16d5212 passed
-all seven steps in 20 minutes (1,215 s) with an empty HOME, and runs the
-second AXI seed with the mutants. Since release 1.3 it also builds the ECO's
-patched copy (`make eco-clip`) and runs the sign-off command on its lock,
-design and bench (`signoff run signoff/ocmp_clip_status.toml --only
-lock,design,bench`), which runs release 1.2's bench cases and the new CLIPPED
-cases on the patched RTL.
+testbench with its mutants and coverage (`signoff run signoff/ocmp.toml --only
+lock,design,bench,mutants,coverage`), the layout flow through global placement
+with its constraint and supply checks, the equivalence check of that netlist
+against the RTL, the early sign-off on the placed DEF, the floorplan and scan
+check with its negative case, and the feed check on its two bad layouts. A
+clean-clone run of commit 16d5212 passed all seven steps in 20 minutes (1,215
+s) with an empty HOME; a local clean-clone run of commit d5b4a61 (release
+1.4's RTL, bench and flow) passed all seven steps in 3,770 s beside run r21's
+sign-off, and runs the second AXI seed and release 1.4's four runs with the
+mutants.
 
 Other targets:
 
@@ -410,16 +497,10 @@ Other targets:
 | `make place` | floorplan, scan swap, grid and placement |
 | `make layout` | spare cells, reset trees, scan chains and the scan enable tree, clock tree, routing, the ECO stage, fill, GDS |
 | `make handoff` | the integrator's views (`doc/integration.rst`) |
-| `make signoff` | everything from a clean checkout to GDS and the views, the sign-off command and the project's own checks, for release 1.2 and then for release 1.3's ECO; `SIGNOFF_ARGS=--record` or `--release` passes on |
+| `make signoff` | everything from a clean checkout to GDS and the views, the sign-off command and the project's own checks; `SIGNOFF_ARGS=--record` or `--release` passes on |
 | `make own-checks` | the project's own checks on the layout as it stands, after a sign-off run of it |
 | `make check-own-cases` | each own check on its bad inputs in `tests/cases` |
 | `make coupling_glitch` | a bound on the crosstalk glitch at every receiver of the asynchronous reset, held-high and clock nets against 25% of the supply, at every corner, from sign-off's coupling capacitances (an own check) |
-| `make eco-clip` | release 1.3's patched copy of the sources in the build folder (`eco/clip_status/*.patch`) |
-| `make eco-clip-synth`, `make eco-clip-unit` | the copy's synthesis, the reference of the ECO; the registers' unit bench on the copy |
-| `make eco-clip-layout` | the metal-only ECO stage on release 1.2's routed layout, its netlist, GDS and chain description |
-| `make eco-clip-handoff`, `make eco-clip-picture` | release 1.3's views; the picture of the ECO's spares and wires |
-| `make eco-clip-checks` | the own checks on the ECO layout, after `signoff run signoff/ocmp_clip_status.toml` |
-| `make eco-clip-signoff` | the ECO, its views, its sign-off run and its own checks (part of `make signoff`) |
 | `make flow-paths` | the ten worst setup paths on the flow's own extraction, beside sign-off's (`make worst-paths`) |
 | `make model` | the Murphi models of the slot and batch protocol (needs the apt package rumur) |
 | `make unit-picture` | the layout picture by unit |
@@ -454,7 +535,7 @@ route, simulation and the equivalence check run on the team's own tools, which
 | `doc/design_review.rst` | review findings, fixes and the runs that cover them |
 | `doc/integration.rst` | notes for the chip integrator |
 | `runs/` | the run table, a record of each run that decided something, and `signoff.csv` |
-| `views/` | the committed hand-off LEF and Liberty abstracts of the mainline's layout (run r16, release 1.2's) |
-| `views/clip_status/` | release 1.3's LEF, Liberty abstracts and spare list, from the ECO layout (`make eco-clip-handoff`) |
-| `eco/clip_status/` | release 1.3's patches to a copy of the sources, and the spares its stage leaves alone |
+| `views/` | the committed hand-off LEF, Liberty abstracts and spare list of the mainline's layout (run r21, release 1.4's) |
+| `views/clip_status/` | release 1.3's LEF, Liberty abstracts and spare list, from the ECO layout (`make eco-clip-handoff` at 3f81f6f) |
+| `eco/clip_status/` | release 1.3's patches and respacing and avoidance lists, which run at 3f81f6f and are outside the build and CI |
 | `views/release_1_1/` | release 1.1's LEF (run r14's ECO layout, from commit 62d3e46), the reference of the pin map for `make lef_pins` |
