@@ -10,12 +10,13 @@ resets" and the March in "Memory BIST".
 Outline and pins
 ----------------
 
-The die of release 1.2 is 2,635.20 x 1,776.60 um (4.682 mm2) with the long
-edges north and south. The core is 2,574.72 x 1,716.12 um and sits 30.24 um
-inside every edge, which leaves room for the pins and the supply ring. The
-outline follows the netlist at 53% utilization (see the implementation plan,
-"Outline"), so it is smaller than release 1.1's 2,652.96 x 1,787.94 um. Run r16
-is the layout on it. Positions are in um from the lower left corner of the die.
+The die is 2,635.20 x 1,776.60 um (4.682 mm2) with the long edges north and
+south. The core is 2,574.72 x 1,716.12 um and sits 30.24 um inside every edge,
+which leaves room for the pins and the supply ring. The outline follows the
+netlist at 53% utilization (see the implementation plan, "Outline"), so it is
+smaller than release 1.1's 2,652.96 x 1,787.94 um. Release 1.4 keeps release
+1.2's outline, and run r21 is its layout, at 52.85% utilization (own check
+``utilization``). Positions are in um from the lower left corner of the die.
 
 Pixels enter on the west edge and codes leave on the east, across the band
 between the inner SRAM rows. AXI and APB use the south end of the central
@@ -46,8 +47,8 @@ Each supply net is fed only at six TopMetal1 pins, three on each long edge, at
 one sixth, one half and five sixths of the die width. The chip's TopMetal2 taps
 must land on them. A pin is 16 um wide and reaches 10 um in from the die edge,
 and each VSS pin stands 20 um east of its VDD pin. The table gives the pin
-centres of release 1.2, which ``make check-feeds`` holds to the routed layout
-and to the sixths of its width.
+centres of release 1.4 (run r21), which are release 1.2's. ``make check-feeds``
+holds them to the routed layout and to the sixths of its width.
 
 =====  =========  ==============================  =================
 net    layer      x (um)                          y (um)
@@ -62,10 +63,18 @@ on the pin shapes, and the chip may route only TopMetal2 across it.
 
 The block's own drop, from its TopMetal1 pins to its cells, adds to the drop of
 the chip's grid up to the taps. Sign-off holds it within 1.6% of the supply at
-the sustained run's power, which is 2% at 1.25 times that power. Run r16 drew
-68.9 mW on the sustained run at the typical corner, and its drop was 0.422% on
-the worse rail (sign-off figure ``ir_drop_pct``; run r11, 90.1 mW and 0.479%). The scan shift run is held to
-2% on each rail at 1.25 times its own power by ``make shift_ir``.
+the sustained run's power, which is 2% at 1.25 times that power. The scan
+shift run is held to 2% on each rail at 1.25 times its own power by
+``make shift_ir``. Run r21 gives, at the typical corner:
+
+=========================================  =======  ==========  ==========
+run r21                                    power    drop, VDD   drop, VSS
+=========================================  =======  ==========  ==========
+sustained run, at its power (sign-off)     68.5 mW  0.455%      0.450%
+shift run, at 1.25 times its power         19.2 mW  0.130%      0.140%
+=========================================  =======  ==========  ==========
+
+The sustained run's worse rail gives sign-off's figure ``ir_drop_pct``.
 
 Clocks and port budgets
 -----------------------
@@ -89,8 +98,10 @@ The constraints take 0.22 ns of uncertainty for setup and 0.05 ns for hold,
 5% early and late derates on cells and nets, a ``sg13g2_buf_4`` driving every
 input and 10 fF on every output. The insertion delay of ``clk`` at the slow
 corner must stay under 3.0 ns and the register skew under 0.6 ns, to match the
-other seven slices. Release 1.2 keeps them under 2.7 ns and 0.40 ns, and run
-r16 has 2.592 ns and 0.342 ns (own ``clock_tree`` on sign-off's parasitics).
+other seven slices. The own check ``clock_tree`` also holds the layout to
+2.7 ns and 0.40 ns, to leave room for later changes. On sign-off's parasitics
+run r21 has 2.616 ns and 0.467 ns, so it misses the skew goal, and the SRAM
+clock pins lead the registers by 0.842 ns on average.
 
 A port budget is the chip's share of the period, the external delay set on the
 port. It counts from the mean clock arrival at the block's registers on that
@@ -189,13 +200,14 @@ group                      0      1      2      3
 chains                     0-3    4-7    8-11   12-15
 tester edges               4n     4n+1   4n+2   4n+3
 first edge after clear     0 ns   10 ns  20 ns  30 ns
-flops in run r16           2,556  2,556  2,556  2,555
+flops in run r21           2,557  2,556  2,556  2,556
 =========================  =====  =====  =====  =====
 
 ``scan_in[i]`` of group g is sampled on edges 4n+g, and ``scan_out[i]``
 changes after them. A load or an unload takes four tester edges for each flop
-of the longest chain, and shorter chains take leading filler bits. In run r16
-the chains hold 638 or 639 flops and a load takes 2,556 edges (25.56 us). The
+of the longest chain, and shorter chains take leading filler bits. In run r21
+chain 0 holds 640 flops and the other chains 639, so a load takes 2,560 edges
+(25.60 us). The
 counter holds while ``scan_en`` is low, and a load of a multiple of four edges
 leaves it where it began. Edge k therefore counts from the clear throughout a
 test. Each load shifts in while the previous capture shifts out.
@@ -234,8 +246,8 @@ Views
 ``make handoff`` writes the chip's views of the final layout into
 ``build/ocmp/handoff/``, beside ``chains.txt`` from the layout's scan stitching
 and the IR maps from ``make shift_ir``. The LEF and the Liberty abstracts are
-also committed under ``views/``, and sign-off holds them equal to the rebuilt
-ones.
+also committed under ``views/`` with the spare list, and sign-off holds them
+equal to the rebuilt ones.
 
 =======================================================  ==============================================================
 view                                                     contents
@@ -279,10 +291,10 @@ shift                       every port against ``clk``, the scan ports included
 The shift abstract folds the four group clocks into ``clk``, so a scan port's
 arcs are against the ``clk`` edge that clocks its group, and
 ``scan_protocol.txt`` gives which tester edge that is. The insertion delay of
-``clk`` is the same in every abstract. On run r11's layout it was 1.783 to
-2.714 ns at the slow corner, 1.150 to 1.766 ns at the typical corner and
-0.778 to 1.216 ns at the fast corner, the earliest being the SRAM clock pins;
-release 1.2's abstracts under ``views/`` give run r16's.
+``clk`` is the same in every abstract. In release 1.4's abstracts (run r21) it
+is 1.450 to 2.573 ns at the slow corner, 0.942 to 1.590 ns at the typical
+corner and 0.647 to 1.071 ns at the fast corner, the earliest being the SRAM
+clock pins.
 
 The capture and shift abstracts are written with the root gates' functional
 enables held high (``constraints/test_root_gates.sdc``). The enables are masked
@@ -296,9 +308,9 @@ We check the abstracts with ``make handoff_agreement``. A top that holds
 ``ocmp`` as its LEF and Liberty is timed against the flat block port by port,
 with the same edge at every port, in the three modes at the three corners. A
 port that the mode's constraints give a budget must be timed on both sides, and
-the check prints their count. On run r16's layout all 619 budgeted ports were
+the check prints their count. On run r21's layout all 619 budgeted ports were
 timed on both sides in every mode, and the setup and hold slacks of the 621
-timed ports agreed within 1.5 ps, against 5 ps allowed (4.6 ps on run r11's). A changed setup arc, a
+timed ports agreed within 1.2 ps, against 5 ps allowed. A changed setup arc, a
 missing pin and the capture abstract of release 1.0 each fail the check
 (``tests/cases/handoff_agreement_*``).
 
@@ -311,9 +323,10 @@ against ``tap_tck``, and ``apb_presetn`` against ``apb_pclk`` in the functional
 abstract and against ``clk`` in the test-mode ones. The agreement check times
 each reset on both sides from an input delay of zero against that clock and
 compares them like the other ports. The table gives the block's figures from
-that check on run r11's layout: the release must reach the pin at least the
-removal figure after a clock edge at the clock pin and at most the recovery
-figure after it.
+that check on release 1.0's layout (run r11): the release must reach the pin
+at least the removal figure after a clock edge at the clock pin and at most the
+recovery figure after it. These windows are not available for release 1.4,
+because run r21's agreement check does not print them.
 
 =================  ==========  =================  =================
 reset              mode        slow, ns           fast, ns
@@ -351,25 +364,26 @@ the kit's cell views over the cell pins on the port's net in the final netlist:
   antenna diodes (``sg13g2_antennanp``) and any other diffusion on the net.
 
 An area that would be zero is left out, as in the cell views, and each is
-written to the four decimals of the cell views. Run r11's layout gives:
+written to the four decimals of the cell views. Release 1.4's LEF (run r21)
+gives:
 
 =============================  =====  ================  ================
 pins                           count  gate area (um2)   diffusion (um2)
 =============================  =====  ================  ================
-inputs                         270    0.1092 to 1.4508
-inputs with a diode            36     0.1092, 0.1807    2.0154
+inputs                         295    0.1092 to 1.4508
+inputs with a diode            11     0.1092, 0.1807    2.0154
 unused inputs                  5
 outputs                        318                      0.7086 to 1.4136
 outputs tied off in the block  26                       0.2992, 0.3927
 =============================  =====  ================  ================
 
-The smallest input gate area is 0.1092 um2, on the 59 inputs whose first cell
-is a hold delay cell (``apb_paddr[7]`` among them). The largest is 1.4508 um2,
+The smallest input gate area is 0.1092 um2, on the 91 inputs whose first cell
+is a hold delay cell (``axi_rdata[100]`` among them). The largest is 1.4508 um2,
 on ``clk``, ``apb_pclk``, ``tap_tck`` and ``scan_en``, which enter a
-``sg13g2_buf_16``. The diodes sit on ``pix_data``, ``pix_eol`` and some
-``axi_rdata`` inputs, where the block's router found the wire inside the block
-too long for its gate. The unused inputs are ``apb_penable`` and
-``axi_bid[3:0]``. No port reaches an SRAM pin.
+``sg13g2_buf_16``. The diodes sit on 11 ``axi_rdata`` inputs, where the
+block's router found the wire inside the block too long for its gate. The
+unused inputs are ``apb_penable`` and ``axi_bid[3:0]``. No port reaches an
+SRAM pin.
 
 The chip must take these areas into the antenna check of every net that ends
 at the block. A long top-level wire into an input with only a small gate area
@@ -390,12 +404,11 @@ Release 1.1 adds the code ceiling registers CODE_MAX_W, CODE_MAX_R, CODE_MAX_G
 and CODE_MAX_B at APB offsets 0x024 to 0x030 (bits 9:0, reset 1023, writable at
 any time). The code of each color leaves as the lower of the model's code and
 its ceiling, and a write takes effect at the next line. The register map and
-the line boundary are in "Interface of ocmp" (``doc/interface.rst``), which
-now holds them in the mainline. With every ceiling at 1023 the block
-behaves exactly as release 1.0.
+the line boundary are in "Interface of ocmp". With every ceiling at 1023 the
+block behaves exactly as release 1.0.
 
 The change is an ECO on release 1.0's routed layout, so the outline, the pins
-and their antenna areas, the supplies and the port budgets are those above:
+and their antenna areas, the supplies and the port budgets are release 1.0's:
 ``make lef_pins`` found all 657 pins of release 1.1's LEF as release 1.0 has
 them. At commit 62d3e46, ``make eco-ceiling-handoff`` writes release 1.1's
 views into ``build/ocmp/eco/code_ceiling/layout/handoff/``, and the LEF and
@@ -416,73 +429,85 @@ chip:
 Release 1.3
 -----------
 
-Release 1.3 adds CLIPPED at APB offset 0x034 (bit 0, write 1 to clear, reset by
-``rst_n`` alone). It is set by every valid code word in which some color's
-code is at or above its active ceiling, so it is also set by a code equal to
-its ceiling and, with the reset ceilings of 1023, by a full-scale code. The
-register and its timing are in "Interface of ocmp" as the ECO's patch gives
-it. Firmware that never reads CLIPPED sees release 1.2.
+Release 1.3 is an ECO of release 1.2 that adds CLIPPED in metal only. It is
+not signed off, and release 1.4 supersedes it. Its views stay under
+``views/clip_status/``, and its patches, scripts and configuration run at
+commit 3f81f6f.
 
-The change is made in metal only on release 1.2's routed layout, from the
-spare cells listed in ``views/spares.txt``. No cell is added, removed, moved
-or resized, and the fill is release 1.2's. The same ECO routes anew, at
-1.0 um spacing, the 65 reset and held-high nets whose crosstalk glitch bound
-was over 25% of the supply in release 1.2 (``runs/r19_clip_status_eco.rst``).
-For the masks:
+Release 1.4
+-----------
 
-* Changed: Metal1, Via1, Metal2, Via2, Metal3, Via3 and Metal4, where the
-  ECO's new wires run: sign-off's wire length grows from 7,059,880 um to
-  7,096,920 um, +37.0 mm (run r19). The patch's wires keep 0.56 um from other wires on
-  Metal2 and Metal4 and 0.44 um on Metal3, the clock tree's spacing, and the
-  respaced nets 1.0 um. About 30 mm of the new wire runs on Metal1 over the
-  cells, where release 1.2 has signal wire only at the pins, so a later ECO
-  finds fewer free Metal1 tracks there.
-* Changed by removal only: Via4 and Metal5. 43 of the respaced nets had
-  wires there and lose them (602 Metal5 wires, 649 Via4 vias, each listed in
-  ``runs/r19_held_layer_changes.txt``); every other shape on these two layers
-  is release 1.2's.
-* Unchanged: every base layer, TopVia1, TopMetal1, TopVia2 and TopMetal2.
-  Sign-off's frozen check holds them, and Metal5 and Via4 but for the 43
-  nets, to release 1.2's shapes.
+Release 1.4 is the mainline RTL, with CLIPPED and four mends, laid out anew by
+run r21 on release 1.2's outline. The sections above describe it. What
+differs for the chip from release 1.2:
 
-``make eco-clip-handoff`` writes release 1.3's views into
-``build/ocmp/eco/clip_status/layout/handoff/``, and the LEF, the Liberty
-abstracts and the spare list are committed under ``views/clip_status/``. The
-LEF is byte for byte release 1.2's, so the outline, the pins, their antenna
-areas and the supplies are those above. What differs for the chip:
+* CLIPPED is at APB offset 0x034 (bit 0, write 1 to clear, reset 0 by
+  ``rst_n`` alone, kept by the other two resets). Every code word sampled with
+  ``code_valid`` high sets it when the code of some color is at or above the
+  ceiling that limits the line. A code equal to its ceiling therefore sets it,
+  and so does a full-scale code with the reset ceilings of 1023. Its timing is
+  in "Code ceilings" of "Interface of ocmp". The rest of the register map is
+  release 1.2's.
+* Every mask is new, because the block is laid out anew from the netlist, so a
+  metal-only change made on release 1.2's layout does not apply to it. Reset
+  and held-high nets whose pins span over 70 um are routed at 1.0 um spacing.
+  Sign-off's wire length is 6,976,945 um in run r21, against 7,059,880 um in
+  release 1.2 (run r16).
+* Every pin keeps release 1.1's edge, layer and order (own check
+  ``lef_pins``, 657 pins compared and none changed). The LEF differs from
+  release 1.2's only in the antenna areas ("Antenna areas"), so the pin and
+  supply shapes and the obstructions are release 1.2's. The constraints and
+  port budgets are release 1.2's.
+* The scan chains are stitched anew. Chain 0 holds 640 flops and chains 1 to
+  15 hold 639, so the groups hold 2,557, 2,556, 2,556 and 2,556 flops and a
+  load or an unload takes 2,560 tester edges (25.60 us), against 2,556 in
+  release 1.2. The order differs from release 1.2's throughout, so the
+  patterns must come from release 1.4's ``chains.txt`` and
+  ``scan_protocol.txt``. CLIPPED is the 408th flop of chain 2 (group 0),
+  between ``u_pix_in.err_sof`` and ``u_apb_regs.error_flags[1]``.
+* ``spares.txt`` lists 833 spare cells (13,069 um2) in 49 groups at new
+  places, with release 1.2's masters and counts. None is used.
 
-* The flag is a scan flop of group 3 and the 429th of chain 15's 639 flops,
-  between ``u_slot_mgr.up_wait[11]`` and ``up_wait[10]``. Every chain now holds 639 flops and every group
-  2,556, so a load or an unload still takes 2,556 tester edges. The ECO's
-  ``chains.txt`` and ``scan_protocol.txt`` give the order.
-* 24 of the 588 spare gates and flops are used and 564 are left, beside the
-  245 spare tie cells, which all stay (``views/clip_status/spares.txt``
-  counts 24 of 833 spare cells used and 809 left):
+  ==================  =====
+  master              cells
+  ==================  =====
+  sg13g2_nand2_2         98
+  sg13g2_nor2_2          98
+  sg13g2_inv_2           98
+  sg13g2_and2_1          49
+  sg13g2_or2_1           49
+  sg13g2_buf_2           49
+  sg13g2_mux2_1          49
+  sg13g2_sdfbbp_1        98
+  sg13g2_tiehi           49
+  sg13g2_tielo          196
+  ==================  =====
 
-  ==================  ====  ====
-  master              used  left
-  ==================  ====  ====
-  sg13g2_nand2_2         8    90
-  sg13g2_nor2_2          5    93
-  sg13g2_inv_2           4    94
-  sg13g2_and2_1          3    46
-  sg13g2_buf_2           2    47
-  sg13g2_mux2_1          1    48
-  sg13g2_or2_1           0    49
-  sg13g2_sdfbbp_1        1    97
-  ==================  ====  ====
+The mends change the behaviour at the ports as "Interface of ocmp" gives it:
 
-  The tie cells stay, with the inputs of the spares left.
+* A first sample that waits for the fetch of its batch and is then discarded,
+  because CTRL.UPDATE was cleared, opens no batch.
+* A memory BIST drain flushes the pixel path and starts no line, so a line
+  whose tiles arrive during the drain is not shown.
+* During a drain the prefetch reads a color that it has begun to the end, at
+  most four bursts, before the March.
+* A disable stops a copy from a writing-back slot, and the slot is released
+  once its writes are acknowledged.
 
 Known limits
 ------------
 
-* The views under ``views/`` are those of run r16's layout (release 1.2,
-  rebuilt byte for byte from a clean checkout in run r17), and those under
-  ``views/clip_status/`` are release 1.3's. Release 1.0.1's are under ``views/`` at commit d46e8e8, and
-  release 1.1's under ``views/code_ceiling/`` at commit 62d3e46. Sign-off holds
-  each set equal to the views that ``make handoff`` (and, at 62d3e46,
-  ``make eco-ceiling-handoff``) rebuilds from its layout.
-* Some ``pix_data`` inputs carry up to 0.26 pF of wire inside the block, and 28
-  inputs carry more than 0.05 pF (run r07). The chip's driver sees each as one
-  lumped capacitance.
+* The views under ``views/`` are release 1.4's, from run r21's layout. Release
+  1.0.1's are under ``views/`` at commit d46e8e8, release 1.1's under
+  ``views/code_ceiling/`` at commit 62d3e46, and release 1.2's under
+  ``views/`` at commit 3f81f6f. Sign-off holds each set equal to the views that
+  ``make handoff`` (and, at 62d3e46, ``make eco-ceiling-handoff``) rebuilds
+  from its layout. The views under ``views/clip_status/`` are release 1.3's,
+  which is not signed off, and ``views/release_1_1/`` holds release 1.1's LEF,
+  the reference of ``lef_pins``.
+* Run r21's register skew at the slow corner is over the goal of the own check
+  ``clock_tree``, which therefore fails on release 1.4. The skew and the
+  insertion delay stay within what the chip needs ("Clocks and port budgets").
+* Sign-off leaves the kit's extra rules and its density rules out for a block
+  of over 10,000 cells, and it checks no SRAM inside. The chip's checks must
+  cover them.
