@@ -141,12 +141,13 @@ reason = "only one batch writes back at a time, and it retires when all of its w
 # RUNS BESIDE THE TWELVE
 # The bench holds twelve runs at most. The second axi run (other random latencies, ready patterns
 # and pixel gaps) gave its place to the code ceiling run, and the meetings of a discarded first
-# sample, of a drain or disable with a line switch, a held write-back or a copy have runs of their
-# own. They stand here, so that CI's mutants and coverage run them.
+# sample, of a clear of CTRL.UPDATE with the start of a batch, of a drain or disable with a line
+# switch, a held write-back or a copy have runs of their own. They stand here, so that CI's
+# mutants and coverage run them.
 [[extra_bench]]
 top = "ocmp_tb"
 files = ["tb/apb_master.sv", "tb/axi_checker.sv", "tb/axi_dram.sv", "tb/tap_driver.sv", "tb/ocmp_tb.sv"]
-plusargs = ["+test=axi +seed=2", "+test=update_clear", "+test=bist_switch", "+test=bist_hold", "+test=copy_disable"]
+plusargs = ["+test=axi +seed=2", "+test=update_clear", "+test=update_start", "+test=bist_switch", "+test=bist_hold", "+test=copy_disable"]
 
 # FAULTS IN THE CODE CEILINGS AND THE CLIP FLAG
 # Sign-off's draw of mutants held none in the code ceiling logic or in the CLIPPED flag, so these

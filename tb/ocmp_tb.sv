@@ -454,7 +454,14 @@ module ocmp_tb;
   bit          stray_request      = 0;
   bit          stray_taken        = 0;
   bit          offering_stray     = 0;
+  int unsigned stray_cycle        = 0;    // cycle in which the stray sample was taken
   logic [39:0] stray_word         = '0;   // first, skip, line, color, data
+  int          free_left          = 0;    // samples of a stream outside the vectors
+  int          free_sent          = 0;
+  bit          free_first         = 0;    // the stream opens with a first sample
+  int          free_line          = 0;
+  int          free_color         = 0;
+  bit          offering_free      = 0;
 
   // TEST CONTROL
   int unsigned watchdog = 400000;
@@ -792,6 +799,10 @@ module ocmp_tb;
     if (sns_valid && sns_ready === 1'b1) begin
       if (offering_stray) begin
         stray_taken = 1;
+        stray_cycle = cycle;
+      end else if (offering_free) begin
+        free_sent++;
+        free_left--;
       end else if (sense_batch >= 0 && batch_state[sense_batch] == DROPPED) begin
         sense_col++;
         if (sense_col == NUM_COLS) sense_batch = -1;
@@ -812,6 +823,7 @@ module ocmp_tb;
     if (!hold || sense_stop) begin
       sns_valid      <= 1'b0;
       offering_stray  = 0;
+      offering_free   = 0;
       if (sense_batch < 0 && sense_queue.size() > 0 && !sense_stop) begin
         sense_batch = sense_queue.pop_front();
         sense_col   = 0;
@@ -823,6 +835,14 @@ module ocmp_tb;
         offering_stray = 1;
         sns_valid <= 1'b1;
         {sns_first, sns_skip, sns_line, sns_color, sns_data} <= stray_word;
+      end else if (free_left > 0) begin
+        offering_free = 1;
+        sns_valid <= 1'b1;
+        sns_first <= free_first && free_sent == 0;
+        sns_skip  <= 1'b0;
+        sns_data  <= samples[B_WORK_0 * NUM_COLS + free_sent % NUM_COLS][23:0];
+        sns_line  <= 12'(free_line);
+        sns_color <= 2'(free_color);
       end else if (sense_batch >= 0 && !(sense_col == sense_hold_col && !sense_release)
                    && (sense_col == 0 || !chance(sense_gap_percent))) begin
         word   = sense_batch * NUM_COLS + sense_col;
@@ -2073,13 +2093,7 @@ module ocmp_tb;
     u_apb.expect_value(REG_ERROR, 32'h0);
   endtask
 
-  // DRAIN AND DISABLE MEETINGS
-
-  // BIST_HOLD
-  // Memory BIST started while the write-back of a batch holds its first write for the prefetch of
-  // its line and color, which has issued only its first bursts. ARREADY is held low from the burst
-  // ahead of the color on, so those bursts wait at the port and the last one is still to be issued
-  // when the drain begins.
+  // READ REQUEST LOG
   typedef struct packed {
     logic [31:0] cycle;
     logic [3:0]  id;
@@ -2088,11 +2102,210 @@ module ocmp_tb;
 
   read_request_t read_log[$];
   bit            read_logging = 0;
+  bit            beat_wanted  = 0;    // note the cycle of the next read beat
+  int unsigned   beat_cycle   = 0;
 
   always @(posedge clk) begin
     if (read_logging && axi_arvalid === 1'b1 && axi_arready === 1'b1) read_log.push_back('{cycle, axi_arid, axi_araddr});
+    if (beat_wanted && axi_rvalid === 1'b1 && axi_rready === 1'b1) begin
+      beat_cycle  = cycle;
+      beat_wanted = 0;
+    end
   end
 
+  // UPDATE_START
+  // CTRL.UPDATE is cleared in each cycle from 440 to 470 after the header of a waiting first
+  // sample's batch arrives, which holds the cycle in which the batch would start (458 here), with
+  // the sample at the head of the sense buffer and then at the port. Either no batch opens and the
+  // sample is discarded, or the batch takes it as its first, and the next batch must run. The
+  // streams are not in the vectors, so their DRAM areas are taken as written.
+  localparam int START_LINE   = 0;
+  localparam int START_COLOR  = 1;
+  localparam int NEXT_LINE    = 1;
+  localparam int NEXT_COLOR   = 3;
+  localparam int CLEAR_FIRST  = 440;   // cycles after the header, at which the clear is served
+  localparam int CLEAR_LAST   = 470;
+  localparam int CLEAR_SERVED = 7;     // APB write start to its service, 6 to 8 cycles
+
+  int unsigned start_retired = 0;
+
+  function automatic bit area_written(int line, int color, int unsigned written_from [BATCH_BEATS], output bit partly);
+    int count;
+    count = 0;
+    for (int k = 0; k < BATCH_BEATS; k++)
+      if (u_dram.written[batch_index(line, color, k)] != written_from[k]) count++;
+    partly = count > 0 && count < BATCH_BEATS;
+    return count == BATCH_BEATS;
+  endfunction
+
+  task automatic area_snapshot(int line, int color, output int unsigned written_from [BATCH_BEATS]);
+    for (int k = 0; k < BATCH_BEATS; k++) written_from[k] = u_dram.written[batch_index(line, color, k)];
+  endtask
+
+  task automatic free_stream(bit first, int line, int color, int count, int limit);
+    int unsigned start;
+    free_first = first;
+    free_line  = line;
+    free_color = color;
+    free_sent  = 0;
+    free_left  = count;
+    start = cycle;
+    while (free_left > 0 && cycle - start < limit) @(posedge clk);
+    if (free_left > 0) fail($sformatf("%0d samples of line %0d color %0d not taken within %0d cycles", free_left, line, color, limit));
+    free_left = 0;
+  endtask
+
+  // Offer the first sample d cycles after the write setting CTRL.UPDATE starts. Too early, it is
+  // taken and discarded; in time, it is taken while UPDATE reads clear and judged after it is set,
+  // so its fetch begins with the sample in the buffer; late, it waits at the port.
+  task automatic offer_with_update(int d, output bit taken, output bit fetched, output int unsigned hdr_cycle);
+    int unsigned start;
+    read_log.delete();
+    read_logging = 1;
+    beat_wanted  = 1;
+    fork
+      u_apb.write(REG_CTRL, CTRL_UPDATE);
+      begin
+        repeat (d) @(posedge clk);
+        stray_word    = {1'b1, 1'b0, 12'(START_LINE), 2'(START_COLOR), samples[B_WORK_0 * NUM_COLS][23:0]};
+        stray_taken   = 0;
+        stray_request = 1;
+      end
+    join
+    start = cycle;
+    while (!stray_taken && cycle - start < 40) @(posedge clk);
+    while (read_log.size() == 0 && cycle - start < 80) @(posedge clk);
+    fetched = read_log.size() > 0;
+    read_logging = 0;
+    taken = stray_taken && !(fetched && read_log[0].cycle < stray_cycle);
+    while (fetched && beat_wanted && cycle - start < 400) @(posedge clk);
+    hdr_cycle = beat_cycle;
+    beat_wanted = 0;
+  endtask
+
+  task automatic start_meets_clear(bit at_port, int clear_at, ref int d_from, output bit ok);
+    int unsigned hdr_cycle;
+    int unsigned start;
+    int unsigned written_start [BATCH_BEATS];
+    int unsigned written_next  [BATCH_BEATS];
+    bit          taken;
+    bit          fetched;
+    bit          start_done;
+    bit          next_done;
+    bit          partly;
+    logic [31:0] errors_read;
+    logic [31:0] retired_read;
+    string       where;
+    ok = 0;
+    where = "buffer";
+    if (at_port) where = "port";
+    area_snapshot(START_LINE, START_COLOR, written_start);
+    area_snapshot(NEXT_LINE, NEXT_COLOR, written_next);
+
+    // the first sample waits in the buffer or at the port while its batch is fetched
+    if (at_port) begin
+      u_apb.write(REG_CTRL, CTRL_UPDATE);
+      offer_with_update(0, taken, fetched, hdr_cycle);
+      if (taken || !fetched) begin
+        fail($sformatf("clear at %0d: the first sample offered with CTRL.UPDATE set did not wait at the port for its fetch", clear_at));
+        return;
+      end
+    end else begin
+      for (int d = d_from; ; d++) begin
+        if (d > d_from + 40) begin
+          fail($sformatf("clear at %0d: no first sample was taken into the buffer ahead of its fetch", clear_at));
+          return;
+        end
+        offer_with_update(d, taken, fetched, hdr_cycle);
+        if (taken && fetched) begin
+          d_from = d > 2 ? d - 2 : 0;
+          break;
+        end
+        if (!taken) begin
+          fail($sformatf("clear at %0d: the first sample offered %0d cycles into the write waited at the port", clear_at, d));
+          return;
+        end
+        stray_request = 0;
+        u_apb.write(REG_CTRL, 32'h0);
+        expect_error_bits(ERROR_SENSE);
+      end
+    end
+
+    // the clear, then the rest of the batch and a whole batch of another line and color
+    start = hdr_cycle + clear_at - CLEAR_SERVED;
+    while (cycle < start) @(posedge clk);
+    u_apb.write(REG_CTRL, 32'h0);
+    if (at_port) begin
+      start = cycle;
+      while (!stray_taken && cycle - start < 2000) @(posedge clk);
+      if (!stray_taken) begin
+        fail($sformatf("clear at %0d: the first sample waiting at the port was neither taken nor discarded", clear_at));
+        stray_request = 0;
+        return;
+      end
+    end
+    stray_request = 0;
+    free_stream(0, START_LINE, START_COLOR, NUM_COLS - 1, 4 * NUM_COLS);
+    u_apb.write(REG_CTRL, CTRL_UPDATE);
+    free_stream(1, NEXT_LINE, NEXT_COLOR, NUM_COLS, 4000);
+    start = cycle;
+    while (!area_written(NEXT_LINE, NEXT_COLOR, written_next, partly) && cycle - start < 8000) @(posedge clk);
+    if (!area_written(NEXT_LINE, NEXT_COLOR, written_next, partly)) begin
+      fail($sformatf("clear at %0d, first sample at the %s: the batch of line %0d color %0d did not write back within 8000 cycles",
+                     clear_at, where, NEXT_LINE, NEXT_COLOR));
+      return;
+    end
+    repeat (200) @(posedge clk);
+
+    // either no batch and a discard, or a batch that took all its samples
+    start_done = area_written(START_LINE, START_COLOR, written_start, partly);
+    if (partly) fail($sformatf("clear at %0d: line %0d color %0d was written in part", clear_at, START_LINE, START_COLOR));
+    u_apb.read(REG_ERROR, errors_read);
+    if (start_done == errors_read[2])
+      fail($sformatf("clear at %0d: line %0d color %0d %s written back with ERROR %h", clear_at, START_LINE, START_COLOR,
+                     start_done ? "was" : "was not", errors_read));
+    start_retired += start_done ? 2 : 1;
+    u_apb.read(REG_RETIRED, retired_read);
+    if (retired_read != start_retired) fail($sformatf("clear at %0d: RETIRED %0d, expected %0d", clear_at, retired_read, start_retired));
+    u_apb.expect_value(REG_STATUS, 32'h0);
+    if (errors_read != 0) u_apb.write(REG_ERROR, errors_read);
+    u_apb.write(REG_CTRL, 32'h0);
+    if (start_done) $display("clear at %0d, first sample at the %s: the batch took its first sample", clear_at, where);
+    else $display("clear at %0d, first sample at the %s: no batch, the first sample discarded", clear_at, where);
+    for (int k = 0; k < BATCH_BEATS; k++) begin
+      expected_image[batch_index(START_LINE, START_COLOR, k)] = u_dram.mem[batch_index(START_LINE, START_COLOR, k)];
+      expected_image[batch_index(NEXT_LINE, NEXT_COLOR, k)]   = u_dram.mem[batch_index(NEXT_LINE, NEXT_COLOR, k)];
+    end
+    ok = all_errors() == 0;
+  endtask
+
+  task automatic run_update_start();
+    int d_from;
+    bit ok;
+    watchdog = cycle + 600000;
+    workload_dram();
+    u_dram.read_latency_min = 30;
+    u_dram.read_latency_max = 30;
+    u_dram.ar_ready_percent = 100;
+    configure(32'h0);
+    d_from = 0;
+    for (int clear_at = CLEAR_FIRST; clear_at <= CLEAR_LAST; clear_at++) begin
+      start_meets_clear(0, clear_at, d_from, ok);
+      if (!ok) return;
+    end
+    for (int clear_at = CLEAR_FIRST; clear_at <= CLEAR_LAST; clear_at++) begin
+      start_meets_clear(1, clear_at, d_from, ok);
+      if (!ok) return;
+    end
+  endtask
+
+  // DRAIN AND DISABLE MEETINGS
+
+  // BIST_HOLD
+  // Memory BIST started while the write-back of a batch holds its first write for the prefetch of
+  // its line and color, which has issued only its first bursts. ARREADY is held low from the burst
+  // ahead of the color on, so those bursts wait at the port and the last one is still to be issued
+  // when the drain begins.
   task automatic bist_meets_hold(int b, bit to_end);
     int          line;
     int          color;
@@ -3017,6 +3230,7 @@ module ocmp_tb;
       "reset_apb":  run_reset_apb();
       "reset_tap":  run_reset_tap();
       "update_clear": run_update_clear();
+      "update_start": run_update_start();
       "bist_hold":    run_bist_hold();
       "copy_disable": run_copy_disable();
       "bist_switch":  run_bist_switch();
