@@ -325,8 +325,12 @@ module batch_ctl
   // The busy flag of the opening lane is read in a loop too, since o_lane can
   // index past the end of busy when there is one lane.
   logic         o_lane_busy;
+  logic         o_first;
 
   always_comb begin
+    // The batch starts only in a cycle in which the head is still a first sample of its line and
+    // color that may start a batch, so that the lane takes that sample next.
+    o_first     = cls_first && hv.line == o_line && hv.color == o_color;
     o_lane_busy = 1'b0;
     for (int l = 0; l < L; l++) begin
       if (o_lane == 1'(l)) begin
@@ -489,7 +493,7 @@ module batch_ctl
           end
         end
         default: begin
-          if (drain || o_lost) begin
+          if (drain || o_lost || !o_first) begin
             ost         <= O_IDLE;
             dph[o_sram] <= D_FREE;
           end else if (!o_lane_busy) begin
@@ -517,7 +521,8 @@ module batch_ctl
 
       // The sample that opens a batch stays first in line, at the port or at the buffer
       // head, until the batch takes it. If it is discarded instead (CTRL.UPDATE cleared),
-      // the batch is dropped once its reads are in, since its lane would wait for good.
+      // the batch is dropped once its reads are in, since its lane would wait for good;
+      // a discard in the cycle in which the batch would start drops it through o_first.
       if (ost == O_IDLE) begin
         o_lost <= 1'b0;
       end else if (cls_discard) begin
