@@ -522,8 +522,7 @@ module ocmp
   end
 
   // The clip flag takes the compare of the mux above, so a code equal to its
-  // ceiling also sets it. The spare cells beside the code register have no
-  // room for a strict compare.
+  // ceiling also sets it.
   assign clip_set = lane_valid[0] && !(&code_below);
 
   // CODE REGISTER
