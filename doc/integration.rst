@@ -489,8 +489,9 @@ The mends change the behaviour at the ports as "Interface of ocmp" gives it:
   because CTRL.UPDATE was cleared, opens no batch.
 * A memory BIST drain flushes the pixel path and starts no line, so a line
   whose tiles arrive during the drain is not shown.
-* During a drain the prefetch reads a color that it has begun to the end, at
-  most four bursts, before the March.
+* During a drain the prefetch reads a color that it has begun to the end, and a
+  read that the AXI port had queued is still presented, so at most five
+  prefetch bursts, of two colors at most, follow START.
 * A disable stops a copy from a writing-back slot, and the slot is released
   once its writes are acknowledged.
 

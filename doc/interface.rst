@@ -118,8 +118,8 @@ Sense samples and batches
 -------------------------
 
 A sample moves when ``sns_valid`` and ``sns_ready`` are high at a rising edge.
-While ``sns_valid`` is high the sender keeps every ``sns_*`` input stable,
-because the block reads a first sample before it accepts it.
+``sns_valid``, once high, stays high with every ``sns_*`` input stable until
+the sample moves, because the block reads a first sample before it accepts it.
 
 A batch is the 480 samples of one color of one line, in column order, sensed at
 the two drive codes V1 and V2 of SENSE_V. The first sample carries
@@ -358,10 +358,6 @@ ceiling lowered a code:
 * with a ceiling of 1023, the reset value, every full-scale code (1023) sets
   it, so it can be set with every ceiling at reset.
 
-The flag is built from spare cells beside the code register, which have room
-only for the compare that the ceilings already use. One bit serves the four
-colors, because four new flops could not join the four scan groups evenly.
-
 Words that the lanes hold while no pixel moves, with the display off or
 drained for a memory BIST, are not sampled with ``code_valid`` high and never
 set the bit. For a testbench, the bit is set at the rising edge of ``clk``
@@ -395,9 +391,9 @@ Setting START begins a memory BIST. The block first drains. ``pix_ready`` and
 and a batch that is still fetching issues the rest of its reads and is then
 dropped. A batch that has all its samples is written back before the March, or
 finishes its write-back. The prefetch begins no new color, but it reads a color
-that it has begun to the end (at most four bursts of one line and color),
-because a write-back of that line and color may hold its first write until the
-color is in. The block waits for every outstanding AXI transaction. It then
+that it has begun to the end, and a read that the AXI port had queued is still
+presented, so at most five prefetch bursts, of two colors at most, follow
+START. The block waits for every outstanding AXI transaction. It then
 runs March C- on all twelve SRAMs at speed, with an
 all-zero and then an alternating-bit background. At the end DONE is set and
 PASS is set if no macro failed. Clearing START before the end stops the March
