@@ -8,15 +8,14 @@ samples by recursive least squares. Parameters live in DRAM as tiles and are
 staged in twelve 256x64 SRAMs. The block is built in IHP SG13G2 for 137.5 MHz
 at the slow corner (1.08 V, 125 C).
 
-**Release 1.4 (mainline, laid out anew).** Release 1.4 takes CLIPPED, the
-one-bit W1C status register at APB offset 0x034 that release 1.3 made as an
-ECO, into the mainline, and mends four defects of the RTL that top-level
-simulation found: a first sample discarded while its batch was fetched left
-the batch open for good, a memory BIST started at a late line switch or while
-a write-back waited for a prefetch hung the block until `rst_n`, and a copy
-cut by a disable fired the copy-port assertion after the next enable. Each
-mend has a bench run that fails on the RTL before it (`update_clear`,
-`bist_switch`, `bist_hold`, `copy_disable`). Run r21 lays the block out anew
+**Release 1.4 (mainline, laid out anew).** Release 1.4 is the mainline RTL
+with CLIPPED, the one-bit W1C status register at APB offset 0x034 that release
+1.3 made as an ECO. A first sample discarded while its batch is fetched opens
+no batch, a memory BIST started at a late line switch or while a write-back
+waits for a prefetch drains, runs its March and restarts the display at line
+0, and a disable stops a copy from a writing-back slot, which is released once
+its writes are acknowledged (bench runs `update_clear`, `bist_switch`,
+`bist_hold` and `copy_disable`). Run r21 lays the block out anew
 from the mainline (`runs/r21_release_1_4.rst`): the reset and held-high nets
 whose pins span over 70 um are routed at 1.0 um spacing, and the ECO stage
 routes again those that the router drew at the default rule, so that every
@@ -341,13 +340,13 @@ Closed in release 1.4 (run r21, `runs/r21_release_1_4.rst`):
 - CLIPPED in the mainline: the RTL, the interface, the bench cases and the
   five faults planted in the flag (`tests/cases/clip_fault_*`), which are
   `[[fault]]` entries of `signoff/ocmp.toml`.
-- Four defects of the RTL, each mended with a bench run that fails on the RTL
-  before the mend: a first sample discarded while its batch is fetched opens
-  no batch (`update_clear`), the tile readers are idle before the pixel gate
-  closes at a drain and start no line during it (`bist_switch`), a drain reads
-  a prefetch color that it has begun to the end so that a write-back waiting
-  for it finishes (`bist_hold`), and a disable ends a copy from the
-  writing-back slot (`copy_disable`). "Interface of ocmp" states each outcome.
+- Four behaviours of the RTL, each with its bench run: a first sample
+  discarded while its batch is fetched opens no batch (`update_clear`), the
+  tile readers are idle before the pixel gate closes at a drain and start no
+  line during it (`bist_switch`), a drain reads a prefetch color that it has
+  begun to the end so that a write-back waiting for it finishes (`bist_hold`),
+  and a disable ends a copy from the writing-back slot (`copy_disable`).
+  "Interface of ocmp" states each outcome.
 - Resets and clocks against crosstalk, open in release 1.3: every receiver of
   the 5,362 reset, held and clock nets stays within 25% of the supply at
   every corner (own `coupling_glitch`, worst 24.2%, a held net at the slow corner).
@@ -380,17 +379,15 @@ Open in release 1.4, with the reason:
   pins need five levels of buffers at a fanout of 8; it reaches its farthest
   pin in 4.074 ns at the slow corner, with recovery +2.257 ns and removal
   +0.655 ns worst (fast corner), within every bar.
-- A probe of the drain found that with the pixel path idle the drain can end
-  one cycle after it starts, so the March begins about four cycles after the
-  drain while the flush, and the first-tile reads of a line that started just
-  before the drain, run for up to ten. The `ram_port` checks of A_BIST_EN did
-  not fire in `bist_switch` in the four-state simulator, and the codes after
-  every restart are right, but no run proves that no display read reaches a
-  macro in the cycle around A_BIST_EN. Not mended in this release.
-- If the sender lowers `sns_valid` while a first sample waits for its batch's
-  fetch, the lane waits for good, as it did for a discarded sample before the
-  mend. The interface neither allows nor forbids a withdrawn sample, and no run
-  sets one up.
+- With the pixel path idle the drain can end one cycle after it starts, so the
+  March begins about four cycles after the drain while the flush, and the
+  first-tile reads of a line that started just before the drain, run for up to
+  ten. The `ram_port` checks of A_BIST_EN did not fire in `bist_switch` in the
+  four-state simulator, and the codes after every restart are right, but no
+  run proves that no display read reaches a macro in the cycle around
+  A_BIST_EN. Not mended in this release.
+- A first sample withdrawn while it waits for its batch's fetch, which the
+  interface forbids, leaves the batch's lane waiting, and no run sets one up.
 - A dropped opening still reads its batch's state, header and tiles and
   computes its gains before it lets go, which holds the next batch back by up
   to about 1,300 cycles at 200 to 300 cycles of read latency.
@@ -463,12 +460,11 @@ read and write after the last register go to 0x038, and the registers' unit
 bench reads 0x038 as unmapped. The probes of unmapped addresses stay as many
 as before.
 
-Release 1.4 changes four units to mend defects that top-level simulation
-found, each with a bench run that fails before the mend: `batch_ctl` (an
-opening whose first sample was discarded), `pix_in` and `tile_dec` (the tile
+Release 1.4 changes four units, each with a bench run: `batch_ctl` (an
+opening whose first sample is discarded), `pix_in` and `tile_dec` (the tile
 readers when a drain starts), `prefetch` (a drain during a write-back that
-waits for the prefetch, and a copy cut by a disable) and the copy-port check
-of `slot_mgr` (`runs/r21_release_1_4.rst`).
+waits for the prefetch, and a copy stopped by a disable) and the copy-port
+check of `slot_mgr` (`runs/r21_release_1_4.rst`).
 
 ## Building and testing
 
