@@ -148,7 +148,9 @@ These samples are accepted, discarded and flagged in ERROR.SENSE:
 * any sample while CTRL.UPDATE is clear and no batch owes samples.
 
 A first sample that waits for the fetch of its batch and is then discarded,
-because CTRL.UPDATE was cleared, opens no batch. The block still reads that
+because CTRL.UPDATE was cleared no later than the cycle in which the batch
+would start, opens no batch. After that cycle the sample belongs to the batch
+as its first. The block still reads that
 batch's state, header and tiles from DRAM and then drops them. Until then
 STATUS.BATCH_OPEN stays set and the next first sample waits.
 

@@ -232,6 +232,14 @@ run                 what it does and checks
                     discarded within 200 cycles with ERROR.SENSE, and three later batches must retire, one of
                     another color, one of the same color and one of the same line and color. RETIRED 3, STATUS
                     and ERROR clear.
+``update_start``    With reads answered 30 cycles after AR, a first sample of line 0 color R is taken while the
+                    write setting CTRL.UPDATE is served, so it waits at the buffer head while its batch is
+                    fetched, and CTRL.UPDATE is cleared at each cycle from 440 to 470 after the header arrives
+                    (the opening ends at 458). Then the same 31 clears with the sample waiting at the port.
+                    After each, the other 479 samples follow, UPDATE is set and a whole batch of line 1
+                    color B must write back within 8,000 cycles. Either the first batch writes back and
+                    ERROR stays clear, or it writes nothing and ERROR.SENSE is set, and RETIRED and STATUS
+                    agree. These streams are not in the vectors, so their DRAM areas are taken as written.
 ``bist_switch``     The DRAM holds back the last prefetch burst of line 1, so the display waits at the end of
                     line 0, and releases it at a chosen cycle around a stop. 21 drains move the switch to
                     line 1 from about 8 cycles before the drain to 12 cycles into it (one runs the whole
@@ -420,8 +428,8 @@ The run list for the sign-off configuration is:
 Sign-off takes twelve runs at most, so the ``ceiling`` run takes the place of
 the second ``axi`` run of release 1.0, which repeated the first with other
 random latencies, ready patterns and pixel gaps. That run,
-``+test=axi +seed=2``, and the runs ``update_clear``, ``bist_switch``,
-``bist_hold`` and ``copy_disable`` stand beside the twelve as an
+``+test=axi +seed=2``, and the runs ``update_clear``, ``update_start``,
+``bist_switch``, ``bist_hold`` and ``copy_disable`` stand beside the twelve as an
 ``[[extra_bench]]`` of ``signoff/ocmp.toml``, which the sign-off command runs
 with the mutants and coverage (in CI on every landing) but not in its bench
 check or at a release.
