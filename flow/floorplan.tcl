@@ -34,6 +34,19 @@ set core_width [expr {$site_width * ceil(sqrt($aspect_ratio * $core_area) / $sit
 set core_height [expr {$row_height * round($core_width / $aspect_ratio / $row_height)}]
 puts [format "routed cells expected %.0f um2, of which spares %.0f um2" $routed_area $spare_area]
 
+# The chip's pin map and supply taps stand on the outline of release 1.2. The block keeps it for as
+# long as the routed utilization expected on it stays within the specification's band.
+lassign $chip_core chip_width chip_height
+set chip_utilization [expr {($routed_area + $macro_area) / ($chip_width * $chip_height)}]
+puts [format "netlist's core %.2f x %.2f um; on the chip's core %.2f x %.2f um the routed utilization is %.2f%%" \
+  $core_width $core_height $chip_width $chip_height [expr {100.0 * $chip_utilization}]]
+lassign $utilization_limits low high
+if {$chip_utilization < $low || $chip_utilization > $high} {
+  error "the netlist no longer fits the chip's outline at [format %.2f%% [expr {100.0 * $chip_utilization}]]"
+}
+set core_width $chip_width
+set core_height $chip_height
+
 # CHANNELS
 # Each corner's edge and middle rows face each other across a channel that its nets leave through the
 # mouth on Metal3 and Metal5 at a 0.42 um pitch. The channel is high enough for those nets to fill at

@@ -4,6 +4,8 @@ set aspect_ratio 1.5
 set scan_swap_area 14.5                 ;# um2 a flop
 set tree_and_repair 0.180               ;# routed over scan-swapped area, clock-gated netlist, run r16
 set die_margin 30.24
+set chip_core {2574.72 1716.12}         ;# core of the chip's outline, pin map and supply taps
+set utilization_limits {0.525 0.535}
 set channel_fill 0.70                  ;# of the router's tracks on Metal3 and Metal5
 set placed_utilization_band {0.48 0.58} ;# before the tree and hold buffers
 
