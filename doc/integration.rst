@@ -12,10 +12,12 @@ Outline and pins
 
 The die is 2,635.20 x 1,776.60 um (4.682 mm2) with the long edges north and
 south. The core is 2,574.72 x 1,716.12 um and sits 30.24 um inside every edge,
-which leaves room for the pins and the supply ring. The outline follows the
-netlist at 53% utilization (see the implementation plan, "Outline"), so it is
-smaller than release 1.1's 2,652.96 x 1,787.94 um. Release 1.4 keeps release
-1.2's outline, and run r21 is its layout, at 52.85% utilization (own check
+which leaves room for the pins and the supply ring. The outline was derived
+from release 1.2's netlist at 53% utilization (see the implementation plan,
+"Outline"), so it is smaller than release 1.1's 2,652.96 x 1,787.94 um. The
+chip's pin map and taps are drawn on it, so the floorplan keeps it while the
+routed utilization expected on it stays within 52.5% to 53.5%, and stops
+otherwise. Run r22 is release 1.5's layout, at 52.71% utilization (own check
 ``utilization``). Positions are in um from the lower left corner of the die.
 
 Pixels enter on the west edge and codes leave on the east, across the band
@@ -47,7 +49,7 @@ Each supply net is fed only at six TopMetal1 pins, three on each long edge, at
 one sixth, one half and five sixths of the die width. The chip's TopMetal2 taps
 must land on them. A pin is 16 um wide and reaches 10 um in from the die edge,
 and each VSS pin stands 20 um east of its VDD pin. The table gives the pin
-centres of release 1.4 (run r21), which are release 1.2's. ``make check-feeds``
+centres of release 1.5 (run r22), which are release 1.2's. ``make check-feeds``
 holds them to the routed layout and to the sixths of its width.
 
 =====  =========  ==============================  =================
@@ -65,14 +67,14 @@ The block's own drop, from its TopMetal1 pins to its cells, adds to the drop of
 the chip's grid up to the taps. Sign-off holds it within 1.6% of the supply at
 the sustained run's power, which is 2% at 1.25 times that power. The scan
 shift run is held to 2% on each rail at 1.25 times its own power by
-``make shift_ir``. Run r21 gives, at the typical corner:
+``make shift_ir``. Run r22 gives, at the typical corner:
 
-=========================================  =======  ==========  ==========
-run r21                                    power    drop, VDD   drop, VSS
-=========================================  =======  ==========  ==========
-sustained run, at its power (sign-off)     68.5 mW  0.455%      0.450%
-shift run, at 1.25 times its power         19.2 mW  0.130%      0.140%
-=========================================  =======  ==========  ==========
+=========================================  ================  ===============  ===============
+run r22                                    power             drop, VDD        drop, VSS
+=========================================  ================  ===============  ===============
+sustained run, at its power (sign-off)     @POWER@ mW        @IR_VDD@%        @IR_VSS@%
+shift run, at 1.25 times its power         @SHIFT_POWER@ mW  @SHIFT_IR_VDD@%  @SHIFT_IR_VSS@%
+=========================================  ================  ===============  ===============
 
 The sustained run's worse rail gives sign-off's figure ``ir_drop_pct``.
 
@@ -100,8 +102,9 @@ input and 10 fF on every output. The insertion delay of ``clk`` at the slow
 corner must stay under 3.0 ns and the register skew under 0.6 ns, to match the
 other seven slices. The own check ``clock_tree`` also holds the layout to
 2.7 ns and 0.40 ns, to leave room for later changes. On sign-off's parasitics
-run r21 has 2.616 ns and 0.467 ns, so it misses the skew goal, and the SRAM
-clock pins lead the registers by 0.842 ns on average.
+run r22 has 2.707 ns and 0.391 ns, so it misses the insertion goal, with
+``u_prefetch.cp_buf[63]`` as the latest register. The SRAM clock pins lead the
+registers by 0.910 ns on average.
 
 A port budget is the chip's share of the period, the external delay set on the
 port. It counts from the mean clock arrival at the block's registers on that
@@ -200,12 +203,12 @@ group                      0      1      2      3
 chains                     0-3    4-7    8-11   12-15
 tester edges               4n     4n+1   4n+2   4n+3
 first edge after clear     0 ns   10 ns  20 ns  30 ns
-flops in run r21           2,557  2,556  2,556  2,556
+flops in run r22           2,557  2,556  2,556  2,556
 =========================  =====  =====  =====  =====
 
 ``scan_in[i]`` of group g is sampled on edges 4n+g, and ``scan_out[i]``
 changes after them. A load or an unload takes four tester edges for each flop
-of the longest chain, and shorter chains take leading filler bits. In run r21
+of the longest chain, and shorter chains take leading filler bits. In run r22
 chain 0 holds 640 flops and the other chains 639, so a load takes 2,560 edges
 (25.60 us). The
 counter holds while ``scan_en`` is low, and a load of a multiple of four edges
@@ -291,9 +294,9 @@ shift                       every port against ``clk``, the scan ports included
 The shift abstract folds the four group clocks into ``clk``, so a scan port's
 arcs are against the ``clk`` edge that clocks its group, and
 ``scan_protocol.txt`` gives which tester edge that is. The insertion delay of
-``clk`` is the same in every abstract. In release 1.4's abstracts (run r21) it
-is 1.450 to 2.573 ns at the slow corner, 0.942 to 1.590 ns at the typical
-corner and 0.647 to 1.071 ns at the fast corner, the earliest being the SRAM
+``clk`` is the same in every abstract. In release 1.5's abstracts (run r22) it
+is 1.529 to 2.674 ns at the slow corner, 0.984 to 1.685 ns at the typical
+corner and 0.672 to 1.116 ns at the fast corner, the earliest being the SRAM
 clock pins.
 
 The capture and shift abstracts are written with the root gates' functional
@@ -308,11 +311,10 @@ We check the abstracts with ``make handoff_agreement``. A top that holds
 ``ocmp`` as its LEF and Liberty is timed against the flat block port by port,
 with the same edge at every port, in the three modes at the three corners. A
 port that the mode's constraints give a budget must be timed on both sides, and
-the check prints their count. On run r21's layout all 619 budgeted ports were
-timed on both sides in every mode, and the setup and hold slacks of the 621
-timed ports agreed within 1.2 ps, against 5 ps allowed. A changed setup arc, a
-missing pin and the capture abstract of release 1.0 each fail the check
-(``tests/cases/handoff_agreement_*``).
+the check prints their count. On run r22's layout the setup and hold slacks of
+the ports timed on both sides agreed within @AGREEMENT@ ps, against 5 ps
+allowed. A changed setup arc, a missing pin and the capture abstract of release
+1.0 each fail the check (``tests/cases/handoff_agreement_*``).
 
 Resets in the abstracts
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -325,8 +327,8 @@ each reset on both sides from an input delay of zero against that clock and
 compares them like the other ports. The table gives the block's figures from
 that check on release 1.0's layout (run r11): the release must reach the pin
 at least the removal figure after a clock edge at the clock pin and at most the
-recovery figure after it. These windows are not available for release 1.4,
-because run r21's agreement check does not print them.
+recovery figure after it. These windows are not available for release 1.5,
+because the agreement check does not print them.
 
 =================  ==========  =================  =================
 reset              mode        slow, ns           fast, ns
@@ -364,26 +366,25 @@ the kit's cell views over the cell pins on the port's net in the final netlist:
   antenna diodes (``sg13g2_antennanp``) and any other diffusion on the net.
 
 An area that would be zero is left out, as in the cell views, and each is
-written to the four decimals of the cell views. Release 1.4's LEF (run r21)
+written to the four decimals of the cell views. Release 1.5's LEF (run r22)
 gives:
 
 =============================  =====  ================  ================
 pins                           count  gate area (um2)   diffusion (um2)
 =============================  =====  ================  ================
-inputs                         295    0.1092 to 1.4508
-inputs with a diode            11     0.1092, 0.1807    2.0154
+inputs                         304    0.1092 to 1.4508
+inputs with a diode            2      0.1092, 0.3146    2.0154
 unused inputs                  5
 outputs                        318                      0.7086 to 1.4136
 outputs tied off in the block  26                       0.2992, 0.3927
 =============================  =====  ================  ================
 
-The smallest input gate area is 0.1092 um2, on the 91 inputs whose first cell
-is a hold delay cell (``axi_rdata[100]`` among them). The largest is 1.4508 um2,
-on ``clk``, ``apb_pclk``, ``tap_tck`` and ``scan_en``, which enter a
-``sg13g2_buf_16``. The diodes sit on 11 ``axi_rdata`` inputs, where the
-block's router found the wire inside the block too long for its gate. The
-unused inputs are ``apb_penable`` and ``axi_bid[3:0]``. No port reaches an
-SRAM pin.
+The smallest input gate area is 0.1092 um2, on the 35 inputs whose first cell
+is a hold delay cell (``apb_presetn`` among them). The largest is 1.4508 um2,
+on ``clk``, ``apb_pclk`` and ``scan_en``, which enter a ``sg13g2_buf_16``.
+The diodes sit on ``tap_tck`` and ``scan_in[13]``, where the block's router
+found the wire inside the block too long for its gate. The unused inputs are
+``apb_penable`` and ``axi_bid[3:0]``. No port reaches an SRAM pin.
 
 The chip must take these areas into the antenna check of every net that ends
 at the block. A long top-level wire into an input with only a small gate area
@@ -438,8 +439,7 @@ Release 1.4
 -----------
 
 Release 1.4 is the mainline RTL, with CLIPPED and four mends, laid out anew by
-run r21 on release 1.2's outline. The sections above describe it. What
-differs for the chip from release 1.2:
+run r21 on release 1.2's outline. What differs for the chip from release 1.2:
 
 * CLIPPED is at APB offset 0x034 (bit 0, write 1 to clear, reset 0 by
   ``rst_n`` alone, kept by the other two resets). Every code word sampled with
@@ -495,20 +495,56 @@ The mends change the behaviour at the ports as "Interface of ocmp" gives it:
 * A disable stops a copy from a writing-back slot, and the slot is released
   once its writes are acknowledged.
 
+Release 1.5
+-----------
+
+Release 1.5 is release 1.4's RTL with one change in ``batch_ctl``, laid out
+anew by run r22 on the same outline. The sections above describe it. What
+differs for the chip from release 1.4:
+
+* A batch starts only in a cycle in which its first sample is still at the
+  head of the sense buffer or at the port and may start it. A clear of
+  CTRL.UPDATE up to and including that cycle discards the waiting first sample
+  and opens no batch, and after a later clear the sample stays the first of
+  the batch ("Sense samples and batches" in "Interface of ocmp", bench run
+  ``update_start``). In release 1.4 a clear in the start cycle itself could
+  leave the lane waiting for a sample that had been discarded, and every later
+  batch was then refused until ``rst_n``.
+* The outline, the pins and the supply pins are release 1.4's, and so are the
+  constraints and the port budgets. The LEF differs only in the antenna areas
+  ("Antenna areas"). The gate areas of 81 inputs change, and the diodes have
+  moved from 11 ``axi_rdata`` inputs to ``tap_tck`` and ``scan_in[13]``.
+* Every mask is new again. Sign-off's wire length is @WIRE@ um in run r22,
+  against 6,976,945 um in run r21.
+* The Liberty abstracts are written from the new layout, so their arcs and the
+  insertion delay of ``clk`` ("Views") change with it.
+* The scan chains keep release 1.4's lengths and groups, so a load still takes
+  2,560 tester edges, but they are stitched anew. The patterns must come from
+  release 1.5's ``chains.txt`` and ``scan_protocol.txt``. CLIPPED is the 229th
+  flop of chain 3 (group 0), between ``u_apb_regs.code_max[20]`` and
+  ``u_apb_regs.code_max[19]``.
+* ``spares.txt`` lists the same 833 spare cells (13,069 um2) in 49 groups,
+  with release 1.4's masters and counts at new places. None is used.
+* The own check ``clock_tree`` now misses its insertion goal instead of its
+  skew goal ("Clocks and port budgets").
+
 Known limits
 ------------
 
-* The views under ``views/`` are release 1.4's, from run r21's layout. Release
+* The views under ``views/`` are release 1.5's, from run r22's layout. Release
   1.0.1's are under ``views/`` at commit d46e8e8, release 1.1's under
-  ``views/code_ceiling/`` at commit 62d3e46, and release 1.2's under
-  ``views/`` at commit 3f81f6f. Sign-off holds each set equal to the views that
-  ``make handoff`` (and, at 62d3e46, ``make eco-ceiling-handoff``) rebuilds
-  from its layout. The views under ``views/clip_status/`` are release 1.3's,
-  which is not signed off, and ``views/release_1_1/`` holds release 1.1's LEF,
-  the reference of ``lef_pins``.
-* Run r21's register skew at the slow corner is over the goal of the own check
-  ``clock_tree``, which therefore fails on release 1.4. The skew and the
-  insertion delay stay within what the chip needs ("Clocks and port budgets").
+  ``views/code_ceiling/`` at commit 62d3e46, release 1.2's under ``views/`` at
+  commit 3f81f6f and release 1.4's under ``views/`` at commit ebbf2ca.
+  Sign-off holds each set equal to the views that ``make handoff`` (and, at
+  62d3e46, ``make eco-ceiling-handoff``) rebuilds from its layout. The views
+  under ``views/clip_status/`` are release 1.3's, which is not signed off, and
+  ``views/release_1_1/`` holds release 1.1's LEF, the reference of
+  ``lef_pins``.
+* Release 1.5 is not yet signed off.
+* Run r22's insertion delay of ``clk`` at the slow corner is over the goal of
+  the own check ``clock_tree``, which therefore fails on release 1.5. The
+  insertion delay and the skew stay within what the chip needs ("Clocks and
+  port budgets").
 * Sign-off leaves the kit's extra rules and its density rules out for a block
   of over 10,000 cells, and it checks no SRAM inside. The chip's checks must
   cover them.
