@@ -69,12 +69,12 @@ the sustained run's power, which is 2% at 1.25 times that power. The scan
 shift run is held to 2% on each rail at 1.25 times its own power by
 ``make shift_ir``. Run r22 gives, at the typical corner:
 
-=========================================  ================  ===============  ===============
-run r22                                    power             drop, VDD        drop, VSS
-=========================================  ================  ===============  ===============
-sustained run, at its power (sign-off)     @POWER@ mW        @IR_VDD@%        @IR_VSS@%
-shift run, at 1.25 times its power         @SHIFT_POWER@ mW  @SHIFT_IR_VDD@%  @SHIFT_IR_VSS@%
-=========================================  ================  ===============  ===============
+=========================================  =======  ==========  ==========
+run r22                                    power    drop, VDD   drop, VSS
+=========================================  =======  ==========  ==========
+sustained run, at its power (sign-off)     68.9 mW  0.418%      0.458%
+shift run, at 1.25 times its power         19.6 mW  0.134%      0.142%
+=========================================  =======  ==========  ==========
 
 The sustained run's worse rail gives sign-off's figure ``ir_drop_pct``.
 
@@ -311,9 +311,12 @@ We check the abstracts with ``make handoff_agreement``. A top that holds
 ``ocmp`` as its LEF and Liberty is timed against the flat block port by port,
 with the same edge at every port, in the three modes at the three corners. A
 port that the mode's constraints give a budget must be timed on both sides, and
-the check prints their count. On run r22's layout the setup and hold slacks of
-the ports timed on both sides agreed within @AGREEMENT@ ps, against 5 ps
-allowed. A changed setup arc, a missing pin and the capture abstract of release
+the check prints their count. On run r22's layout 621 ports are timed on both
+sides. At the typical and fast corners they agree within 5 ps, but at the slow
+corner the abstracts' hold arcs of the 34 APB outputs (``apb_prdata``,
+``apb_pready``, ``apb_pslverr``) are 5.9 to 6.4 ps later than the flat
+block's in all three modes, so a top that reads them sees up to 6.4 ps more
+hold margin on those outputs than the block has. The check fails on it. A changed setup arc, a missing pin and the capture abstract of release
 1.0 each fail the check (``tests/cases/handoff_agreement_*``).
 
 Resets in the abstracts
@@ -514,7 +517,7 @@ differs for the chip from release 1.4:
   constraints and the port budgets. The LEF differs only in the antenna areas
   ("Antenna areas"). The gate areas of 81 inputs change, and the diodes have
   moved from 11 ``axi_rdata`` inputs to ``tap_tck`` and ``scan_in[13]``.
-* Every mask is new again. Sign-off's wire length is @WIRE@ um in run r22,
+* Every mask is new again. Sign-off's wire length is 7,075,340 um in run r22,
   against 6,976,945 um in run r21.
 * The Liberty abstracts are written from the new layout, so their arcs and the
   insertion delay of ``clk`` ("Views") change with it.
@@ -525,8 +528,9 @@ differs for the chip from release 1.4:
   ``u_apb_regs.code_max[19]``.
 * ``spares.txt`` lists the same 833 spare cells (13,069 um2) in 49 groups,
   with release 1.4's masters and counts at new places. None is used.
-* The own check ``clock_tree`` now misses its insertion goal instead of its
-  skew goal ("Clocks and port budgets").
+* Four own checks miss their goals on run r22 (below): ``clock_tree`` its
+  insertion goal instead of its skew goal, ``clock_nets``,
+  ``coupling_glitch`` and ``handoff_agreement``.
 
 Known limits
 ------------
@@ -540,11 +544,17 @@ Known limits
   under ``views/clip_status/`` are release 1.3's, which is not signed off, and
   ``views/release_1_1/`` holds release 1.1's LEF, the reference of
   ``lef_pins``.
-* Release 1.5 is not yet signed off.
-* Run r22's insertion delay of ``clk`` at the slow corner is over the goal of
-  the own check ``clock_tree``, which therefore fails on release 1.5. The
-  insertion delay and the skew stay within what the chip needs ("Clocks and
-  port budgets").
+* Release 1.5 is not yet signed off, because four own checks miss their
+  goals on run r22.
+* The insertion delay of ``clk`` at the slow corner, 2.707 ns, is over the
+  goal of 2.7 ns of ``clock_tree``. The insertion delay and the skew stay
+  within what the chip needs ("Clocks and port budgets").
+* The slow-corner hold arcs of the 34 APB outputs in the abstracts are up to
+  6.4 ps later than the flat block's ("Views"). A top should keep 7 ps of hold
+  margin on those outputs at the slow corner.
+* One clock leaf has sinks on both sides of ``u_state_1.u_ram``, and one held
+  net inside the block reaches 25.7% of the supply in the crosstalk bound
+  against the goal of 25%. Neither reaches the ports.
 * Sign-off leaves the kit's extra rules and its density rules out for a block
   of over 10,000 cells, and it checks no SRAM inside. The chip's checks must
   cover them.

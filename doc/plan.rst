@@ -176,7 +176,10 @@ synthesized area, plus the scan swap (14.5 um2 a flop), grown by the share
 that the tree, repair and hold buffers add, plus 1% of spare cells, is held
 with the macros' 1,118,166 um2 at 53% in a 3:2 rectangle on the site and row
 grid. The die adds 30.24 um on each side for the pins and the supply ring, so
-the die shrinks with the cells and stays under the limit of 4.76 mm2.
+it stays under the limit of 4.76 mm2. Since release 1.2 the chip's pin map and
+supply taps stand on that release's outline (core 2,574.72 x 1,716.12 um), so
+the floorplan keeps it while the routed utilization expected on it stays
+within 52.5% to 53.5%, and stops when it does not.
 
 The growth share is measured on a routed layout of the same flow. Run r07 gave
 12.8% for release 1.0's netlist. With the inferred clock gates it is 18.0%,

@@ -352,7 +352,7 @@ Surviving mutants
 
 The sign-off mutant check, run on this bench together with the bench and
 coverage checks, catches 28 of 30 mutants over all modules and 14 of 20 in
-control logic (run r21). Coverage in the same run is 98.9% of lines and 95.4%
+control logic (runs r21 and r22, the same mutants). Coverage in the same run is 98.9% of lines and 95.4%
 of branches with the runs beside the twelve, and 98.5% and 94.7% by the twelve
 alone. Mutant 30 of the
 draw, which holds the copy select of color R at 0, is caught by the

@@ -76,3 +76,6 @@ r21,trial t21: t20 with tapered quiet nets routed again and an ECO hold margin o
 r21,global route (layout of release 1.4 at 26ab8e6),,,,,,,49,,,,r21_release_1_4.rst
 r21,ECO stage (the router's timer),0.427,,,,0.000,,,,,,r21_release_1_4.rst
 r21,sign-off (whole run; layout of release 1.4 at 26ab8e6),0.389,0.389,0.389,1.766,0.000,0.095,,0,1217210,52.85,r21_release_1_4.rst
+r22,global route (layout of release 1.5 at 9181014),,,,,,,23,,,,r22_release_1_5.rst
+r22,ECO stage (the router's timer),0.236,0.236,0.308,1.573,0.000,0.104,,,,,r22_release_1_5.rst
+r22,sign-off (whole run; layout of release 1.5 at 9181014),0.252,0.263,0.252,1.614,0.000,0.101,,0,1211019,52.71,r22_release_1_5.rst

@@ -2,20 +2,20 @@ name,figure,value
 ocmp,bench_batch_cycles,1440
 ocmp,bench_pixel_latency,11
 ocmp,bench_pixel_stall_cycles,0
-ocmp,cell_area_um2,1.21721e+06
+ocmp,cell_area_um2,1.21102e+06
 ocmp,core_area_um2,4.41853e+06
 ocmp,die_area_um2,4.6817e+06
 ocmp,excepted_endpoints,22680
 ocmp,exceptions,25
-ocmp,hold_slack_ns,0.094698
+ocmp,hold_slack_ns,0.101268
 ocmp,max_delays_ns,87.272
 ocmp,period_ns,7.272
-ocmp,power_mw,68.5046
-ocmp,routed_utilization,0.528542
-ocmp,setup_slack_ns,0.389408
-ocmp,synth_cells,47772
-ocmp,timed_endpoints,116606
-ocmp,wire_length_um,6.97694e+06
+ocmp,power_mw,68.8737
+ocmp,routed_utilization,0.527141
+ocmp,setup_slack_ns,0.251674
+ocmp,synth_cells,47691
+ocmp,timed_endpoints,116618
+ocmp,wire_length_um,7.07534e+06
 ocmp_clip_status,bench_batch_cycles,1440
 ocmp_clip_status,bench_pixel_latency,11
 ocmp_clip_status,bench_pixel_stall_cycles,0

@@ -8,31 +8,42 @@ samples by recursive least squares. Parameters live in DRAM as tiles and are
 staged in twelve 256x64 SRAMs. The block is built in IHP SG13G2 for 137.5 MHz
 at the slow corner (1.08 V, 125 C).
 
-**Release 1.4 (mainline, laid out anew).** Release 1.4 is the mainline RTL
-with CLIPPED, the one-bit W1C status register at APB offset 0x034 that release
-1.3 made as an ECO. A first sample discarded while its batch is fetched opens
-no batch, a memory BIST started at a late line switch or while a write-back
-waits for a prefetch drains, runs its March and restarts the display at line
-0, and a disable stops a copy from a writing-back slot, which is released once
-its writes are acknowledged (bench runs `update_clear`, `bist_switch`,
-`bist_hold` and `copy_disable`). Run r21 lays the block out anew
-from the mainline (`runs/r21_release_1_4.rst`): the reset and held-high nets
-whose pins span over 70 um are routed at 1.0 um spacing, and the ECO stage
-routes again those that the router drew at the default rule, so that every
-receiver of the reset, held and clock nets stays within 25% of the supply
-(worst 24.2%, a held net at the slow corner). Its sign-off run `signoff run
-signoff/ocmp.toml --record` gave SIGNOFF PASS with 31 checks, with setup
-+0.389 ns and hold +0.095 ns, 68.51 mW and 1,217,210 um2 of standard cells
-(`runs/signoff_excerpt_release_1_4.txt`), and every own check passes but
-`clock_tree`: the core clock's register skew is 0.467 ns at the slow corner
-against release 1.2's bar of 0.40 ns (the specification's 0.6 ns is met),
-which stands in `signoff/pending`, so release 1.4 is not yet signed off.
+**Release 1.5 (mainline, laid out anew).** Release 1.5 is release 1.4's
+RTL with one change in `batch_ctl`: a batch starts only in a cycle in which
+its first sample is still at the head of the sense buffer or the port and
+may start it, so a clear of CTRL.UPDATE up to that cycle discards the sample
+and opens no batch, and a later clear leaves the sample to the batch (bench
+run `update_start`). Run r22 lays the block out anew from the mainline on the
+chip's outline of release 1.2 (`runs/r22_release_1_5.rst`). Its sign-off run
+`signoff run signoff/ocmp.toml --record` gave SIGNOFF PASS with 31 checks, with setup
++0.252 ns and hold +0.101 ns, 68.87 mW and 1,211,019 um2 of standard cells
+(`runs/signoff_excerpt_release_1_5.txt`). Four own checks miss their bars by
+a little, and stand in `signoff/pending`, so release 1.5 is not yet signed
+off: `clock_tree` (insertion delay 2.707 ns at the slow corner against
+release 1.2's bar of 2.7 ns; the specification's 3.0 ns is met, and the
+register skew, 0.391 ns, now meets its bar of 0.40 ns), `clock_nets` (one
+clock leaf with sinks on both sides of a macro), `coupling_glitch` (one held
+net at 25.7% of the supply against 25%) and `handoff_agreement` (the hold
+arcs of 34 APB outputs 6 ps apart at the slow corner against 5 ps). Each
+needs an ECO on the routed layout and a new sign-off run, which were not
+made.
 
-![ocmp by unit, run r21](runs/units_release_1_4.png)
+![ocmp by unit, run r22](runs/units_release_1_5.png)
 
-The picture shows run r21's layout: the twelve SRAMs in the four corners, the
+The picture shows run r22's layout: the twelve SRAMs in the four corners, the
 logic spread over the band and the central column, and the placed cells
 coloured by unit (`make unit-picture`).
+
+**Release 1.4 (mainline, laid out anew, not signed off).** Release 1.4 is the
+mainline RTL with CLIPPED, the one-bit W1C status register at APB offset 0x034
+that release 1.3 made as an ECO, and with the drain, disable and discarded
+first sample behaviour that the bench runs `update_clear`, `bist_switch`,
+`bist_hold` and `copy_disable` check. Run r21 laid it out
+(`runs/r21_release_1_4.rst`) with the reset and held-high nets that span over
+70 um routed at 1.0 um spacing. Its sign-off run gave SIGNOFF PASS with 31
+checks (`runs/signoff_excerpt_release_1_4.txt`), but the own `clock_tree`
+check read a register skew of 0.467 ns against the bar of 0.40 ns, so it was
+never signed off. Release 1.5 replaces it.
 
 **Release 1.3 (ECO of release 1.2, not signed off).** Release 1.3 added
 CLIPPED in metal only on release 1.2's routed layout, from 24 of its spare
@@ -113,56 +124,57 @@ signed off.
 The figures of release 1.2 come from run r16 (`runs/r16_release_1_2.rst`),
 and run r17 repeated them from a clean checkout (`runs/r17_release_1_2_clean.rst`).
 Those of release 1.3 come from run r19's sign-off of the ECO layout
-(`runs/r19_clip_status_eco.rst`), and those of release 1.4 from run r21
-(`runs/r21_release_1_4.rst`). Releases 1.0.1 and 1.1 are in runs r12 and r14.
+(`runs/r19_clip_status_eco.rst`), those of release 1.4 from run r21
+(`runs/r21_release_1_4.rst`) and those of release 1.5 from run r22
+(`runs/r22_release_1_5.rst`). Releases 1.0.1 and 1.1 are in runs r12 and r14.
 
-| target (the specification's) | limit | release 1.2 (r16) | release 1.3 (r19) | release 1.4 (r21) | from |
-| --- | --- | --- | --- | --- | --- |
-| clock at the slow corner, 1.08 V, 125 C | 7.272 ns, setup slack >= 0 | +0.155 ns (func, capture), mbist +0.416; shift +1.336 | +0.282 ns (func, capture), mbist +0.385; shift +1.357 | +0.389 ns (func, mbist, capture); shift +1.766 | sign-off |
-| setup and hold in every mode at the slow, typical and fast corners | slack >= 0 with 5% derates | setup +0.155 ns, hold +0.085 ns worst (fast corner); typical +1.589 / +0.160 ns | setup +0.282 ns, hold +0.084 ns worst (fast corner); typical +1.589 / +0.158 ns | setup +0.389 ns, hold +0.095 ns worst (fast corner); typical +1.549 / +0.175 ns | sign-off |
-| shift-mode hold | slack >= 0 | +0.090 ns worst (fast corner) | +0.090 ns worst (fast corner) | +0.100 ns worst (fast corner) | sign-off |
-| pixel latency | <= 12 cycles | 11 | 11 | 11 | sign-off bench |
-| pixel stalls in the sustained run | 0 | 0 | 0 | 0 | sign-off bench |
-| batch retire time in the sustained run | <= 2,000 cycles | 1,440 | 1,440 | 1,440 | sign-off bench |
-| cells | lock ceiling 64,000 (32,000 planned) | 47,891 synthesized, 67,918 placed with the tree, repair and spares, fill-free | 47,679 in the copy's synthesis, 67,918 placed as in release 1.2 (no cell added) | 47,772 synthesized, 68,083 placed with the tree, repair and spares, fill-free | sign-off size |
-| die area | <= 4,760,000 um2 | 4,681,696 um2 (2,635.20 x 1,776.60 um) | release 1.2's outline | 4,681,696 um2, release 1.2's outline | sign-off goals |
-| utilization (cells and macros over core, routed) | 53.0% +/- 0.5% | 52.70% | 52.70% | 52.85% | own utilization, sign-off |
-| static IR drop, sustained run | <= 1.6% per net | 0.422% at 68.9 mW | 0.419% at 68.9 mW | 0.455% at 68.5 mW | sign-off ir |
-| shift-run IR drop at 1.25 times its power | <= 2% per rail | 0.148% VDD, 0.149% VSS at 1.25 x 19.8 mW | 0.148% VDD, 0.149% VSS at 1.25 x 19.8 mW | 0.130% VDD, 0.140% VSS at 1.25 x 19.2 mW | own shift_ir on sign-off's parasitics |
-| clock insertion delay, slow | <= 3.0 ns | 2.592 ns (own, every mode) | 2.592 ns (own, every mode) | 2.616 ns (own, every mode) | own clock_tree on sign-off's parasitics |
-| register skew, slow | <= 0.6 ns | 0.342 ns (own, every mode) | 0.342 ns (own, every mode) | 0.467 ns (own, every mode); sign-off 0.467 ns | own clock_tree on sign-off's parasitics |
-| clock slew at the clock pins, typical | <= 150 ps | 71.5 ps | 71.5 ps | 73.4 ps | sign-off clocks |
-| slew, capacitance, fanout | kit and SDC limits | met (37 of 37 items) | met (37 of 37 items) | met (37 of 37 items) | sign-off electrical |
-| hold buffers | < 8% of cell area | 0.93% | 0.93% | 1.30% | own hold_buffers |
-| scan chains balanced | within 10% | 16 chains of 638 or 639 (0.16%); groups 2,556, 2,556, 2,556, 2,555 | 16 chains of 639 (0.00%); groups 2,556 each | 16 chains of 639 or 640 (0.16%); groups 2,557, 2,556, 2,556, 2,556 | own chain_balance |
-| flops clocked on one shift or capture edge, from reset | a quarter within one flop | 2,555 or 2,556 on every shift edge; at most 1,834 on a capture edge (gated flops hold) | 2,556 on every shift edge; at most 1,835 on a capture edge | 2,556 or 2,557 on every shift edge; at most 1,736 on a capture edge | own scan_shift |
-| control outputs after reset, four-state | none unknown | the same | the same | the same | own reset_x |
-| memory BIST on the final netlist | passes | passes | passes | passes | own bist_netlist; sign-off gatesim |
-| idle standard-cell power | <= 15% of full load | 6.71% (4.23 of 63.04 mW, typical corner) | 6.72% (4.24 of 63.04 mW, typical corner) | 6.35% (3.98 of 62.64 mW, typical corner) | own idle_power on sign-off's parasitics |
-| hand-off abstracts against the flat block | within 5 ps a port | within 1.5 ps over 621 ports, the same | within 1.5 ps over 621 ports, the same | within 1.2 ps over 621 ports, the same | own handoff_agreement |
-| LEF antenna areas against the final netlist | within 0.001 um2 | 655 pins agree | 655 pins agree | 655 pins agree | own lef_antenna |
-| LEF pins against release 1.0's | unchanged | 657 of 657 on release 1.1's edges and in its order | 657 of 657 on release 1.1's edges and in its order (LEF byte for byte release 1.2's) | 657 of 657 on release 1.1's edges and in its order | own lef_pins |
-| DRC, LVS, antennas | clean | clean | clean | clean | sign-off |
-| coverage of the RTL by the bench | 90% lines and branches | 98.69% lines, 94.77% branches | 98.69% lines, 94.77% branches | 98.86% lines, 95.39% branches (98.5% and 94.7% by the twelve runs) | sign-off coverage |
-| mutants caught | 26 of 30, 14 of 20 in control | 28 of 30, 14 of 20, and the 5 faults | 28 of 30, 14 of 20, and the 10 faults (5 in CLIPPED) | 28 of 30, 14 of 20, and the 10 faults | sign-off mutants, faults |
-| ECO: start cells moved, cells added, nets routed again | 0, <= 900, <= 1,500 (own goals) | not an ECO | 0, 0, 125 (goals 0, 0 and <= 500) | not an ECO | sign-off frozen, goals |
+| target (the specification's) | limit | release 1.2 (r16) | release 1.3 (r19) | release 1.4 (r21) | release 1.5 (r22) | from |
+| --- | --- | --- | --- | --- | --- | --- |
+| clock at the slow corner, 1.08 V, 125 C | 7.272 ns, setup slack >= 0 | +0.155 ns (func, capture), mbist +0.416; shift +1.336 | +0.282 ns (func, capture), mbist +0.385; shift +1.357 | +0.389 ns (func, mbist, capture); shift +1.766 | +0.252 ns (func, capture), mbist +0.263; shift +1.614 | sign-off |
+| setup and hold in every mode at the slow, typical and fast corners | slack >= 0 with 5% derates | setup +0.155 ns, hold +0.085 ns worst (fast corner); typical +1.589 / +0.160 ns | setup +0.282 ns, hold +0.084 ns worst (fast corner); typical +1.589 / +0.158 ns | setup +0.389 ns, hold +0.095 ns worst (fast corner); typical +1.549 / +0.175 ns | setup +0.252 ns, hold +0.101 ns worst (fast corner); typical +1.501 / +0.184 ns | sign-off |
+| shift-mode hold | slack >= 0 | +0.090 ns worst (fast corner) | +0.090 ns worst (fast corner) | +0.100 ns worst (fast corner) | +0.105 ns worst (fast corner) | sign-off |
+| pixel latency | <= 12 cycles | 11 | 11 | 11 | 11 | sign-off bench |
+| pixel stalls in the sustained run | 0 | 0 | 0 | 0 | 0 | sign-off bench |
+| batch retire time in the sustained run | <= 2,000 cycles | 1,440 | 1,440 | 1,440 | 1,440 | sign-off bench |
+| cells | lock ceiling 64,000 (32,000 planned) | 47,891 synthesized, 67,918 placed with the tree, repair and spares, fill-free | 47,679 in the copy's synthesis, 67,918 placed as in release 1.2 (no cell added) | 47,772 synthesized, 68,083 placed with the tree, repair and spares, fill-free | 47,691 synthesized, 68,067 placed with the tree, repair and spares, fill-free | sign-off size |
+| die area | <= 4,760,000 um2 | 4,681,696 um2 (2,635.20 x 1,776.60 um) | release 1.2's outline | 4,681,696 um2, release 1.2's outline | 4,681,696 um2, the chip's outline (release 1.2's) | sign-off goals |
+| utilization (cells and macros over core, routed) | 53.0% +/- 0.5% | 52.70% | 52.70% | 52.85% | 52.71% | own utilization, sign-off |
+| static IR drop, sustained run | <= 1.6% per net | 0.422% at 68.9 mW | 0.419% at 68.9 mW | 0.455% at 68.5 mW | 0.458% at 68.9 mW | sign-off ir |
+| shift-run IR drop at 1.25 times its power | <= 2% per rail | 0.148% VDD, 0.149% VSS at 1.25 x 19.8 mW | 0.148% VDD, 0.149% VSS at 1.25 x 19.8 mW | 0.130% VDD, 0.140% VSS at 1.25 x 19.2 mW | 0.134% VDD, 0.142% VSS at 1.25 x 19.6 mW | own shift_ir on sign-off's parasitics |
+| clock insertion delay, slow | <= 3.0 ns | 2.592 ns (own, every mode) | 2.592 ns (own, every mode) | 2.616 ns (own, every mode) | 2.707 ns (own, every mode) | own clock_tree on sign-off's parasitics |
+| register skew, slow | <= 0.6 ns | 0.342 ns (own, every mode) | 0.342 ns (own, every mode) | 0.467 ns (own, every mode); sign-off 0.467 ns | 0.391 ns (own, every mode) | own clock_tree on sign-off's parasitics |
+| clock slew at the clock pins, typical | <= 150 ps | 71.5 ps | 71.5 ps | 73.4 ps | 73.5 ps | sign-off clocks |
+| slew, capacitance, fanout | kit and SDC limits | met (37 of 37 items) | met (37 of 37 items) | met (37 of 37 items) | met (37 of 37 items) | sign-off electrical |
+| hold buffers | < 8% of cell area | 0.93% | 0.93% | 1.30% | 1.32% | own hold_buffers |
+| scan chains balanced | within 10% | 16 chains of 638 or 639 (0.16%); groups 2,556, 2,556, 2,556, 2,555 | 16 chains of 639 (0.00%); groups 2,556 each | 16 chains of 639 or 640 (0.16%); groups 2,557, 2,556, 2,556, 2,556 | 16 chains of 639 or 640 (0.16%); groups 2,557, 2,556, 2,556, 2,556 | own chain_balance |
+| flops clocked on one shift or capture edge, from reset | a quarter within one flop | 2,555 or 2,556 on every shift edge; at most 1,834 on a capture edge (gated flops hold) | 2,556 on every shift edge; at most 1,835 on a capture edge | 2,556 or 2,557 on every shift edge; at most 1,736 on a capture edge | 2,556 or 2,557 on every shift edge; at most 1,488 on a capture edge | own scan_shift |
+| control outputs after reset, four-state | none unknown | the same | the same | the same | the same | own reset_x |
+| memory BIST on the final netlist | passes | passes | passes | passes | passes | own bist_netlist; sign-off gatesim |
+| idle standard-cell power | <= 15% of full load | 6.71% (4.23 of 63.04 mW, typical corner) | 6.72% (4.24 of 63.04 mW, typical corner) | 6.35% (3.98 of 62.64 mW, typical corner) | 6.36% (4.01 of 63.04 mW, typical corner) | own idle_power on sign-off's parasitics |
+| hand-off abstracts against the flat block | within 5 ps a port | within 1.5 ps over 621 ports, the same | within 1.5 ps over 621 ports, the same | within 1.2 ps over 621 ports, the same | **34 APB outputs' hold arcs 5.9 to 6.4 ps apart at the slow corner, missed**; the rest of 621 ports within 5 ps | own handoff_agreement |
+| LEF antenna areas against the final netlist | within 0.001 um2 | 655 pins agree | 655 pins agree | 655 pins agree | 655 pins agree | own lef_antenna |
+| LEF pins against release 1.0's | unchanged | 657 of 657 on release 1.1's edges and in its order | 657 of 657 on release 1.1's edges and in its order (LEF byte for byte release 1.2's) | 657 of 657 on release 1.1's edges and in its order | 657 of 657 on release 1.1's edges and in its order | own lef_pins |
+| DRC, LVS, antennas | clean | clean | clean | clean | clean | sign-off |
+| coverage of the RTL by the bench | 90% lines and branches | 98.69% lines, 94.77% branches | 98.69% lines, 94.77% branches | 98.86% lines, 95.39% branches (98.5% and 94.7% by the twelve runs) | 98.86% lines, 95.39% branches (98.5% by the twelve runs) | sign-off coverage |
+| mutants caught | 26 of 30, 14 of 20 in control | 28 of 30, 14 of 20, and the 5 faults | 28 of 30, 14 of 20, and the 10 faults (5 in CLIPPED) | 28 of 30, 14 of 20, and the 10 faults | 28 of 30, 14 of 20, and the 10 faults | sign-off mutants, faults |
+| ECO: start cells moved, cells added, nets routed again | 0, <= 900, <= 1,500 (own goals) | not an ECO | 0, 0, 125 (goals 0, 0 and <= 500) | not an ECO | not an ECO | sign-off frozen, goals |
 
 Release 1.2's own targets stand as goals of `signoff/ocmp.toml` where the
 sign-off command has the figure, and as bars of the own checks where it does
 not. The specification's limits above stay as they are.
 
-| release 1.2 target | bar | release 1.2 (r16) | release 1.3 (r19) | release 1.4 (r21) | from |
-| --- | --- | --- | --- | --- | --- |
-| sustained-run power, typical corner | <= 86.7 mW (5% under release 1.1) | 68.93 mW | 68.92 mW | 68.51 mW | sign-off power, goals |
-| standard-cell area | <= 1,224,000 um2 (5% under release 1.1) | 1,210,433 um2 | 1,210,433 um2 | 1,217,210 um2 | sign-off goals |
-| setup slack, func, mbist and capture, slow | >= +0.15 ns | +0.155 ns (mbist +0.416 ns) | +0.282 ns (mbist +0.385 ns) | +0.389 ns (mbist +0.389 ns) | sign-off goals |
-| hold slack, every mode and corner | >= +0.05 ns | +0.085 ns | +0.084 ns | +0.095 ns | sign-off goals |
-| clock insertion delay, slow, every mode | <= 2.7 ns | 2.592 ns (own, every mode) | 2.592 ns (own, every mode) | 2.616 ns (own, every mode) | own clock_tree |
-| register skew, slow, every mode | <= 0.40 ns | 0.342 ns (own, every mode) | 0.342 ns (own, every mode) | **0.467 ns (own, every mode), missed** (`signoff/pending`) | own clock_tree |
-| delay cells on clock nets, leaves across a macro | none | none, none | none, none | none, none | own clock_nets |
-| core reset from its synchronizer, slow | a designed tree | 6 cells in series, 2.955 ns, recovery +3.160 ns; removal +0.592 ns worst (fast corner) | 6 cells in series, 4.585 ns, recovery +0.989 ns; removal +0.663 ns worst (fast corner) | 7 cells in series, 4.074 ns, recovery +2.257 ns; removal +0.655 ns worst (fast corner) | own reset_tree |
-| global route overflow before detailed routing | none | **10 tracks on 10 edges, missed**; trial t9 after the release, 4 tracks (`runs/r17_release_1_2_clean.rst`) | release 1.2's, not routed again; the ECO's routes of 109 nets and 18 branches are clean | **49 tracks on 45 edges, missed** | the router's report |
-| spare cells | about 1% of the cell area | 833 cells, 1.08% | 24 of 588 gates and flops used, 564 left | 833 cells, 13,069 um2 (1.07%, `views/spares.txt`) | own area by class; the spare list |
+| release 1.2 target | bar | release 1.2 (r16) | release 1.3 (r19) | release 1.4 (r21) | release 1.5 (r22) | from |
+| --- | --- | --- | --- | --- | --- | --- |
+| sustained-run power, typical corner | <= 86.7 mW (5% under release 1.1) | 68.93 mW | 68.92 mW | 68.51 mW | 68.87 mW | sign-off power, goals |
+| standard-cell area | <= 1,224,000 um2 (5% under release 1.1) | 1,210,433 um2 | 1,210,433 um2 | 1,217,210 um2 | 1,211,019 um2 | sign-off goals |
+| setup slack, func, mbist and capture, slow | >= +0.15 ns | +0.155 ns (mbist +0.416 ns) | +0.282 ns (mbist +0.385 ns) | +0.389 ns (mbist +0.389 ns) | +0.252 ns (mbist +0.263 ns) | sign-off goals |
+| hold slack, every mode and corner | >= +0.05 ns | +0.085 ns | +0.084 ns | +0.095 ns | +0.101 ns | sign-off goals |
+| clock insertion delay, slow, every mode | <= 2.7 ns | 2.592 ns (own, every mode) | 2.592 ns (own, every mode) | 2.616 ns (own, every mode) | **2.707 ns (own, every mode), missed** (`signoff/pending`) | own clock_tree |
+| register skew, slow, every mode | <= 0.40 ns | 0.342 ns (own, every mode) | 0.342 ns (own, every mode) | **0.467 ns (own, every mode), missed** (`signoff/pending`) | 0.391 ns (own, every mode) | own clock_tree |
+| delay cells on clock nets, leaves across a macro | none | none, none | none, none | none, none | none, **1 leaf across `u_state_1.u_ram`, missed** (`signoff/pending`) | own clock_nets |
+| core reset from its synchronizer, slow | a designed tree | 6 cells in series, 2.955 ns, recovery +3.160 ns; removal +0.592 ns worst (fast corner) | 6 cells in series, 4.585 ns, recovery +0.989 ns; removal +0.663 ns worst (fast corner) | 7 cells in series, 4.074 ns, recovery +2.257 ns; removal +0.655 ns worst (fast corner) | 7 cells in series, 3.344 ns, recovery +2.820 ns; removal +0.636 ns worst (fast corner) | own reset_tree |
+| global route overflow before detailed routing | none | **10 tracks on 10 edges, missed**; trial t9 after the release, 4 tracks (`runs/r17_release_1_2_clean.rst`) | release 1.2's, not routed again; the ECO's routes of 109 nets and 18 branches are clean | **49 tracks on 45 edges, missed** | **23 tracks on 14 edges, missed** | the router's report |
+| spare cells | about 1% of the cell area | 833 cells, 1.08% | 24 of 588 gates and flops used, 564 left | 833 cells, 13,069 um2 (1.07%, `views/spares.txt`) | 833 cells, 13,069 um2 (1.08%, `views/spares.txt`) | own area by class; the spare list |
 
 The ten worst setup paths at the slow corner and hold paths at the fast corner
 are in `runs/worst_paths_release_1_4.txt` for release 1.4, `runs/worst_paths_release_1_3.txt` for release 1.3, `runs/worst_paths_release_1_2.txt` for release 1.2 (release 1.1's in `runs/worst_paths_code_ceiling.txt`, release 1.0.1's in `runs/worst_paths.txt`) (`make worst-paths`).
@@ -402,6 +414,51 @@ Open in release 1.4, with the reason:
   trial t9 was tried again (t17) and raised the overflow to 98 tracks, so it
   stays out.
 
+Closed in release 1.5 (run r22, `runs/r22_release_1_5.rst`):
+
+- A clear of CTRL.UPDATE served in the cycle in which the batch of a waiting
+  first sample would start: no batch opens and the sample is discarded, and
+  the next batch runs. Bench run `update_start` clears UPDATE at each cycle
+  from 440 to 470 after the header (the batch starts at 458), with the
+  sample at the buffer head and at the port, and fails on release 1.4's RTL
+  at 457. It also passes in the four-state simulator.
+- The core clock's register skew: 0.391 ns at the slow corner in every mode,
+  within release 1.2's bar of 0.40 ns (release 1.4: 0.467 ns).
+- The outline: the floorplan keeps the chip's outline, pin map and supply
+  taps (die 2,635.20 x 1,776.60 um) while the routed utilization expected on
+  it stays within 52.5% to 53.5%, and stops otherwise.
+Open in release 1.5, with the reason. The first four stand in
+`signoff/pending`, so release 1.5 is not yet signed off; each needs an ECO on
+the routed layout and a new sign-off run, which were not made:
+
+- `clock_tree`: the core clock reaches its latest register,
+  `u_prefetch.cp_buf[63]`, at 2.707 ns at the slow corner against release
+  1.2's bar of 2.7 ns. The specification's 3.0 ns and 0.6 ns, the skew bar and
+  sign-off's goals are met.
+- `clock_nets`: the clock leaf `clknet_leaf_12_u_clk_rst_g_group_1__u_mem__1_`
+  has its driver and the sink `u_writeback.clockgate$_92` on both sides of
+  `u_state_1.u_ram`. No delay cell stands on a clock net.
+- `coupling_glitch`: the held net `net942`, driven by the repair inverter
+  `rebuffer942` (`sg13g2_inv_1`), reaches 25.7% of the supply at the typical
+  corner against 25%. Every reset and clock net stays within the bar.
+- `handoff_agreement`: at the slow corner the abstracts' hold arcs of 34 APB
+  outputs (`apb_prdata`, `apb_pready`, `apb_pslverr`) are 5.9 to 6.4 ps later
+  than the flat block's, against 5 ps, in func, capture and shift, so a top
+  reading them sees that much more hold margin there. The typical and fast
+  corners agree. The cause is not found.
+- Global routing ends at 23 tracks over the router's adjusted capacity on 14
+  edges; the goal is none. The detailed router left no marker.
+- A first sample withdrawn while its batch is fetched, which the interface
+  forbids, now drops the batch at its start, since the start compares the
+  head sample's line and color with the batch's. This follows from the RTL;
+  no run sets one up.
+- Release 1.4's open items on the drain that ends one cycle after it starts
+  with the pixel path idle, on a dropped opening that still reads its batch
+  before it lets go, on the runs that stand beside the twelve, and on the
+  two-lane trials stand for release 1.5 as written above.
+- The release run (`--release`) and a clean-checkout run of `make signoff`
+  were not made for release 1.5; run r22 is one build in the working folder.
+
 ## Releases and where they are built
 
 | release | commit | build | sign-off |
@@ -410,7 +467,8 @@ Open in release 1.4, with the reason:
 | 1.1 | 62d3e46 | `make layout`, then `make eco-ceiling-layout`, `make eco-ceiling-handoff` | `signoff run signoff/ocmp_code_ceiling.toml`, `make eco-ceiling-checks` |
 | 1.2 | 22fb10e (run r17; layout of run r16 at c78e1f1, views of 9df5122) | `make layout`, `make handoff` | `signoff run signoff/ocmp.toml`, `make own-checks` (`make signoff` does all) |
 | 1.3 (not signed off) | 4d919eb (runs r19 and r20); the same at 3f81f6f | `make layout`, then `make eco-clip-layout`, `make eco-clip-handoff` | `signoff run signoff/ocmp_clip_status.toml`, `make eco-clip-checks` (`make signoff` does both releases) |
-| 1.4 (not yet signed off: `signoff/pending`) | 26ab8e6 (run r21; views of ebbf2ca) | `make layout`, `make handoff` | `signoff run signoff/ocmp.toml`, `make own-checks` (`make signoff` does all) |
+| 1.4 (not signed off) | 26ab8e6 (run r21; views of ebbf2ca) | `make layout`, `make handoff` | `signoff run signoff/ocmp.toml`, `make own-checks` (`make signoff` does all) |
+| 1.5 (not yet signed off: `signoff/pending`) | 9181014 (run r22; views of 9ca2724) | `make layout`, `make handoff` | `signoff run signoff/ocmp.toml`, `make own-checks` (`make signoff` does all) |
 
 At each commit `make signoff` builds and judges its release from a clean
 checkout; at 62d3e46 it builds release 1.0.1 and then release 1.1 on it, and
@@ -431,8 +489,8 @@ eco-ceiling` patches into its copy.
 
 Sign-off's bench holds twelve runs at most. The `ceiling` run took the place of
 the second `axi` run (`+test=axi +seed=2`), which stays as an `[[extra_bench]]`
-of `signoff/ocmp.toml` with release 1.4's runs `update_clear`, `bist_switch`,
-`bist_hold` and `copy_disable`: the sign-off command runs them with the
+of `signoff/ocmp.toml` with the runs `update_clear`, `update_start`,
+`bist_switch`, `bist_hold` and `copy_disable`: the sign-off command runs them with the
 mutants and the coverage, in CI on every landing, but not in its bench check
 or at a release. Sign-off's draw of mutants held none in the ceiling logic or
 in CLIPPED, so ten faults planted in them (`tests/cases/ceiling_fault_*.sed`,
@@ -466,6 +524,9 @@ readers when a drain starts), `prefetch` (a drain during a write-back that
 waits for the prefetch, and a copy stopped by a disable) and the copy-port
 check of `slot_mgr` (`runs/r21_release_1_4.rst`).
 
+Release 1.5 changes `batch_ctl`, with bench run `update_start`: a batch
+starts only together with its first sample (`runs/r22_release_1_5.rst`).
+
 ## Building and testing
 
 The test command, which CI runs on every landing:
@@ -482,7 +543,9 @@ clean-clone run of commit 16d5212 passed all seven steps in 20 minutes (1,215
 s) with an empty HOME; a local clean-clone run of commit d5b4a61 (release
 1.4's RTL, bench and flow) passed all seven steps in 3,770 s beside run r21's
 sign-off, and runs the second AXI seed and release 1.4's four runs with the
-mutants.
+mutants. A local clean-clone run of commit 9ca2724 (release 1.5's RTL, bench,
+flow and views, with `update_start`) passed all seven steps in 3,740 s beside
+run r22's sign-off.
 
 Other targets:
 
@@ -531,7 +594,7 @@ route, simulation and the equivalence check run on the team's own tools, which
 | `doc/design_review.rst` | review findings, fixes and the runs that cover them |
 | `doc/integration.rst` | notes for the chip integrator |
 | `runs/` | the run table, a record of each run that decided something, and `signoff.csv` |
-| `views/` | the committed hand-off LEF, Liberty abstracts and spare list of the mainline's layout (run r21, release 1.4's) |
+| `views/` | the committed hand-off LEF, Liberty abstracts and spare list of the mainline's layout (run r22, release 1.5's) |
 | `views/clip_status/` | release 1.3's LEF, Liberty abstracts and spare list, from the ECO layout (`make eco-clip-handoff` at 3f81f6f) |
 | `eco/clip_status/` | release 1.3's patches and respacing and avoidance lists, which run at 3f81f6f and are outside the build and CI |
 | `views/release_1_1/` | release 1.1's LEF (run r14's ECO layout, from commit 62d3e46), the reference of the pin map for `make lef_pins` |
